@@ -1,0 +1,595 @@
+Scarba-ODC specification
+========================
+
+Scarba-ODC decodes the data read from a magneto-optical disc. It sits between
+the drive's read channel and its buffer controller. It finds each sector mark
+in the channel bit stream, steers the read channel through the sector, checks
+the sector's ID fields, decodes the RLL(1,7) data, corrects the sector's 20
+interleaved RS(120,104) codewords in place and streams the corrected sector
+out on a 16-bit bus with a forwarded clock. You configure it and read its
+status over SPI.
+
+The chip is one flat level, ``scarba``, with a ring of 66 pads, nine
+256x32 single-port SRAMs and about 32,000 standard cells in IHP SG13G2. It is
+timed at 137 MHz at the slow corner (1.08 V, 125 C) with 5% on-chip
+variation, and for hold also at the fast corner.
+
+The ports and registers are specified in the Scarba-ODC interface
+description. This document gives the sector format, the operation of each
+unit, clocking, resets, test, pads, floorplan and the cycle budgets.
+
+Clocks and modes
+----------------
+
+========== ========= ================================= ================
+clock      period    source                            uncertainty
+                                                       setup / hold
+========== ========= ================================= ================
+core_clk   7.299 ns  pad core_clk, south               0.219 / 0.05 ns
+rd_clk     25 ns     pad rd_clk, west (read channel)   0.75 / 0.05 ns
+spi_clk    40 ns     pad spi_sck, north (SPI host)     1.2 / 0.05 ns
+ob_clk_div 14.598 ns core_clk gated on alternate edges 0.438 / 0.05 ns
+ob_clk     14.598 ns port ob_clk, forwarded            0.438 / 0.05 ns
+========== ========= ================================= ================
+
+core_clk, rd_clk and spi_clk are asynchronous to each other. spi_sck runs
+only during a transfer. rd_clk may stop while the read channel is idle.
+ob_clk_div and ob_clk are synchronous to core_clk. Every clock has an
+insertion delay of at most 3.5 ns from its pad to every sink.
+
+The chip has two modes. In ``func`` the three input clocks run as above and
+test_mode and scan_en are low. In ``shift`` test_mode and scan_en are high,
+and one scan clock of 40 ns enters on core_clk. A clock mux in front of each
+of rd_clk and spi_clk, selected by test_mode alone, then takes core_clk, so
+every flip-flop shifts on one clock.
+
+Sector format
+-------------
+
+The read channel delivers six channel bits per rd_clk cycle on
+rd_data[5:0]. rd_data[5] is the earliest bit of the cycle. A sector is 32,400
+channel bits, which is 5,400 rd_clk cycles or 135 us, and about 18,500
+core_clk cycles. Its first bit can fall on any of the six bit positions of a
+cycle. This position is the sector's phase.
+
+==================== ============= ========================================
+field                channel bits  content
+==================== ============= ========================================
+sector mark (SM)     0 to 47       SM pattern
+VFO1                 48 to 167     ``100`` repeated 40 times
+ID copy 1            168 to 263    AM pattern, then 6 ID bytes in RLL
+ID copy 2            264 to 359    AM pattern, then 6 ID bytes in RLL
+ID copy 3            360 to 455    AM pattern, then 6 ID bytes in RLL
+VFO2                 456 to 551    ``100`` repeated 32 times
+data sync (DS)       552 to 599    DS pattern
+data field           600 to 32,255 120 blocks of 20 bytes in RLL
+postamble and gap    32,256 to     ``100`` repeated 48 times
+                     32,399
+==================== ============= ========================================
+
+Block 0 of the data field starts at bit 600. Each later block k is preceded
+by a 24-bit resync (RS) pattern, so block k occupies bits 600 + 264k to
+839 + 264k, and its resync bits 576 + 264k to 599 + 264k. A block is 240
+channel bits (40 cycles), and a block with its resync is 264 bits (44
+cycles).
+
+The patterns are written with the first channel bit on the left.
+
+======= ====== ====================================================
+pattern length bits
+======= ====== ====================================================
+SM      48     ``010000000001000001000000000010100000010000000000``
+AM      24     ``010100000000100000000000``
+DS      48     ``010010100000000100000100000000100000100000000000``
+RS      24     ``010100000000010000000010``
+======= ====== ====================================================
+
+Each pattern holds runs of more than seven zeros, which RLL(1,7) data never
+contains, so valid data differs from any pattern in at least as many bits as
+it has such runs. Over random data, the VFO and the neighbouring fields, SM
+and DS differ from every shifted or foreign window in at least 9 bits, and AM
+and RS in at least 3.
+
+RLL(1,7) code
+~~~~~~~~~~~~~
+
+Data bits are taken in pairs, most significant bit first, so byte b gives
+the pairs b[7:6], b[5:4], b[3:2] and b[1:0]. Each pair becomes three channel
+bits by the basic table. A substitution replaces two pairs where the basic
+table would put two ones next to each other.
+
+============ ============= ================= =================
+data pair    channel bits  data pairs        channel bits
+                           (substitution)    (substitution)
+============ ============= ================= =================
+00           101           00 00             101 000
+01           100           00 01             100 000
+10           001           10 00             001 000
+11           010           10 01             010 000
+============ ============= ================= =================
+
+The encoder works from the first pair to the last and applies a substitution
+whenever the current and the next pair appear in the substitution table. Each
+ID copy (6 bytes, 24 pairs) and each data block (20 bytes, 80 pairs) is
+encoded on its own: no substitution spans its end.
+
+The decoder is a sliding-block decoder over three-bit channel words. For
+word c with previous word p and next word n in the same ID copy or block:
+
+* c = 000 is the second half of a substitution: pair 01 if p is 100 or 010,
+  else 00;
+* c is not 000 and n = 000: the first half of a substitution, pair 00 if c
+  is 101 or 100, else 10;
+* otherwise the basic table read backwards. A word that is not in the table
+  (111, 110, 011) decodes as 00.
+
+The last word of an ID copy or block has no next word, and the first has no
+previous word.
+
+ID fields
+~~~~~~~~~
+
+An ID copy holds four ID bytes and a CRC-16, in this order: track high byte,
+track low byte, head byte, sector number, CRC high byte, CRC low byte. The
+CRC is CRC-16/CCITT (polynomial x^16 + x^12 + x^5 + 1, initial value 0xFFFF,
+no final inversion, most significant bit first) over the four ID bytes. A
+copy is good when its AM was found and its CRC matches. The sector's ID is
+the first good copy, and the sector is ID-valid when any copy is good.
+
+Reed-Solomon code
+~~~~~~~~~~~~~~~~~
+
+The code is over GF(2^8) with the field polynomial x^8 + x^4 + x^3 + x^2 + 1
+and the primitive element alpha = 0x02. Each codeword has 104 data bytes and
+16 parity bytes. The generator is g(x) = (x - alpha^0)(x - alpha^1) ... (x -
+alpha^15), so the code's distance is 17 and it corrects e errors and f
+erasures with 2e + f <= 16. The parity is the remainder of m(x) x^16 divided
+by g(x), where m(x) holds the data.
+
+The data field holds 2,400 bytes in arrival order. Byte i belongs to codeword
+i mod 20 at block i div 20, so every block holds one byte of every codeword.
+The byte of a codeword in block k is the coefficient of x^(119-k), and its
+error locator is alpha^(119-k). Blocks 0 to 103 hold data and blocks 104 to
+119 parity.
+
+Buffer words
+~~~~~~~~~~~~
+
+A sector buffer holds 600 words of 32 bits. Word w holds data bytes 4w to
+4w + 3, with byte 4w + j in lane j (bits 8j + 7 to 8j). Lane j of word w is
+therefore byte (w div 5) of codeword 4(w mod 5) + j. Group g (0 to 4) is
+codewords 4g to 4g + 3, which lie in words g, g + 5, ..., g + 595. Block k is
+words 5k to 5k + 4. Word w lies in macro w div 256 of its buffer, at address
+w mod 256.
+
+Read path
+---------
+
+The read path runs on rd_clk. It registers rd_data, rd_lock and rd_defect in
+flip-flops beside their pads, and its outputs rd_gate, rd_acq and rd_sector
+leave from flip-flops beside their pads.
+
+Mark search
+~~~~~~~~~~~
+
+mark_search compares the SM pattern with the last 48 channel bits at all six
+bit positions of every cycle. A mark is found where the Hamming distance is
+at most the MARK_THRESHOLD register (4 after reset). When several positions
+of one cycle qualify, the one with the smallest distance is taken, and of
+equal ones the earliest. The found position fixes the sector's first bit and
+so its phase.
+
+Flywheel
+~~~~~~~~
+
+The flywheel has two states. In SEARCH every found mark starts a sector and
+moves the flywheel to TRACK. In TRACK it predicts the next mark exactly
+SECTOR_PERIOD cycles (5,400 after reset) after the last sector's first bit,
+and mark search accepts a mark only within WINDOW cycles (4 after reset)
+either side of the prediction. A mark found in the window starts the next
+sector at its own position and clears the miss count. If the window closes
+without a mark, the sector is coasted: it starts at the predicted position
+with an unknown phase, rd_sector pulses at the prediction as for a found
+mark, and the miss count rises by one. When the miss count would exceed
+COAST_LIMIT (2 after reset), the flywheel returns to SEARCH instead, and no
+sector starts. While CONTROL.read_enable is low the flywheel stays in SEARCH
+and no sector starts.
+
+Read gate and acquisition
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+rd_sector is high for one cycle for each sector start, found or coasted.
+rd_gate is high from the sector start to the end of the data field (or to
+the point where the sector is cut short). rd_acq asks the read channel for
+fast acquisition. It is high through VFO1, from the sector start to the end
+of bit 167, and through VFO2, bits 456 to 551, and at any other time within
+rd_gate when rd_lock is low. rd_lock is sampled with the data. While rd_lock
+is low no AM, DS or resync is accepted, and the block being received is
+erased.
+
+The sector start of a found mark is taken in the cycle after the one that
+holds the mark's last bit, and rd_acq and rd_sector rise at their pads after
+the fourth rd_clk edge counted from the edge that samples the mark's last
+bit (that edge included). The figure mark_acq_cycles is this count, 4, for
+every phase. The limit is 5.
+
+Sync detection
+~~~~~~~~~~~~~~
+
+sync_detect searches for each AM and the DS at all six bit positions, within
+a window of 12 channel bits either side of the expected position. The
+expected position counts from the last pattern found in the sector (the SM,
+or the last AM found). For a coasted sector, until the first AM is found, the
+window is 6 x WINDOW + 12 bits either side. The first position in the window
+whose Hamming distance is at most 1 (AM) or 3 (DS) is taken. A missing AM
+leaves its ID copy bad. A missing DS ends the sector at once: the read path
+reports it with the data_sync_missing status, and the core fills all 600
+words as erased.
+
+The resync before block k (k >= 1) is expected where block k - 1 ends,
+counted from the position where block k - 1 was found to start. It is
+searched at every bit offset from -3 to +3, and the first offset with a
+Hamming distance of at most 1 is taken. Block k then starts right after the
+found resync, which corrects a slip of up to three channel bits in the
+previous block. If no offset qualifies, block k is erased and starts at its
+nominal position. After 17 consecutive failed resyncs the sector is cut
+short: the read path ends it with the cut_short status, and the core fills
+the missing words as erased. A sector cut short at that point already has
+more than 16 erased blocks, so no correctable sector is lost by this rule.
+
+Block erasure
+~~~~~~~~~~~~~
+
+A block is erased when its resync failed, or when rd_defect was high or
+rd_lock low in any cycle that carried a bit of the block or of its resync.
+The bytes of an erased block are written as zero, and every word of the
+block is marked erased. f is the number of erased blocks in the sector.
+
+Decoding and packing
+~~~~~~~~~~~~~~~~~~~~
+
+rll_decode realigns the bit stream to the found block or ID start and
+decodes four data bits a cycle. id_check checks each ID copy's CRC. The
+packer puts four data bytes into one 32-bit word and writes it, with a
+two-bit kind, into rd_fifo.
+
+==== ============ ======================================================
+kind name         data
+==== ============ ======================================================
+10   sector start the sector's ID bytes: track high in bits 31:24, track
+                  low, head, sector number in bits 7:0 (zero if no copy
+                  is good)
+00   data         four data bytes, lane j in bits 8j+7:8j
+01   erased data  zero, for the five words of an erased block
+11   sector end   status, below
+==== ============ ======================================================
+
+======== ===========================================================
+bits     sector end status
+======== ===========================================================
+0        id_valid: some ID copy was good
+2:1      number of good ID copies (0 to 3, saturating at 3)
+3        coasted: the sector started at a predicted mark
+4        data_sync_missing
+5        cut_short
+31:6     zero
+======== ===========================================================
+
+A sector normally sends one start word, 600 data or erased words and one
+end word.
+
+Crossing to the core
+--------------------
+
+rd_fifo holds eight words of 34 bits. The write and read pointers cross as
+Gray codes through two-stage synchronizers, and the read side takes a word
+only when the synchronized write pointer shows it. The read path writes a
+word at most every eight rd_clk cycles, and the core drains it at once, so
+the FIFO never fills in operation. A word offered while the FIFO is full or
+in reset is dropped and counted in the read path's status.
+
+Core
+----
+
+Sector buffers
+~~~~~~~~~~~~~~
+
+The nine macros form three buffers of three. Buffers are used in turn (0, 1,
+2, 0, ...), and each is free, receiving, full, correcting, corrected or
+streaming. Each macro has its own port multiplexer and a read-data register
+beside its pins, because the macro's clock-to-output of about 5.2 ns at the
+slow corner leaves too little of the cycle for logic.
+
+The receive writer takes the next buffer in turn at each sector start word,
+if that buffer is free, and writes the sector's words at addresses 0 to 599
+in order. It keeps a 120-bit erasure map for the buffer and sets bit k when a
+word of block k is erased. At the sector end word, it writes zero erased
+words up to word 599, and the buffer becomes full. A sector start word while
+a sector is still being received first closes that sector as cut short in
+the same way. If the next buffer is not free at a sector start, the sector
+is dropped and counted as an overrun, and the writer discards words until the
+next sector start. Data and end words that arrive outside a sector are
+discarded.
+
+Decoding
+~~~~~~~~
+
+The decoder takes the oldest full buffer. It counts f from the erasure map.
+If f is over 16 it marks all 20 codewords uncorrectable, skips every other
+step and the sector streams as received. Otherwise it computes the erasure
+locator once for the sector and then decodes the five groups in turn:
+
+================================================ =========================
+stage, per group of four codewords               cycles
+================================================ =========================
+syndrome: 120 reads plus pipeline                124, plus stalls
+solver, per codeword: 2(16 - f) iterations,      at most 208 a group
+16 for Omega, 4 for the load
+Chien search and Forney, per codeword: 120 /     at most 140 a group
+CHIEN_LANES, one stall for each extra root in
+a cycle, 4 of pipeline
+corrections: a read and a write each             at most 128 port cycles
+================================================ =========================
+
+The erasure locator takes 2f cycles once a sector. syndrome is
+double-buffered and runs one group ahead of the solver. The solver's
+Lambda and Omega are double-buffered, so the search of one codeword runs
+while the solver works on the next.
+
+A codeword is uncorrectable, and none of its corrections is written, when
+the number of roots of Lambda at positions 0 to 119 differs from the degree
+of Lambda, when 2 deg(Lambda) - f exceeds 16, or when the solver's length L
+differs from the degree of Lambda. The second rule catches a codeword with f
+odd and one error too many, such as f = 15 and one error, where Lambda
+becomes the erasure locator times (1 + Dx) with its extra root at a position
+unrelated to the error.
+
+The corrector keeps a list of up to 16 corrections for each of two
+codewords. When the search of a codeword ends correctable, each correction
+is written as a read of the word, an exclusive-or of the error value into
+its lane and a write with only that lane's byte mask, so two corrections in
+one word never overwrite each other and their order is free. Only the
+syndrome reads and the corrector share the correcting buffer. They are
+arbitrated per macro: the corrector wins, and the syndrome unit stalls only
+when both want the same macro.
+
+The figure group_cycles is the worst interval, in core_clk cycles, between
+the solver's start of one group and its start of the next group of the same
+sector. The register GROUP_CYCLES_MAX holds it. The limit is 256.
+
+Sector status
+~~~~~~~~~~~~~
+
+For each sector the core records the ID, the read path's status, f, the
+number of uncorrectable codewords and the number of corrected bytes, which
+is the sum of deg(Lambda) over the correctable codewords.
+
+Output bus
+----------
+
+When a buffer is corrected and no burst is in progress, ob_streamer sends
+it as a burst of 1,042 words on ob_data[15:0], one word for each rising edge
+of ob_clk. ob_data changes with each rising edge of ob_clk, within +/-1 ns
+of it at the pads, and the receiver samples it on the falling edge. Word 0
+is the header, words 1 to 1,040 are the 2,080 data bytes of blocks 0 to 103
+in arrival order, two bytes a word with the earlier byte in bits 15:8, and
+word 1,041 is the trailer. Parity bytes are not sent.
+
+======== ==============================================================
+word     content
+======== ==============================================================
+header   track low byte in bits 15:8, sector number in bits 7:0
+trailer  bit 15 id_valid, bit 14 uncorrectable (a codeword or the whole
+         sector), bit 13 erasure overflow (f > 16), bit 12 cut_short
+         (cut short, data sync missing or filled at a new sector start),
+         bit 11 data_sync_missing, bit 10 coasted, bits 9:5 number of
+         uncorrectable codewords (0 to 20), bits 4:0 f, saturating at 31
+======== ==============================================================
+
+ob_clk is low between bursts and ob_data is zero. After each burst ob_clk
+stays low for at least 8 of its periods (16 core_clk cycles) before the next
+burst starts. A burst lasts 2,084 core_clk cycles, against a sector period of
+about 18,500. The bus has no flow control: the receiver must take the whole
+burst.
+
+The bus registers and the ob_clk toggle register sit beside the east pads
+on one leaf of a clock gate (ob_clk_div), which is enabled during a burst.
+The toggle register rises on the same core_clk edge on which the data
+registers load, so the forwarded clock and the data leave matched
+flip-flops, and the SDC times only those loading edges (multicycle 0 for
+setup and -1 for hold against ob_clk at the port).
+
+The figure sector_latency_cycles is the number of core_clk cycles from the
+rd_clk edge that samples the last channel bit of block 119 at the pads to
+the first rising edge of ob_clk of that sector's burst, worst over the
+sectors of the workload. The limit is 1,600.
+
+Latency
+~~~~~~~
+
+The latency is the sum of the front end, the decoding and the streamer
+start.
+
+============================================= ==========================
+step                                          core_clk cycles
+============================================= ==========================
+front end: last bit to the last word written  30 at most (derived below)
+erasure locator                               32 at most (2f, f <= 16)
+syndrome of group 0                           124
+solver, five groups                           5 x 208
+last group's search and corrections           172
+streamer start                                10
+total                                         1,408
+============================================= ==========================
+
+The front end, in rd_clk cycles of 25 ns, is: one cycle in the input
+register, the realignment and RLL look-ahead of one three-bit word,
+decoding, the packer's word register and the FIFO write. The word then
+crosses two core_clk synchronizer stages on the Gray pointer and is written
+into the buffer. The exact count follows the RTL's stages and
+is given with the measured figures.
+
+SPI
+---
+
+spi_regs is an SPI slave in mode 0 on its own clock. The host drives spi_csn
+low, then sends an 8-bit command (bit 7 high for a read, bits 6:0 the
+register address), one turnaround bit and 16 data bits, most significant
+bit first, on the rising edges of spi_sck. The chip samples spi_mosi on
+rising edges and launches spi_miso on rising edges, and the host samples it
+on the next rising edge. spi_csn high resets the bit counter. The register
+map is in the interface description.
+
+Configuration registers live in the SPI domain. A write to one toggles an
+update bit, which is synchronized in the read or core domain, which then
+loads its copy. A domain's release from reset also loads its copy, so no
+copy is stale after any reset. Status reaches the SPI domain as a snapshot
+that each source domain freezes while its synchronized spi_csn is low. The
+SPI side reads it after the command byte, at least 320 ns after spi_csn
+falls, which is far more than the three cycles the slower source (rd_clk)
+needs to freeze it.
+
+Crossings
+---------
+
+========================= ================================================
+from, to                  scheme
+========================= ================================================
+rd_clk to core_clk        rd_fifo: Gray pointers through two-stage
+                          synchronizers, words qualified by them
+core_clk to rd_clk        rd_fifo read pointer, Gray, two-stage
+                          synchronizer
+spi_clk to rd_clk,        update toggle through a two-stage synchronizer,
+core_clk                  configuration copy loaded on its change
+rd_clk, core_clk to       spi_csn through a two-stage synchronizer into
+spi_clk                   each source, snapshot frozen while it is low
+                          and read by the SPI side after the command byte
+reset                     rst_n and soft resets: asynchronous assertion,
+                          release through a two-stage reset synchronizer
+                          in core_clk and rd_clk; the SPI domain takes
+                          rst_n directly
+rd_fifo reset             each side's reset reaches the other side's
+                          pointer through a reset synchronizer
+========================= ================================================
+
+Resets
+------
+
+rst_n asserts asynchronously in every domain. It releases through a
+two-stage reset synchronizer in the core_clk and rd_clk domains. The SPI
+domain is reset by rst_n alone, asserted and released asynchronously,
+because spi_sck runs only during a transfer. rst_n must therefore rise while
+spi_csn is high, and the first spi_csn fall must come at least 100 ns after
+rst_n rises.
+
+The CONTROL register has a soft reset for the read domain and one for the
+core domain. A domain is held in reset while its bit is 1. The soft reset
+asserts asynchronously and releases through the domain's reset synchronizer.
+
+Outputs at the pads go low on their domain's next clock edge after a reset
+asserts, never in mid-cycle. While a domain is in reset its ports accept
+nothing: rd_gate, rd_acq and rd_sector are low, ob_clk is still and low, and
+the SPI ignores transfers.
+
+Minimum lengths:
+
+========================= =================================================
+reset                     minimum
+========================= =================================================
+rst_n low                 100 ns and 4 cycles of rd_clk, which also covers
+                          4 core_clk cycles; rd_clk must run for the read
+                          domain and rd_fifo to be cleared
+soft reset bit            4 cycles of its domain's clock; the SPI protocol
+                          gives at least one transfer (1 us) between the
+                          write that sets it and the one that clears it
+========================= =================================================
+
+A reset of one domain alone does the following.
+
+* Read domain: the read path stops at once, the flywheel returns to SEARCH,
+  counters clear and the configuration copy reloads at release. Both rd_fifo
+  pointers are reset. A sector that the core was receiving stays open until
+  the next sector start word, which closes it as cut short.
+* Core domain: every buffer becomes free, decoding and any burst stop, ob_clk
+  goes low, status counters and the interrupt clear, and the configuration
+  copy reloads at release. Both rd_fifo pointers are reset, and the read
+  path's words are dropped until both sides have released. After release the
+  receive writer discards words until the next sector start.
+* rd_fifo: a reset of either side resets both pointers. Each side takes the
+  other's reset through a reset synchronizer, and neither side moves until
+  both have released.
+
+Test
+----
+
+Four balanced scan chains run from scan_in[3:0] to scan_out[3:0] through
+every flip-flop and shift at 25 MHz in ``shift``. Clock gates are latch
+gates whose test enable is scan_en. In test_mode the reset synchronizers are
+bypassed, so rst_n controls every reset directly, and the soft resets are
+blocked. No chain ends on a synchronizer's first stage. The scan ports stand
+in the RTL top, with scan_out tied low, and the chains are inserted in the
+flow.
+
+Pads
+----
+
+====== ==============================================================
+side   pads in order (west and east from north to south, north and
+       south from west to east)
+====== ==============================================================
+west   rd_gate, rd_acq, rd_sector, IOVDD, VDD, rd_data[5], rd_data[4],
+       rd_data[3], rd_clk, rd_data[2], rd_data[1], rd_data[0], rd_lock,
+       rd_defect, VSS, IOVSS
+north  spi_sck, spi_csn, spi_mosi, spi_miso, irq, VDD, VSS, test_mode,
+       scan_en, scan_in[0] to scan_in[3], scan_out[0] to scan_out[3]
+east   ob_data[15] to ob_data[8], ob_clk, ob_data[7] to ob_data[0]
+south  IOVDD, IOVSS, IOVDD, IOVSS, VDD, VSS, VDD, rst_n, core_clk, VSS,
+       VDD, VSS, IOVDD, IOVSS, IOVDD, IOVSS
+====== ==============================================================
+
+Inputs use sg13g2_IOPadIn. ob_data, ob_clk, rd_gate, rd_acq and rd_sector
+use sg13g2_IOPadOut16mA, and spi_miso, irq and scan_out use
+sg13g2_IOPadOut4mA. Five VDD and five VSS pads feed the core ring.
+
+Area, core and die
+------------------
+
+Standard-cell area is planned at 640,000 um2 after the clock tree and
+repair, because the plan's storage of about 4,000 flip-flops takes 63.5 um2
+each once scan is in. At 52% utilization this needs 1.23 mm2 of rows. Each
+macro (416.64 x 118.78 um) keeps a halo of 20 um on its pin edge and its back
+and 10 um on its short sides, which have no pins, so one macro with its halo
+takes 436.64 x 158.78 um and the nine take 0.62 mm2. The core is then about
+1.85 mm2, 1,360 um square. A row of three macros 40 um apart with 10 um
+halos at its ends needs 3 x 416.64 + 2 x 40 + 2 x 10 = 1,350 um, which fits.
+The die adds, on each side, 40 um of core ring and gap, 180 um of pad, 70 um
+of bond pad and a seal-ring offset of 70 um, which gives about 2,080 um
+square. The first synthesis replaces the planned cell area, and the outline
+is fixed at RTL freeze.
+
+Floorplan
+---------
+
+The macros stand in a three-by-three array. The north row is flush with the
+north core edge with its pins facing south. The south row is flush with the
+south core edge with its pins facing north. The middle row faces north and
+sits low enough that the band above it holds the decoder (syndrome,
+bm_solver and chien_forney), which then faces six macros. The south band
+holds the read path at its west end beside the read pads, buffer_ctl and the
+receive writer in the middle and ob_streamer at its east end. spi_regs sits
+at the top of the north band under the SPI pads. core_clk enters through the
+middle channel of the south row. Each macro's port multiplexer and read-data
+register sit at its pin edge. The bus registers and the forwarded-clock
+register sit beside the east pads on one clock leaf. The input and output
+registers of the read channel sit beside their pads, with delay cells on the
+inputs where the rd_clk tree needs them for the 2 ns input hold.
+
+Power
+-----
+
+The core ring and grid are on TopMetal1 (vertical) and TopMetal2
+(horizontal), with Metal1 followpins. Metal5 straps over each macro join its
+Metal4 supply pins to the grid. Signals use Metal1 to Metal5. Static IR drop
+must stay under 2% per rail at 1.25 times the workload's power, which is 1.6%
+at the workload's own power. The decoder runs about 1,400 of every 18,500
+core cycles, so its registers sit behind clock gates.
