@@ -86,9 +86,16 @@ RS      24     ``010100000000010000000010``
 
 Each pattern holds runs of more than seven zeros, which RLL(1,7) data never
 contains, so valid data differs from any pattern in at least as many bits as
-it has such runs. Over random data, the VFO and the neighbouring fields, SM
-and DS differ from every shifted or foreign window in at least 9 bits, and AM
-and RS in at least 3.
+it has such runs. Within the windows where they are searched, SM and DS
+differ from every shifted window of their neighbours in at least 9 bits (DS
+in at least 7 within a coasted sector's wider window), and AM and RS in at
+least 3. Random data alone can come closer to SM: over 40 random sectors of
+the reference model, a data window came within 4 bits of SM about once in 40
+sectors and within 5 bits about once in 3. In TRACK only the window is
+searched, so this does no harm. In SEARCH, with the default MARK_THRESHOLD of
+4, a false sector can start inside data about once in 40 sectors. Its address
+marks and data sync are then not found, it ends with data_sync_missing, and
+it streams as a sector of erased words, which the trailer marks.
 
 RLL(1,7) code
 ~~~~~~~~~~~~~

@@ -1,0 +1,192 @@
+Scarba-ODC design review
+========================
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it. Every finding below was shown with a
+failing case, and the plan and this specification carry its fix. No
+requirement was eased. R14 to R16 come from a second reading of the plan;
+their fixes are in the specification as well. The last column names the
+bench run (``+test=NAME``) or the sign-off or flow run that covers the row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 40 30 24
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - serious
+     - 17 or more erased blocks (a long defect, or a sector cut short at
+       block 40, giving f = 80) need an erasure locator of degree f in 17
+       coefficients, and the iteration count 2(16 - f) goes negative and
+       wraps, so the solver runs for thousands of cycles and finds false
+       roots.
+     - f is counted at the sector's end. With f over 16 all 20 codewords
+       are marked uncorrectable, the locator, solver, search and
+       corrections are skipped, and the sector streams as received.
+     - bench ``limits``: f = 16 corrected, f = 17 and a sector cut short
+       at block 40 flagged with bytes as received, latency within 1,600
+   * - R2
+     - serious
+     - An SPI reset released through a synchronizer on spi_sck cannot
+       release while spi_csn is high, since the clock is stopped. It
+       releases on edges 1 and 2 of the first transfer, so the command is
+       decoded from bit 3 and a read can become a write to any register.
+     - The SPI domain is reset by rst_n, asserted and released
+       asynchronously while spi_csn is high. spi_csn high clears the bit
+       counter. The first spi_csn fall comes at least 100 ns after rst_n
+       rises, which is the reason written on the recovery exception.
+     - bench ``spi``: a write and read-back in the first transfer after
+       rst_n and after each soft reset
+   * - R3
+     - serious
+     - A destination loads its configuration copy only when the
+       synchronized update bit changes. After rst_n with rd_clk stopped,
+       two SPI writes return the toggle to 0, so the read domain releases
+       with the toggle equal to its stored value and runs on defaults
+       while SPI reads back the written values.
+     - A destination also loads its copy at its release from reset.
+     - bench ``reset_read``: configure while the read domain is held in
+       reset (soft reset, and rd_clk stopped), release, and check that
+       the read path behaves as configured
+   * - R4
+     - serious
+     - Only a read-domain reset cleared both rd_fifo pointers. After a
+       core soft reset alone, with both pointers at 6 and then one push,
+       the core sees 7 entries from pointer 0, pops stale words and opens
+       a phantom sector.
+     - A reset of either side resets both pointers through reset
+       synchronizers, and neither side moves until both have released.
+     - bench ``reset_read`` and ``reset_core``: each soft reset alone in
+       mid-sector at each cycle offset of a word transfer; the next
+       sector decodes correctly and no phantom sector is streamed
+   * - R5
+     - serious
+     - A coasted sector has no mark phase. The channel reacquires in
+       every VFO, so the channel-bit count between marks drifts by tens of
+       bits and the phase is effectively random. In five of six coasted
+       sectors the address marks and the data sync never match.
+     - Address marks and the data sync are searched at all six bit
+       phases within the flywheel's window and aligned on the first
+       found. The mark phase only narrows the window.
+     - bench ``coast``: a destroyed sector mark followed by a sector
+       whose phase differs from the last found mark; the coasted sector
+       is read and corrected
+   * - R6
+     - serious
+     - A bus with ob_valid, ob_sof and ob_stall needs 20 pads, but the
+       east side holds 17, so three bus pads would move south, breaking
+       "output bus east". A pad-limited die would lower utilization to
+       about 35%.
+     - The bus is 17 pads, all east: ob_data[15:0] and ob_clk. ob_clk
+       toggles only during a burst of fixed length (header, 1,040 data
+       words, trailer), with at least 8 idle periods between bursts. No
+       flow control. The freed slot carries irq on the north side.
+     - flow floorplan check (pad sides); bench ``workload``: framing by
+       ob_clk edges, burst length and idle gap
+   * - R7
+     - serious
+     - With ob_clk taken from the divider and data from flip-flops on the
+       divided tree, late data minus early clock at slow is 0.87 + 1.05T
+       ns against 0.562 ns, so setup fails by construction.
+     - ob_clk comes from a toggle register and ob_data from registers
+       that load on its phase, all on one core_clk leaf beside the east
+       pads. The SDC's generated clocks time only the loading edges
+       (multicycle 0 for setup, -1 for hold).
+     - sign-off timing: ob_data output setup and hold at slow and fast,
+       from the first routed run
+   * - R8
+     - serious
+     - Three macros with 40 um channels and 20 um end halos need 1,369.9
+       um against a 1,326 um core. Placement is illegal, and channels
+       exactly two halos wide hold no rows for spare cells.
+     - 10 um halos on the short sides, which have no pins, and macros 40
+       um apart. The core side is the larger of the utilization figure
+       and the macro row. Area re-planned at 640,000 um2, giving about
+       1,360 um.
+     - flow floorplan check (legal macros, halos, orientation, channels
+       with rows) and check_placement
+   * - R9
+     - minor
+     - With f = 16 in every codeword the solver takes 80 cycles a group
+       but the corrector takes 128 port cycles. Arbitrated per buffer,
+       the next group's 120 reads stall and groups start 252 cycles apart,
+       4 short of the limit. A run at e = 8 never shows it.
+     - Arbitration per macro. The workload includes a sector with f = 16
+       in clustered blocks.
+     - bench ``workload``: FIGURE group_cycles over the e = 8 and f = 16
+       sectors, against 256
+   * - R10
+     - minor
+     - Packing and crossing take about 17 to 30 core cycles, not 10, so a
+       cross-check of group_cycles against the port latency with 10 as
+       its offset disagrees.
+     - Latency re-derived as 1,408 cycles. The specification derives the
+       front-end term.
+     - bench ``workload``: FIGURE sector_latency_cycles against 1,600
+   * - R11
+     - minor
+     - The plan's storage is about 4,000 flip-flops of at least 63.5 um2,
+       since every kit flip-flop has a reset. An average of 15.5 um2 a
+       cell underestimates the area by about 10%.
+     - Area planned at 640,000 um2, and replaced by the first
+       synthesis's figure.
+     - first synthesis report and floorplan derivation in runs/
+   * - R12
+     - minor
+     - A soft reset written over SPI asserts asynchronously, so rd_gate,
+       rd_acq, rd_sector or the bus could fall in mid-cycle, breaking the
+       12 ns and +/-1 ns windows for that cycle.
+     - Outputs at the pads go low on their domain's next clock edge after
+       a reset asserts.
+     - bench ``reset_read`` and ``reset_core``: each soft reset in
+       mid-traffic, outputs checked at clock edges; sign-off timing on
+       the output registers
+   * - R13
+     - minor
+     - A clock mux selected by scan_en as well as test_mode can glitch
+       when scan_en falls with the clock low.
+     - Test clock muxes are selected by test_mode alone.
+     - crossings and timing in ``shift``; the scan shift simulation
+       through every chain
+   * - R14
+     - serious
+     - A codeword with f = 15 erased blocks and one more byte error has
+       2e + f = 17 and must be reported uncorrectable. The solver starts
+       from the erasure locator G(x) with one iteration left, so Lambda
+       becomes G(x)(1 + Dx) of degree 16. Its extra root at D is
+       unrelated to the error but falls on one of the 105 unerased
+       positions in about 41% of cases. The root count then equals the
+       degree, all roots are in range, and sixteen wrong corrections leave
+       with good status.
+     - A codeword is also uncorrectable, and nothing is written for it,
+       when 2 deg(Lambda) - f exceeds 16.
+     - RS unit bench (f = 15 plus one error over many seeds); bench
+       ``limits``
+   * - R15
+     - serious
+     - Resync was checked only at the aligned phase. One channel-bit slip
+       in block 30 moves every later resync one bit away, so blocks 31 to
+       119 are erased (f = 89) and the whole sector is lost, where the
+       resync before block 31 should have restored alignment with one
+       damaged byte per codeword.
+     - Each resync is searched at every bit offset from -3 to +3 around
+       its expected place. A match realigns the decoder and the block
+       boundary. The block is erased only if no offset matches.
+     - read path unit bench; bench ``slip``: inserted and deleted
+       channel bits
+   * - R16
+     - serious
+     - The sector format had no VFO between the mark and the first ID
+       copy, although rd_acq must reach its pad within 5 read cycles of
+       the mark. Following the only VFO misses the 5 cycles, and
+       following the mark puts the channel into fast acquisition on ID
+       data.
+     - VFO1 of 120 channel bits lies between the sector mark and the
+       first ID copy. rd_acq is high through VFO1 and VFO2, and while
+       rd_lock is low within rd_gate.
+     - bench ``coast`` and ``workload``: FIGURE mark_acq_cycles over the
+       six phases, against 5

@@ -1,0 +1,289 @@
+# Read path model
+
+from dataclasses import dataclass, field
+
+import channel as layout
+import crc
+import rll
+
+KIND_DATA = 0b00
+KIND_ERASED = 0b01
+KIND_START = 0b10
+KIND_END = 0b11
+
+ADDRESS_MARK_THRESHOLD = 1
+SYNC_THRESHOLD = 3
+RESYNC_THRESHOLD = 1
+SYNC_REACH = 12
+RESYNC_REACH = 3
+CUT_LIMIT = 17
+WORDS_PER_BLOCK = 5
+
+
+class StreamEnded(Exception):
+    pass
+
+
+@dataclass
+class ReadConfig:
+    mark_threshold: int = 4
+    sector_period: int = 5400
+    window: int = 4
+    coast_limit: int = 2
+    read_enable: bool = True
+
+
+@dataclass
+class SectorRecord:
+    start: int
+    coasted: bool
+    mark_distance: int = None
+    address_marks: list = field(default_factory=list)
+    copies_good: list = field(default_factory=list)
+    id_fields: list = field(default_factory=lambda: [0, 0, 0, 0])
+    sync: int = None
+    block_starts: list = field(default_factory=list)
+    resync_offsets: list = field(default_factory=list)
+    erased: list = field(default_factory=list)
+    blocks: list = field(default_factory=list)
+    cut_short: bool = False
+    sync_missing: bool = False
+    words: list = field(default_factory=list)
+
+    @property
+    def start_cycle(self):
+        return self.start // layout.CYCLE_BITS
+
+    @property
+    def phase(self):
+        return None if self.coasted else self.start % layout.CYCLE_BITS
+
+    @property
+    def id_word(self):
+        value = 0
+        for byte in self.id_fields:
+            value = (value << 8) | byte
+        return value
+
+    @property
+    def status(self):
+        good = sum(self.copies_good)
+        value = 1 if good else 0
+        value |= min(good, 3) << 1
+        value |= int(self.coasted) << 3
+        value |= int(self.sync_missing) << 4
+        value |= int(self.cut_short) << 5
+        return value
+
+
+class ReadPath:
+    def __init__(self, stream, config=None):
+        self.bits = stream.bits
+        self.lock = stream.lock
+        self.defect = stream.defect
+        self.config = config or ReadConfig()
+        self.cycles = len(self.bits) // layout.CYCLE_BITS
+        self.mark_distances = self.correlate(layout.SECTOR_MARK)
+
+    def correlate(self, pattern):
+        # Hamming distance of the pattern to the window ending at each bit
+        size = len(pattern)
+        mask = (1 << size) - 1
+        target = 0
+        for bit in pattern:
+            target = (target << 1) | bit
+        window = 0
+        distances = [None] * len(self.bits)
+        for index, bit in enumerate(self.bits):
+            window = ((window << 1) | bit) & mask
+            if index >= size - 1:
+                distances[index] = (window ^ target).bit_count()
+        return distances
+
+    def distance(self, position, pattern):
+        if position < 0 or position + len(pattern) > len(self.bits):
+            raise StreamEnded(position)
+        return sum(1 for index, bit in enumerate(pattern) if self.bits[position + index] != bit)
+
+    def cycle_span(self, first_bit, end_bit):
+        return range(first_bit // layout.CYCLE_BITS, (end_bit - 1) // layout.CYCLE_BITS + 1)
+
+    def locked(self, first_bit, end_bit):
+        return all(self.lock[cycle] for cycle in self.cycle_span(first_bit, end_bit))
+
+    def clean(self, first_bit, end_bit):
+        return all(self.lock[cycle] and not self.defect[cycle] for cycle in self.cycle_span(first_bit, end_bit))
+
+    def mark_in_cycle(self, cycle, first_end=None, last_end=None):
+        # take the smallest distance of the cycle, the earliest of equals
+        best = None
+        for position in range(layout.CYCLE_BITS):
+            end = layout.CYCLE_BITS * cycle + position
+            if end >= len(self.bits):
+                raise StreamEnded(end)
+            if first_end is not None and not first_end <= end <= last_end:
+                continue
+            distance = self.mark_distances[end]
+            if distance is None or distance > self.config.mark_threshold:
+                continue
+            if best is None or distance < best[1]:
+                best = (end - len(layout.SECTOR_MARK) + 1, distance)
+        return best
+
+    def search(self, first_cycle):
+        for cycle in range(first_cycle, self.cycles):
+            found = self.mark_in_cycle(cycle)
+            if found:
+                return found
+        return None
+
+    def search_window(self, predicted):
+        window = self.config.window
+        size = len(layout.SECTOR_MARK)
+        first_end = layout.CYCLE_BITS * (predicted - window) + size - 1
+        last_end = layout.CYCLE_BITS * (predicted + window + 1) - 1 + size - 1
+        for cycle in range(first_end // layout.CYCLE_BITS, last_end // layout.CYCLE_BITS + 1):
+            found = self.mark_in_cycle(cycle, first_end, last_end)
+            if found:
+                return found, cycle
+        return None, last_end // layout.CYCLE_BITS
+
+    def run(self):
+        sectors = []
+        if not self.config.read_enable:
+            return sectors
+        tracking = False
+        misses = 0
+        search_from = 0
+        previous_cycle = None
+        while True:
+            try:
+                # find the next mark, or coast over a missed one
+                if not tracking:
+                    found = self.search(search_from)
+                    if found is None:
+                        break
+                    start, distance = found
+                    coasted = False
+                else:
+                    predicted = previous_cycle + self.config.sector_period
+                    found, closing_cycle = self.search_window(predicted)
+                    if found:
+                        start, distance = found
+                        coasted = False
+                        misses = 0
+                    elif misses + 1 > self.config.coast_limit:
+                        tracking = False
+                        misses = 0
+                        search_from = closing_cycle + 1
+                        continue
+                    else:
+                        misses += 1
+                        start, distance = layout.CYCLE_BITS * predicted, None
+                        coasted = True
+            except StreamEnded:
+                break
+
+            # read the sector, which must lie whole in the stream
+            try:
+                record = self.read_sector(start, coasted)
+            except StreamEnded as ended:
+                raise ValueError(f"the channel ends inside the sector that starts at bit {start}") from ended
+            record.mark_distance = distance
+            sectors.append(record)
+            tracking = True
+            previous_cycle = record.start_cycle
+        return sectors
+
+    def find(self, pattern, expected, reach, threshold):
+        for position in range(expected - reach, expected + reach + 1):
+            if self.distance(position, pattern) > threshold:
+                continue
+            if self.locked(position, position + len(pattern)):
+                return position
+        return None
+
+    def read_sector(self, start, coasted):
+        record = SectorRecord(start, coasted)
+        anchor, anchor_offset = start, 0
+        reach = layout.CYCLE_BITS * self.config.window + SYNC_REACH if coasted else SYNC_REACH
+
+        # find the three ID copies
+        for copy in range(layout.ID_COPIES):
+            nominal = layout.COPY_START + layout.COPY_BITS * copy
+            position = self.find(layout.ADDRESS_MARK, anchor + nominal - anchor_offset, reach,
+                                 ADDRESS_MARK_THRESHOLD)
+            record.address_marks.append(position)
+            if position is None:
+                record.copies_good.append(False)
+                continue
+            anchor, anchor_offset, reach = position, nominal, SYNC_REACH
+            first = position + len(layout.ADDRESS_MARK)
+            fields = rll.decode(self.bits[first:first + layout.ID_BITS])
+            good = crc.crc16(fields[:4]) == (fields[4] << 8 | fields[5])
+            record.copies_good.append(good)
+            if good and sum(record.copies_good) == 1:
+                record.id_fields = fields[:4]
+        record.words.append((KIND_START, record.id_word))
+
+        # find the data sync
+        record.sync = self.find(layout.DATA_SYNC, anchor + layout.SYNC_START - anchor_offset, reach,
+                                SYNC_THRESHOLD)
+        if record.sync is None:
+            record.sync_missing = True
+            record.words.append((KIND_END, record.status))
+            return record
+
+        # read the blocks, realigning at each resync
+        failures = 0
+        block_start = record.sync + len(layout.DATA_SYNC)
+        for block in range(layout.BLOCKS):
+            resync_found = True
+            resync_start = block_start
+            if block > 0:
+                expected = block_start + layout.BLOCK_BITS
+                offset = None
+                for trial in range(-RESYNC_REACH, RESYNC_REACH + 1):
+                    position = expected + trial
+                    if self.distance(position, layout.RESYNC) > RESYNC_THRESHOLD:
+                        continue
+                    if self.locked(position, position + layout.RESYNC_BITS):
+                        offset = trial
+                        break
+                record.resync_offsets.append(offset)
+                if offset is None:
+                    resync_found = False
+                    failures += 1
+                    block_start = expected + layout.RESYNC_BITS
+                    resync_start = expected
+                else:
+                    failures = 0
+                    resync_start = expected + offset
+                    block_start = resync_start + layout.RESYNC_BITS
+                if failures == CUT_LIMIT:
+                    record.cut_short = True
+                    break
+            else:
+                record.resync_offsets.append(0)
+
+            block_end = block_start + layout.BLOCK_BITS
+            if block_end > len(self.bits):
+                raise StreamEnded(block_end)
+            erased = not resync_found or not self.clean(resync_start, block_end)
+            data = rll.decode(self.bits[block_start:block_end])
+            record.block_starts.append(block_start)
+            record.erased.append(erased)
+            record.blocks.append(data)
+
+            # pack four bytes a word, lane j in bits 8j+7:8j
+            for word in range(WORDS_PER_BLOCK):
+                if erased:
+                    record.words.append((KIND_ERASED, 0))
+                    continue
+                value = 0
+                for lane in range(4):
+                    value |= data[4 * word + lane] << (8 * lane)
+                record.words.append((KIND_DATA, value))
+
+        record.words.append((KIND_END, record.status))
+        return record

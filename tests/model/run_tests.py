@@ -1,0 +1,391 @@
+#!/usr/bin/env python3
+# Reference model tests
+
+import contextlib
+import filecmp
+import functools
+import os
+import random
+import shutil
+import sys
+import tempfile
+
+# keep compiled files out of the source tree
+sys.dont_write_bytecode = True
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+import cases
+import channel as layout
+import core
+import crc
+import gf
+import rll
+import rs
+import scarba_model
+from read_path import KIND_DATA, KIND_END, KIND_ERASED, KIND_START, ReadConfig
+
+
+@contextlib.contextmanager
+def patched(module, name, value):
+    saved = getattr(module, name)
+    setattr(module, name, value)
+    try:
+        yield
+    finally:
+        setattr(module, name, saved)
+
+
+def patched_call(module, name, value, function):
+    def call(*arguments, **settings):
+        with patched(module, name, value):
+            return function(*arguments, **settings)
+    return call
+
+
+# CRC
+
+def check_crc(checksum):
+    assert checksum(b"123456789") == 0x29B1, "CRC-16/CCITT-FALSE check value"
+    assert checksum(layout.id_bytes(0x2A5C, 1, 7)) == 0, "a good ID copy leaves no remainder"
+
+
+# RLL(1,7)
+
+def check_rll_round_trip(codec):
+    encode, decode = codec
+    generator = random.Random(17)
+    for size in (6, 20):
+        for _ in range(2000):
+            data = [generator.randrange(256) for _ in range(size)]
+            bits = encode(data)
+            assert len(bits) == 12 * size, "field length"
+            assert decode(bits) == data, f"round trip of {data}"
+
+
+def check_rll_constraint(encode):
+    generator = random.Random(71)
+    for _ in range(2000):
+        block = encode([generator.randrange(256) for _ in range(20)])
+        assert rll.constraint_violation(block) is None, "d = 1, k = 7 inside a block"
+        joined = block + layout.RESYNC + encode([generator.randrange(256) for _ in range(20)])
+        assert rll.constraint_violation(joined, longest=9) is None, "d = 1 across a resync"
+    for data in ([0x00] * 20, [0xFF] * 20, [0x55] * 20, [0xAA] * 20, [0x88] * 20, [0x11] * 20):
+        assert rll.constraint_violation(encode(data)) is None, f"d = 1, k = 7 for {data[0]:02x}"
+
+
+def check_rll_sliding(decode):
+    assert decode([1, 1, 1, 1, 1, 0, 0, 1, 1, 0, 1, 1]) == [0x00], "words outside the table give 00"
+    assert decode([0, 0, 0, 0, 1, 0, 0, 1, 0, 0, 1, 0]) == [0x3F], "a leading 000 gives 00"
+    assert decode([1, 0, 1, 1, 0, 1, 0, 0, 1, 0, 1, 0]) == [0x0B], "the last word reads the basic table"
+    assert decode([1, 0, 0, 0, 0, 0, 0, 1, 0, 0, 0, 0]) == [0x19], "substitutions 00 01 and 10 01"
+    assert decode([0, 0, 1, 0, 0, 0, 1, 0, 1, 0, 0, 0]) == [0x80], "substitutions 10 00 and 00 00"
+
+
+# GF(2^8) and RS(120,104)
+
+def check_field(tables):
+    exponent, logarithm = tables
+    assert len(set(exponent[:gf.ORDER])) == gf.ORDER, "alpha = 2 is primitive"
+    assert exponent[8] == 0x1D, "alpha^8 = x^4 + x^3 + x^2 + 1"
+    for value in range(1, 256):
+        assert exponent[logarithm[value]] == value, "log and exp agree"
+
+
+def check_rs_encoder(encode):
+    generator = random.Random(5)
+    for power in range(rs.PARITY_LENGTH):
+        assert gf.evaluate(rs.GENERATOR, gf.alpha(power)) == 0, "g(alpha^i) = 0"
+    for _ in range(200):
+        data = [generator.randrange(256) for _ in range(rs.DATA_LENGTH)]
+        codeword = encode(data)
+        assert codeword[:rs.DATA_LENGTH] == data, "data in blocks 0 to 103"
+        assert rs.syndromes(codeword) == [0] * rs.PARITY_LENGTH, "zero syndromes"
+
+    # block k carries the coefficient of x^(119 - k)
+    word = [0] * rs.LENGTH
+    word[7] = 0x5A
+    syndrome = rs.syndromes(word)
+    assert syndrome[0] == 0x5A and syndrome[1] == gf.mul(0x5A, gf.alpha(112)), "position of block 7"
+
+
+def damage(generator, codeword, errors, erasures):
+    positions = generator.sample(range(rs.LENGTH), errors + erasures)
+    received = list(codeword)
+    for block in positions[:erasures]:
+        received[block] = 0
+    for block in positions[erasures:]:
+        received[block] ^= generator.randrange(1, 256)
+    return received, sorted(positions[:erasures])
+
+
+def check_rs_within_limit(decode):
+    generator = random.Random(29)
+    patterns = [(8, 0), (0, 16), (7, 1), (4, 7), (1, 14), (0, 15), (3, 9), (5, 5), (0, 0), (6, 3)]
+    for errors, erasures in patterns:
+        for _ in range(150):
+            codeword = rs.encode([generator.randrange(256) for _ in range(rs.DATA_LENGTH)])
+            received, erased = damage(generator, codeword, errors, erasures)
+            result = decode(received, erased)
+            assert result.correctable, f"e = {errors}, f = {erasures} must be corrected"
+            assert result.codeword == codeword, f"e = {errors}, f = {erasures} corrected wrongly"
+            assert result.locator_degree == errors + erasures, "deg Lambda = e + f"
+
+
+def check_rs_beyond_limit(decode):
+    generator = random.Random(31)
+    codeword = rs.encode([generator.randrange(256) for _ in range(rs.DATA_LENGTH)])
+    received, erased = damage(generator, codeword, 0, 17)
+    assert not decode(received, erased).correctable, "f = 17 is uncorrectable"
+
+    # f = 15 plus one error must never be corrected
+    for trial in range(2000):
+        codeword = rs.encode([generator.randrange(256) for _ in range(rs.DATA_LENGTH)])
+        received, erased = damage(generator, codeword, 1, 15)
+        assert not decode(received, erased).correctable, f"f = 15 plus one error, trial {trial}"
+
+    # beyond the limit the output is flagged, or else a codeword within reach
+    for errors, erasures in ((9, 0), (1, 16), (2, 13), (8, 1)):
+        for _ in range(100):
+            codeword = rs.encode([generator.randrange(256) for _ in range(rs.DATA_LENGTH)])
+            received, erased = damage(generator, codeword, errors, erasures)
+            result = decode(received, erased)
+            if result.correctable:
+                assert rs.syndromes(result.codeword) == [0] * rs.PARITY_LENGTH, "a correction gives a codeword"
+                changed = sum(1 for a, b in zip(result.codeword, received) if a != b)
+                assert changed <= result.locator_degree, "no more changes than deg Lambda"
+
+
+def check_root_count_statistic(decode_roots_only):
+    generator = random.Random(37)
+    trials = 2000
+    accepted = 0
+    for _ in range(trials):
+        codeword = rs.encode([generator.randrange(256) for _ in range(rs.DATA_LENGTH)])
+        received, erased = damage(generator, codeword, 1, 15)
+        result = decode_roots_only(received, erased)
+        accepted += result.correctable and result.codeword != codeword
+    rate = accepted / trials
+    print(f"    root count alone miscorrects f = 15 plus one error in {100 * rate:.1f}% "
+          f"(about 105 / 255 = 41.2% expected)", flush=True)
+    assert 0.37 < rate < 0.46, "miscorrection rate of the root count check alone"
+
+
+# Channel and read path
+
+def one_sector_stream(phase, plan=None, reverse_bits=False):
+    writer = layout.ChannelWriter(layout.CYCLE_BITS * cases.IDLE_CYCLES + phase)
+    image = writer.add(plan or layout.SectorPlan(seed=100 + phase, number=phase))
+    stream = writer.finish()
+    if reverse_bits:
+        size = layout.CYCLE_BITS
+        stream.bits = [bit for cycle in range(stream.cycles) for bit in stream.bits[size * cycle:size * cycle + size][::-1]]
+    return stream, image
+
+
+def check_sector_round_trip(make_stream):
+    for phase in range(layout.CYCLE_BITS):
+        stream, image = make_stream(phase)
+        prediction = scarba_model.predict(stream)
+        assert len(prediction.sectors) == 1, f"one sector at phase {phase}"
+        record, result = prediction.sectors[0], prediction.results[0]
+        assert record.start == image.start and record.phase == phase, "mark position and phase"
+
+        # rd_fifo words
+        fifo = prediction.fifo
+        assert len(fifo) == 602, "start, 600 words, end"
+        assert fifo[0] == (KIND_START, 0x01230000 | phase), "start word carries the ID"
+        assert fifo[-1] == (KIND_END, 0b0111), "end word: id_valid and three good copies"
+        for word in range(600):
+            expected = sum(image.received[4 * word + lane] << (8 * lane) for lane in range(4))
+            assert fifo[1 + word] == (KIND_DATA, expected), f"data word {word}"
+
+        # bus burst
+        bus = prediction.bus
+        assert len(bus) == core.BURST_WORDS and bus[0] == 0x2300 | phase, "header"
+        for word in range(core.BURST_DATA_WORDS):
+            assert bus[1 + word] == (image.data[2 * word] << 8) | image.data[2 * word + 1], f"bus word {word + 1}"
+        assert bus[-1] == 0x8000, "trailer of a clean sector"
+
+
+def sector_summary(prediction, index):
+    record, result = prediction.sectors[index], prediction.results[index]
+    return dict(erased=[block for block, erased in enumerate(result.erasure_map) if erased],
+                offsets={block: offset for block, offset in enumerate(record.resync_offsets) if offset != 0},
+                copies=record.copies_good, cut=record.cut_short, missing=record.sync_missing,
+                words=len(record.words), uncorrectable=len(result.uncorrectable))
+
+
+IMPAIRMENTS = [
+    ("rd_defect in block 7", dict(defect_blocks=[7]), dict(erased=[7], offsets={})),
+    ("rd_lock low in block 64", dict(unlocked_blocks=[64]), dict(erased=[64], offsets={})),
+    ("damaged resync before block 33", dict(broken_resyncs=[33]), dict(erased=[33], offsets={33: None})),
+    ("slips of +3 and -2", dict(slips=[(12, 40, 3), (90, 7, -2)]), dict(erased=[], offsets={13: 3, 91: -2})),
+    ("slip of 4 in block 116", dict(slips=[(116, 30, 4)]),
+     dict(erased=[117, 118, 119], offsets={117: None, 118: None, 119: None})),
+    ("cut at block 40", dict(cut_at=40), dict(erased=list(range(40, 120)), cut=True, words=282)),
+    ("cut at block 104", dict(cut_at=104), dict(erased=list(range(104, 120)), cut=False, words=602)),
+    ("missing data sync", dict(sync_damaged=True), dict(erased=list(range(120)), missing=True, words=2)),
+    ("bad CRC in copy 2", dict(crc_damaged=[1]), dict(copies=[True, False, True])),
+    ("missing AM 1 and 2", dict(address_mark_damaged=[0, 1]), dict(copies=[False, False, True])),
+]
+
+
+def check_impairments(strip):
+    for name, settings, expected in IMPAIRMENTS:
+        plan = layout.SectorPlan(seed=300, number=9, **({} if strip else settings))
+        stream, _ = one_sector_stream(2, plan)
+        summary = sector_summary(scarba_model.predict(stream), 0)
+        found = {key: summary[key] for key in expected}
+        assert found == expected, f"{name}: expected {expected}, model gives {found}"
+
+
+def coasting_stream(drifts, damaged):
+    writer = layout.ChannelWriter(layout.CYCLE_BITS * cases.IDLE_CYCLES + 1)
+    for index, drift in enumerate(drifts):
+        writer.add(layout.SectorPlan(seed=400 + index, number=index, drift=drift, mark_damaged=index in damaged))
+    return writer.finish()
+
+
+def check_flywheel(config):
+    # a mark 4 cycles late is found, one 5 cycles late is coasted
+    stream = coasting_stream([24, 0], set())
+    sectors = scarba_model.predict(stream, config).sectors
+    assert [sector.coasted for sector in sectors] == [False, False], "mark 4 cycles late is in the window"
+    stream = coasting_stream([30, 0], set())
+    sectors = scarba_model.predict(stream, config).sectors
+    assert [sector.coasted for sector in sectors] == [False, True], "mark 5 cycles late is coasted"
+
+    # two misses coast, the third returns to search and the next mark is found there
+    stream = coasting_stream([5, 0, 0, 0, 0, 0], {1, 2, 3})
+    prediction = scarba_model.predict(stream, config)
+    coasted = [sector.coasted for sector in prediction.sectors]
+    assert coasted == [False, True, True, False, False], f"coast limit: {coasted}"
+    assert [sector.id_fields[3] for sector in prediction.sectors] == [0, 1, 2, 4, 5], "sector numbers"
+    assert prediction.results[1].trailer == 0x8400 and prediction.results[1].uncorrectable == [], "coasted sector read"
+    assert prediction.registers["MARKS_MISSED"] == 2 and prediction.registers["SECTORS_READ"] == 5
+
+
+def check_receive_writer(writer_class):
+    writer = writer_class()
+    data = [(KIND_DATA, 0x11223344)] * 10 + [(KIND_ERASED, 0)] * 5
+    writer.receive([(KIND_DATA, 1), (KIND_END, 1)])
+    writer.receive([(KIND_START, 0x01020304)] + data + [(KIND_START, 0x05060708)] + data * 40 + [(KIND_END, 0b0111)])
+    assert len(writer.results) == 2, "two sectors closed, words outside a sector discarded"
+    first, second = writer.results
+    assert first.filled_at_start and first.trailer & 0x1000, "a new start closes the open sector as cut short"
+    assert first.erased_blocks == 118 and first.trailer & 0x1F == 31, "filled words are erased, f saturates"
+    assert second.erased_blocks == 40 and second.header == 0x0608, "header: track low and sector number"
+    assert second.words[0] == 0x11223344 and second.words[10] == 0, "lanes and erased words"
+
+
+# Case files
+
+def check_case_files(folder):
+    for name in cases.CASES:
+        stream, images, expectations, prediction = cases.build(name)
+        cases.check(name, images, expectations, prediction)
+    with tempfile.TemporaryDirectory(dir=os.path.join(ROOT, "build", "model")) as fresh:
+        cases.write_all(fresh)
+        for name in cases.CASES:
+            for file in ("channel.hex", "expected.hex", "length.hex", "status.hex"):
+                assert filecmp.cmp(os.path.join(fresh, name, file), os.path.join(folder, name, file), shallow=False), \
+                    f"tests/cases/{name}/{file} differs from the generator's output"
+
+
+def broken_case_folder():
+    # copy the cases and change one expected word
+    target = os.path.join(ROOT, "build", "model", "broken_cases")
+    shutil.rmtree(target, ignore_errors=True)
+    shutil.copytree(os.path.join(ROOT, "tests", "cases"), target)
+    path = os.path.join(target, "coast", "expected.hex")
+    lines = open(path).read().splitlines()
+    lines[1500] = f"{int(lines[1500], 16) ^ 0x0100:04x}"
+    open(path, "w").write("\n".join(lines) + "\n")
+    return target
+
+
+def check_case_expectations(table):
+    for name in table:
+        stream, images, _, prediction = cases.build(name)
+        cases.check(name, images, [expected for _, expected in table[name][1]], prediction)
+
+
+def wrong_expectations():
+    table = dict(cases.CASES)
+    phase, plans = table["limit"]
+    plan, expected = plans[1]
+    table["limit"] = (phase, [plans[0], (plan, dict(expected, erased=15)), plans[2]])
+    return {"limit": table["limit"]}
+
+
+class UnfilledCore(core.Core):
+    def receive(self, words):
+        for word in words:
+            if word[0] == KIND_START and self.open is not None:
+                continue
+            super().receive([word])
+
+
+CHECKS = [
+    ("CRC-16 check value", check_crc, crc.crc16, functools.partial(crc.crc16, value=0)),
+    ("RLL round trip", check_rll_round_trip, (rll.encode, rll.decode),
+     (rll.encode, patched_call(rll, "DECODE_BASIC", {(1, 0, 1): 1, (1, 0, 0): 0, (0, 0, 1): 2, (0, 1, 0): 3},
+                               rll.decode))),
+    ("RLL d = 1, k = 7", check_rll_constraint, rll.encode, patched_call(rll, "SUBSTITUTION", {}, rll.encode)),
+    ("RLL sliding-block rules", check_rll_sliding, rll.decode,
+     lambda bits: rll.decode(bits[3:] + bits[:3])),
+    ("GF(2^8) tables", check_field, (gf.EXP, gf.LOG), gf.build_tables(0x11B)),
+    ("RS encoder", check_rs_encoder, rs.encode, lambda data: rs.encode(data)[:104] + rs.encode(data)[:103:-1]),
+    ("RS within the limit", check_rs_within_limit, rs.decode, lambda received, erased: rs.decode(received, erased[1:])),
+    ("RS beyond the limit", check_rs_beyond_limit, rs.decode,
+     functools.partial(rs.decode, rules=("roots", "length"))),
+    ("root count alone, f = 15 plus one error", check_root_count_statistic,
+     functools.partial(rs.decode, rules=("roots",)), rs.decode),
+    ("sector round trip, phases 0 to 5", check_sector_round_trip, one_sector_stream,
+     functools.partial(one_sector_stream, reverse_bits=True)),
+    ("impairments", check_impairments, False, True),
+    ("flywheel window and coast limit", check_flywheel, ReadConfig(), ReadConfig(coast_limit=3)),
+    ("receive writer", check_receive_writer, core.Core, UnfilledCore),
+    ("case expectations", check_case_expectations, cases.CASES, None),
+    ("case files current", check_case_files, os.path.join(ROOT, "tests", "cases"), None),
+]
+
+
+def main():
+    os.makedirs(os.path.join(ROOT, "build", "model"), exist_ok=True)
+    failures = 0
+    for name, function, good, broken in CHECKS:
+        print(f"{name}: running", flush=True)
+        if name == "case expectations":
+            broken = wrong_expectations()
+        if name == "case files current":
+            broken = broken_case_folder()
+
+        # run on the real subject, which must pass
+        try:
+            function(good)
+            print(f"{name}: pass", flush=True)
+        except Exception as error:
+            failures += 1
+            print(f"{name}: FAIL {type(error).__name__}: {error}", flush=True)
+            continue
+
+        # run on the broken subject, which must fail
+        try:
+            function(broken)
+            failures += 1
+            print(f"{name}: FAIL, the broken input passed too", flush=True)
+        except AssertionError as error:
+            print(f"{name}: broken input caught ({error})", flush=True)
+        except Exception as error:
+            failures += 1
+            print(f"{name}: FAIL, the broken input raised {type(error).__name__}: {error}", flush=True)
+
+    print(f"model tests: {len(CHECKS) - failures} of {len(CHECKS)} pass", flush=True)
+    print("MODEL TESTS PASS" if failures == 0 else "MODEL TESTS FAIL", flush=True)
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
