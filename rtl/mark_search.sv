@@ -1,0 +1,152 @@
+// Sector mark search
+module mark_search (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic [5:0]      rd_data,
+  input  logic            rd_lock,
+  input  logic            rd_defect,
+  input  logic [5:0]      cfg_mark_threshold,
+  input  logic [1:0]      search_mode,
+  output logic [16:0]     stream_bits,
+  output logic            input_lock,
+  output logic            input_defect,
+  output logic [5:0][5:0] distance,
+  output logic [1:0]      distance_mode,
+  output logic            mark_found,
+  output logic [2:0]      mark_align
+);
+
+  localparam logic [1:0] MODE_SM = 2'd0;
+  localparam logic [1:0] MODE_AM = 2'd1;
+  localparam logic [1:0] MODE_DS = 2'd2;
+  localparam logic [1:0] MODE_RS = 2'd3;
+
+  localparam logic [47:0] SM_PATTERN = 48'b010000000001000001000000000010100000010000000000;
+  localparam logic [47:0] DS_PATTERN = 48'b010010100000000100000100000000100000100000000000;
+  localparam logic [23:0] AM_PATTERN = 24'b010100000000100000000000;
+  localparam logic [23:0] RS_PATTERN = 24'b010100000000010000000010;
+
+  logic [5:0]  input_data;
+  logic [46:0] history;
+  logic [52:0] bits;
+  logic [47:0] pattern;
+  logic [47:0] compare_mask;
+  logic [5:0][5:0] distance_next;
+  logic        distance_valid;
+  logic [3:0]  fill;
+  logic        best_found;
+  logic [5:0]  best_distance;
+  logic [2:0]  best_align;
+
+  // Count the ones of a 48-bit vector as an adder tree
+  function automatic logic [5:0] count_ones(input logic [47:0] value);
+    logic [15:0][1:0] level1;
+    logic [7:0][2:0]  level2;
+    logic [3:0][3:0]  level3;
+    logic [1:0][4:0]  level4;
+    for (int i = 0; i < 16; i++) begin
+      level1[i] = {1'b0, value[3*i]} + {1'b0, value[3*i+1]} + {1'b0, value[3*i+2]};
+    end
+    for (int i = 0; i < 8; i++) begin
+      level2[i] = {1'b0, level1[2*i]} + {1'b0, level1[2*i+1]};
+    end
+    for (int i = 0; i < 4; i++) begin
+      level3[i] = {1'b0, level2[2*i]} + {1'b0, level2[2*i+1]};
+    end
+    for (int i = 0; i < 2; i++) begin
+      level4[i] = {1'b0, level3[2*i]} + {1'b0, level3[2*i+1]};
+    end
+    return {1'b0, level4[0]} + {1'b0, level4[1]};
+  endfunction
+
+  // Register the pad inputs
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      input_data <= '0;
+      input_lock <= 1'b0;
+      input_defect <= 1'b0;
+      history <= '0;
+    end else begin
+      input_data <= rd_data;
+      input_lock <= rd_lock;
+      input_defect <= rd_defect;
+      history <= {history[40:0], input_data};
+    end
+  end
+
+  // Bit j is the j-th newest channel bit
+  assign bits = {history, input_data};
+  assign stream_bits = bits[19:3];
+
+  // Select the pattern searched in this cycle. Sync detection borrows the
+  // correlator while one of its windows is open, so no mark is found then.
+  always_comb begin
+    compare_mask = '1;
+    case (search_mode)
+      MODE_AM: begin
+        pattern = {24'd0, AM_PATTERN};
+        compare_mask = {24'd0, 24'hFFFFFF};
+      end
+      MODE_DS: begin
+        pattern = DS_PATTERN;
+      end
+      MODE_RS: begin
+        pattern = {24'd0, RS_PATTERN};
+        compare_mask = {24'd0, 24'hFFFFFF};
+      end
+      default: begin
+        pattern = SM_PATTERN;
+      end
+    endcase
+  end
+
+  // Correlate at the six alignments, last bit at position x of the cycle
+  always_comb begin
+    for (int x = 0; x < 6; x++) begin
+      distance_next[x] = count_ones((bits[52-x -: 48] ^ pattern) & compare_mask);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      distance <= '0;
+      distance_mode <= MODE_SM;
+      distance_valid <= 1'b0;
+      fill <= '0;
+    end else begin
+      distance <= distance_next;
+      distance_mode <= search_mode;
+
+      // Judge no window until all 53 bits have come from the pads, so a cleared history never passes a high threshold
+      if (fill != 4'd9) begin
+        fill <= fill + 4'd1;
+      end
+      distance_valid <= fill == 4'd9;
+    end
+  end
+
+  // Pick the smallest distance under the threshold, earliest on a tie
+  always_comb begin
+    best_found = 1'b0;
+    best_distance = '0;
+    best_align = '0;
+    for (int x = 0; x < 6; x++) begin
+      if (distance[x] <= cfg_mark_threshold && (!best_found || distance[x] < best_distance)) begin
+        best_found = 1'b1;
+        best_distance = distance[x];
+        best_align = 3'(x);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mark_found <= 1'b0;
+      mark_align <= '0;
+    end else begin
+      mark_found <= best_found && distance_valid && distance_mode == MODE_SM;
+      mark_align <= best_align;
+    end
+  end
+
+endmodule
