@@ -115,7 +115,12 @@ bench run (``+test=NAME``) or the sign-off or flow run that covers the row.
        but the corrector takes 128 port cycles. Arbitrated per buffer,
        the next group's 120 reads stall and groups start 252 cycles apart,
        4 short of the limit. A run at e = 8 never shows it.
-     - Arbitration per macro. The workload includes a sector with f = 16
+     - Arbitration per macro. Arbitration per macro alone still left
+       groups 254 cycles apart in the core unit bench, because a cluster's
+       128 correction cycles overlap the next group's reads through the
+       same macro. A correction in an erased block is therefore a single
+       masked write (the stored byte is zero), so a codeword uses at most
+       2e + f <= 16 port cycles. The workload includes a sector with f = 16
        in clustered blocks.
      - bench ``workload``: FIGURE group_cycles over the e = 8 and f = 16
        sectors, against 256

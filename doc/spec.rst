@@ -196,8 +196,10 @@ and mark search accepts a mark only within WINDOW cycles (4 after reset)
 either side of the prediction. A mark found in the window starts the next
 sector at its own position and clears the miss count. If the window closes
 without a mark, the sector is coasted: it starts at the predicted position
-with an unknown phase, rd_sector pulses at the prediction as for a found
-mark, and the miss count rises by one. When the miss count would exceed
+with an unknown phase, and the miss count rises by one. rd_sector pulses
+when the window closes, WINDOW cycles after the prediction, because only
+then is the mark known to be missing. rd_gate and rd_acq of a coasted
+sector count from the predicted position. When the miss count would exceed
 COAST_LIMIT (2 after reset), the flywheel returns to SEARCH instead, and no
 sector starts. While CONTROL.read_enable is low the flywheel stays in SEARCH
 and no sector starts.
@@ -290,9 +292,11 @@ Crossing to the core
 
 rd_fifo holds eight words of 34 bits. The write and read pointers cross as
 Gray codes through two-stage synchronizers, and the read side takes a word
-only when the synchronized write pointer shows it. The read path writes a
-word at most every eight rd_clk cycles, and the core drains it at once, so
-the FIFO never fills in operation. A word offered while the FIFO is full or
+only when the synchronized write pointer shows it. The core drains a word
+every cycle, so the FIFO never fills in operation. The packer holds a block's five words
+until the block ends, since a defect in its last cycle still erases it, and
+then writes them and any end word back to back: at most six words in six
+cycles, once in every 44. A word offered while the FIFO is full or
 in reset is dropped and counted in the read path's status.
 
 Core
@@ -335,7 +339,8 @@ solver, per codeword: 2(16 - f) iterations,      at most 208 a group
 Chien search and Forney, per codeword: 120 /     at most 140 a group
 CHIEN_LANES, one stall for each extra root in
 a cycle, 4 of pipeline
-corrections: a read and a write each             at most 128 port cycles
+corrections: a read and a write each, a write   at most 64 port cycles
+alone in an erased block
 ================================================ =========================
 
 The erasure locator takes 2f cycles once a sector. syndrome is
@@ -355,7 +360,11 @@ The corrector keeps a list of up to 16 corrections for each of two
 codewords. When the search of a codeword ends correctable, each correction
 is written as a read of the word, an exclusive-or of the error value into
 its lane and a write with only that lane's byte mask, so two corrections in
-one word never overwrite each other and their order is free. Only the
+one word never overwrite each other and their order is free. A correction in
+an erased block is a single masked write of the value, because the stored
+byte is zero. A codeword then takes at most 2e + f <= 16 port cycles, so a
+group takes at most 64 of the correcting buffer's cycles for corrections,
+not 128. A correction whose value is zero writes nothing. Only the
 syndrome reads and the corrector share the correcting buffer. They are
 arbitrated per macro: the corrector wins, and the syndrome unit stalls only
 when both want the same macro.

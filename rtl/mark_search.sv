@@ -62,10 +62,10 @@ module mark_search (
   // Register the pad inputs
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      input_data <= '0;
+      input_data <= '1;
       input_lock <= 1'b0;
       input_defect <= 1'b0;
-      history <= '0;
+      history <= '1;
     end else begin
       input_data <= rd_data;
       input_lock <= rd_lock;
@@ -117,11 +117,13 @@ module mark_search (
       distance <= distance_next;
       distance_mode <= search_mode;
 
-      // Judge no window until all 53 bits have come from the pads, so a cleared history never passes a high threshold
-      if (fill != 4'd9) begin
+      // Judge no window before the first distance from the pads. The history clears to ones, which no
+      // pattern resembles, so only a window whose newer bits carry a real mark can pass, and a mark can
+      // be found from the first cycle after reset.
+      if (fill != 4'd2) begin
         fill <= fill + 4'd1;
       end
-      distance_valid <= fill == 4'd9;
+      distance_valid <= fill == 4'd2;
     end
   end
 

@@ -1,6 +1,6 @@
 // Decoder core
 module scarba_core #(
-  parameter int CHIEN_LANES = 8
+  parameter int CHIEN_LANES = 4
 ) (
   input  logic        core_clk,
   input  logic        rst_n,
@@ -386,6 +386,7 @@ module scarba_core #(
     .cw_done           (cw_done),
     .cw_uncorrectable  (cw_uncorrectable),
     .list_ready        (list_ready),
+    .erasure_map       (erasure_map),
     .correct_busy      (correct_busy),
     .correct_request   (correct_request),
     .correct_write     (correct_write),

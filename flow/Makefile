@@ -1,0 +1,87 @@
+# Physical flow of scarba_chip
+# Run from the repository root through 'make -C flow TARGET'. Every path below is relative to the
+# root, and every output lands in build/flow.
+
+ROOT := ..
+BUILD_DIR := build/flow
+FLOW_THREADS ?= 8
+
+# RTL files from design.json, or every file in rtl/ until it exists
+RTL_FILES ?= $(shell cd $(ROOT) && if [ -f design.json ]; then \
+  python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'; \
+  else ls rtl/*.sv; fi)
+
+export BUILD_DIR FLOW_THREADS RTL_FILES
+export SDC_FILE := flow/scarba_func.sdc
+
+OPENROAD := openroad -exit -no_splash
+LOGS := $(BUILD_DIR)/logs
+OUT := $(ROOT)/$(BUILD_DIR)
+
+# Run a stage, keep its log and time, and stop on a Tcl error
+define stage
+	@mkdir -p $(ROOT)/$(LOGS) $(ROOT)/$(BUILD_DIR)/reports
+	@echo "flow: $(1)"
+	cd $(ROOT) && /usr/bin/time -f "$(1) %e s, %M KB" -o $(LOGS)/$(1).time \
+	  $(OPENROAD) -log $(LOGS)/$(1).log flow/$(1).tcl > $(LOGS)/$(1).out \
+	  || (grep -E "Error|ERROR" $(OUT)/logs/$(1).out; exit 1)
+	@grep "^$(1):" $(OUT)/logs/$(1).log || true
+	@cat $(OUT)/logs/$(1).time
+endef
+
+.PHONY: all synth floorplan scan pdn place groute constraints check-floorplan check-negative clean
+
+all: groute constraints check-floorplan
+
+synth: $(OUT)/synth.v
+floorplan: $(OUT)/floorplan.odb
+scan: $(OUT)/scan.odb
+pdn: $(OUT)/pdn.odb
+place: $(OUT)/place.odb
+groute: $(OUT)/groute.odb
+
+$(OUT)/synth.v: synth.tcl $(addprefix $(ROOT)/,$(RTL_FILES))
+	@mkdir -p $(ROOT)/$(LOGS) $(ROOT)/$(BUILD_DIR)/reports
+	@echo "flow: synth"
+	cd $(ROOT) && /usr/bin/time -f "synth %e s, %M KB" -o $(LOGS)/synth.time \
+	  yosys -c flow/synth.tcl > $(LOGS)/synth.log
+	@cat $(OUT)/logs/synth.time
+	@cat $(OUT)/reports/synth_cells.txt
+
+$(OUT)/floorplan.odb: floorplan.tcl setup.tcl scarba_func.sdc $(OUT)/synth.v
+	$(call stage,floorplan)
+
+$(OUT)/scan.odb: scan.tcl $(OUT)/floorplan.odb
+	$(call stage,scan)
+
+$(OUT)/pdn.odb: pdn.tcl checks.tcl $(OUT)/scan.odb
+	$(call stage,pdn)
+
+$(OUT)/place.odb: place.tcl scan_stitch.tcl report.tcl checks.tcl $(OUT)/pdn.odb
+	$(call stage,place)
+	@cat $(OUT)/reports/place_summary.txt
+
+$(OUT)/groute.odb: groute.tcl report.tcl $(OUT)/place.odb
+	$(call stage,groute)
+	@grep -A9 "GRT-0096" $(OUT)/logs/groute.log
+	@cat $(OUT)/reports/groute_summary.txt
+
+# Read both modes on the placed design and fail on anything check_setup finds
+constraints: $(OUT)/place.odb scarba_func.sdc scarba_shift.sdc
+	@for mode in func shift; do \
+	  echo "flow: constraints $$mode"; \
+	  (cd $(ROOT) && SDC_FILE=flow/scarba_$$mode.sdc $(OPENROAD) -log $(LOGS)/constraints_$$mode.log \
+	    flow/check_constraints.tcl > /dev/null) || exit 1; \
+	  grep "^constraints:" $(OUT)/logs/constraints_$$mode.log; \
+	done
+
+# Hold the placed design to the floorplan and scan targets
+check-floorplan: $(OUT)/place.odb
+	cd $(ROOT) && CHECK_ODB=$(BUILD_DIR)/place.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# Show that each flow check fails on a damaged copy
+check-negative: $(OUT)/place.odb
+	cd $(ROOT) && $(OPENROAD) -log $(LOGS)/negative.log flow/negative.tcl
+
+clean:
+	rm -rf $(OUT)/*.odb $(OUT)/synth.v $(OUT)/reports $(OUT)/logs $(OUT)/negative

@@ -1,0 +1,270 @@
+# Placement of scarba_chip
+source flow/setup.tcl
+source flow/checks.tcl
+
+read_db $build/pdn.odb
+read_constraints
+
+# Find the middle macro row
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set middle_bottom [$core yMax]
+set middle_top [$core yMin]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock] && [$box yMin] > [$core yMin] && [$box yMax] < [$core yMax]} {
+    set middle_bottom [expr {min($middle_bottom, [$box yMin])}]
+    set middle_top [expr {max($middle_top, [$box yMax])}]
+  }
+}
+
+# Place globally
+# The target density spreads cells at about the planned utilization, so that spare cells, decap,
+# the clock tree and repair buffers find room later. Placement is not timing driven: its
+# rebuffering stops OpenSTA on an assertion (RequiredCmp::requiredsSave) on this design, with one
+# thread or eight.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+global_placement -density 0.62 -pad_left 1 -pad_right 1
+
+# Move each unit to its band and spread again
+# Left alone, the placer mixes the decoder and the read path across the middle macro row, and about
+# 750 nets then cross that row, more than its channels hold. Every cell carries its unit in its
+# name, so a decoder cell found below the row, or a read-side cell above it, is mirrored across the
+# row into its own band, and incremental placement then spreads the bands again. The receive writer
+# joins the decoder side, because its 34-bit word from rd_fifo crosses the row on fewer wires than
+# its buses to the buffer control. Shared units stay where the placer put them.
+set bands {
+  north {^u_core\.u_(syndrome|bm_solver|chien_forney|corrector|spi_regs)\. ^u_core\.u_buffer_ctl\.u_receive_writer\.
+    ^u_core\.u_buffer_ctl\.g_buffer\[\d\]\.g_bank\[[01]\]}
+  south {^u_core\.u_(read_path|rd_fifo|ob_streamer)\. ^u_core\.u_buffer_ctl\.g_buffer\[\d\]\.g_bank\[2\]}
+}
+set halo [expr {round($halo_edge * $dbu)}]
+set moved 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isCore]} {
+    continue
+  }
+  set name [string map {\\ {}} [$inst getName]]
+  set band ""
+  dict for {candidate patterns} $bands {
+    foreach pattern $patterns {
+      if {[regexp $pattern $name]} {
+        set band $candidate
+      }
+    }
+  }
+  lassign [$inst getLocation] x y
+  if {$band eq "north" && $y < $middle_bottom} {
+    set y [expr {min($middle_top + $halo + ($middle_bottom - $y), [$core yMax] - 2 * $halo)}]
+  } elseif {$band eq "south" && $y > $middle_top} {
+    set y [expr {max($middle_bottom - $halo - ($y - $middle_top), [$core yMin] + 2 * $halo)}]
+  } else {
+    continue
+  }
+  $inst setLocation $x $y
+  incr moved
+}
+puts "place: moved $moved cells into their bands"
+global_placement -skip_initial_place -density 0.62 -pad_left 1 -pad_right 1
+
+# Count the nets that cross the middle macro row
+set crossing 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set above 0
+  set below 0
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      set box [[$iterm getInst] getBBox]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {$y > $middle_top} {
+      set above 1
+    } elseif {$y < $middle_bottom} {
+      set below 1
+    }
+  }
+  incr crossing [expr {$above && $below}]
+}
+puts "place: $crossing nets cross the middle macro row"
+
+# Place the port registers beside their pads
+# The read channel's input and output registers and the bus registers stand at their pads, and the
+# bus clock gate beside the ob_clk pad, so that the forwarded clock and the data leave matched
+# flops over matched wires. A spot inside a macro halo moves along the core edge out of it.
+proc place_beside_pad {inst pad offset} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set box [$pad getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2 + $offset}]
+  set width [[$inst getMaster] getWidth]
+  if {[$box xMin] > [$core xMax]} {
+    set x [expr {[$core xMax] - $width - round(2.0 * $dbu)}]
+  } else {
+    set x [expr {[$core xMin] + round(2.0 * $dbu)}]
+  }
+  foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+      continue
+    }
+    set keep [$macro getBBox]
+    set low [expr {[$keep yMin] - round(($::halo_edge + 4.0) * $dbu)}]
+    set high [expr {[$keep yMax] + round(($::halo_edge + 4.0) * $dbu)}]
+    if {$x + $width > [$keep xMin] - round($::halo_side * $dbu) && $x < [$keep xMax] + round($::halo_side * $dbu) \
+        && $y > $low && $y < $high} {
+      set y [expr {$y - $low < $high - $y ? $low : $high}]
+    }
+  }
+  $inst setLocation $x [expr {max([$core yMin], min($y, [$core yMax] - round(4.0 * $dbu)))}]
+}
+
+set port_pads {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_pad_(rd_data_\d|rd_lock|rd_defect|rd_gate|rd_acq|rd_sector|ob_data_\d+|ob_clk)$} [$inst getName]]} {
+    lappend port_pads [$inst getName]
+  }
+}
+set bus_flops {}
+set port_flops 0
+foreach pad_name $port_pads {
+  set pad [$block findInst $pad_name]
+  set offset 0
+  foreach pin {p2c c2p} {
+    set iterm [$pad findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+        continue
+      }
+      place_beside_pad $inst $pad $offset
+      set offset [expr {$offset + round(4.0 * $dbu)}]
+      incr port_flops
+      if {[string match u_pad_ob_* $pad_name]} {
+        lappend bus_flops [$inst getName]
+      }
+      if {$pad_name eq "u_pad_ob_clk"} {
+        set toggle_flop [$inst getName]
+      }
+    }
+  }
+}
+place_beside_pad [$block findInst u_core.u_ob_streamer.u_bus_clock_gate.u_cell] [$block findInst u_pad_ob_clk] \
+  [expr {round(-4.0 * $dbu)}]
+puts "place: $port_flops port registers beside their pads, [llength $bus_flops] on the bus"
+if {[llength $bus_flops] != 17} {
+  error "place: found [llength $bus_flops] of 17 bus registers"
+}
+
+# Stitch the scan chains
+source flow/scan_stitch.tcl
+
+# Give every tied pin a tie cell of its own beside it
+repair_tie_fanout sg13g2_tiehi/L_HI
+repair_tie_fanout sg13g2_tielo/L_LO
+
+# Time the bus clocks through their registers
+# With ideal edges at ob_clk the bus would show a miss of about 5 ns that the layout does not have,
+# and repair would chase it.
+set_propagated_clock [get_clocks {ob_clk_div ob_clk}]
+
+# Keep repair off the bus launch
+# The forwarded clock and the data must see the same cells from the gate to the pads, so the nets
+# from the bus flops to their pads are left unbuffered. The flops themselves stay free, because
+# repair must still buffer their inputs, and are given one master again after repair.
+foreach name $bus_flops {
+  [[[$block findInst $name] findITerm Q] getNet] setDoNotTouch 1
+}
+
+# Repair slew, capacitance and fanout
+# repair_design leaves a net under case analysis alone, so scan_en is freed while it runs and its
+# scan enable pins get a buffer tree. Buffers stop at sg13g2_buf_8.
+set_dont_use [get_lib_cells sg13g2_buf_16]
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+
+# Repair setup at the slow corner
+estimate_parasitics -placement
+repair_timing -setup -skip_last_gasp -verbose
+
+# Remove rebuffer chains on side paths
+# repair_timing can string long chains of rebuffer cells on a path that it then gives up on, and
+# the chain only adds delay to the critical path beside it.
+set chained {}
+foreach inst [$block getInsts] {
+  if {![string match rebuffer* [$inst getName]]} {
+    continue
+  }
+  set length 0
+  set current $inst
+  set members {}
+  while {$current ne "" && [string match rebuffer* [$current getName]]} {
+    lappend members [$current getName]
+    incr length
+    set next ""
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set loads {}
+        foreach load [[$iterm getNet] getITerms] {
+          if {[$load isInputSignal]} {
+            lappend loads [$load getInst]
+          }
+        }
+        if {[llength $loads] == 1} {
+          set next [lindex $loads 0]
+        }
+      }
+    }
+    set current $next
+  }
+  if {$length >= 4} {
+    lappend chained {*}$members
+  }
+}
+set chained [lsort -unique $chained]
+puts "place: [llength $chained] rebuffer cells in chains of four or more"
+if {[llength $chained] > 0} {
+  remove_buffers {*}$chained
+  estimate_parasitics -placement
+  repair_timing -setup -skip_last_gasp
+}
+
+# Give the bus flops the master of the ob_clk toggle flop
+set toggle_master [[[$block findInst $toggle_flop] getMaster] getName]
+set swapped 0
+foreach name $bus_flops {
+  set inst [$block findInst $name]
+  if {[[$inst getMaster] getName] ne $toggle_master} {
+    $inst swapMaster [[ord::get_db] findMaster $toggle_master]
+    incr swapped
+  }
+}
+puts "place: $swapped bus flops set back to $toggle_master"
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Check supplies of the new cells
+global_connect
+check_supply_pins place
+check_macros place $halo_side $halo_edge
+
+# Report timing on the placed wires
+estimate_parasitics -placement
+set stage place
+source flow/report.tcl
+
+write_db $build/place.odb

@@ -1,0 +1,102 @@
+# Scan chain stitching by location
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set chain_count 4
+set band_height [expr {round(20.0 * $dbu)}]
+
+# Read the synchronizer first stages that synthesis listed
+set file [open $build/sync_first_stages.txt]
+set first_stages [split [string trim [read $file]] "\n"]
+close $file
+
+# Collect the scan flops with their centres
+# Each chain takes a quarter of them, in vertical strips from west to east, and runs down the
+# western half of its strip and back up the eastern half, so that it starts and ends near the north
+# scan pads. Chain lengths differ by one flop at most.
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+}
+set flop_count [llength $flops]
+if {$flop_count < $chain_count} {
+  error "scan: only $flop_count scan flops"
+}
+set flops [lsort -integer -index 1 $flops]
+
+# Order one half strip in bands of rows, alternating direction
+proc band_order {flops band_height downward} {
+  set keyed {}
+  foreach flop $flops {
+    lassign $flop inst x y
+    set band [expr {$y / $band_height}]
+    set along [expr {$band % 2 ? -$x : $x}]
+    lappend keyed [list $band $along $flop]
+  }
+  set keyed [lsort -integer -index 1 $keyed]
+  set keyed [lsort -integer -index 0 {*}[expr {$downward ? "-decreasing" : "-increasing"}] $keyed]
+  set ordered {}
+  foreach item $keyed {
+    lappend ordered [lindex $item 2]
+  }
+  return $ordered
+}
+
+# Find or make the net on an instance pin
+proc pin_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+set start 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set length [expr {$flop_count / $chain_count + ($chain < $flop_count % $chain_count)}]
+  set strip [lrange $flops $start [expr {$start + $length - 1}]]
+  incr start $length
+
+  # Run down the western half and up the eastern half
+  set half [expr {$length / 2}]
+  set order [concat [band_order [lrange $strip 0 [expr {$half - 1}]] $band_height 1] \
+    [band_order [lrange $strip $half end] $band_height 0]]
+
+  # Keep the chain from ending on a synchronizer's first stage
+  set last [expr {[llength $order] - 1}]
+  for {set index $last} {$index >= 0} {incr index -1} {
+    if {[string map {\\ {}} [[lindex $order $index 0] getName]] ni $first_stages} {
+      break
+    }
+  }
+  if {$index < 0} {
+    error "scan: chain $chain holds only synchronizer first stages"
+  }
+  if {$index != $last} {
+    set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+  }
+
+  # Stitch from the scan_in pad through every flop to the scan_out pad
+  set net [pin_net [$block findInst u_pad_scan_in_$chain] p2c]
+  foreach flop $order {
+    set inst [lindex $flop 0]
+    [$inst findITerm SCD] connect $net
+    set net [pin_net $inst Q]
+  }
+  set pad_pin [[$block findInst u_pad_scan_out_$chain] findITerm c2p]
+  set tie_net [$pad_pin getNet]
+  $pad_pin disconnect
+  $pad_pin connect $net
+  puts "scan: chain $chain holds $length flops, ends on [[lindex $order end 0] getName]"
+
+  # Remove the tie that held scan_out low once it drives nothing
+  if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1} {
+    set driver [[lindex [$tie_net getITerms] 0] getInst]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $tie_net
+  }
+}
