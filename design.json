@@ -83,7 +83,8 @@
       "+test=reset_core",
       "+test=reset_all",
       "+test=defect",
-      "+test=model_case"
+      "+test=model_case +case=clean,limit,beyond",
+      "+test=model_case +case=slip,cut,coast"
     ]
   },
   "spec": "doc/spec.rst",
