@@ -49,6 +49,13 @@ spi_csn, spi_mosi                valid 16 ns after the rising edge of spi_sck
                                  that precedes the sampling edge
 spi_miso                         valid within 20 ns after a rising edge of
                                  spi_sck
+irq                              valid within two core_clk periods (14.6 ns)
+                                 of the core_clk edge that sets or clears it;
+                                 sample it through a synchronizer
+scan_in, scan_en, test_mode      in shift, change between 2 ns and 10 ns
+                                 after a rising edge of core_clk
+scan_out and every output        in shift, valid within 10 ns after the
+                                 rising edge of core_clk
 ================================ =============================================
 
 Read channel

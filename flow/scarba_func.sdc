@@ -94,9 +94,10 @@ set_output_delay -clock ob_clk_div -min 0.0 [get_ports ob_clk]
 # Interrupt, a level from a core_clk register
 set_output_delay -clock core_clk -max 0.0 [get_ports irq]
 set_output_delay -clock core_clk -min 0.0 [get_ports irq]
-# The 4 mA pad alone takes about 9 ns into the board load at the slow corner, more than a core
-# period. irq is a level that stays asserted until software clears it over SPI, and the host
-# samples it through its own synchronizer, so it is given two core periods to settle.
+# The specification gives irq two core periods from its launching edge, because the 4 mA pad alone
+# takes about 9 ns into the board load at the slow corner. The path ends at a port with no capture
+# register on the chip, so the two-period check is the budget itself and cannot let a register
+# take a wrong value. The host samples irq through its own synchronizer.
 set_multicycle_path -setup 2 -to [get_ports irq]
 set_multicycle_path -hold 1 -to [get_ports irq]
 

@@ -39,6 +39,19 @@ name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10000
 
+# interrupt: a level valid within two core_clk periods of the edge that launches it
+[[timing.port]]
+name = "irq"
+modes = ["func"]
+output_ns = [0.0, 0.0]
+
+# scan shift at 25 MHz: every port 10 ns in and out of the 40 ns period, 2 ns input hold
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [2.0, 10.0]
+output_ns = [0.0, 10.0]
+
 # the output pads' own Liberty limits lie below any board load
 [[timing.macro_pin]]
 name = ["u_pad_rd_gate/pad", "u_pad_rd_acq/pad", "u_pad_rd_sector/pad", "u_pad_ob_clk/pad", "u_pad_ob_data_*/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad", "u_pad_scan_out_*/pad"]
