@@ -24,7 +24,7 @@ define stage
 	@echo "flow: $(1)"
 	cd $(ROOT) && /usr/bin/time -f "$(1) %e s, %M KB" -o $(LOGS)/$(1).time \
 	  $(OPENROAD) -log $(LOGS)/$(1).log flow/$(1).tcl > $(LOGS)/$(1).out \
-	  || (grep -E "Error|ERROR" $(OUT)/logs/$(1).out; exit 1)
+	  || (grep -E "Error|ERROR" $(LOGS)/$(1).out; exit 1)
 	@grep "^$(1):" $(OUT)/logs/$(1).log || true
 	@cat $(OUT)/logs/$(1).time
 endef

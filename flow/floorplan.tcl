@@ -22,17 +22,18 @@ set macro_height 118.78
 
 # Widen the channels through the macro rows
 # Every net between the decoder band and the south band crosses the middle row on Metal2 or
-# Metal4, the only vertical layers, and the macros block both. About 511 nets cross after the
-# units are moved into their bands, and the middle row must give twice that, 1,022 tracks, or
-# 245 um of gap at a 0.48 um pitch on both layers. The short sides carry no pins, so their halo
-# is widened: it blocks placement but not routing, and it is left out of the utilization area.
+# Metal4, the only vertical layers, and the macros block both. About 500 nets cross after the
+# units are moved into their bands (463 to 587 on the netlists so far), and the middle row must
+# give twice that, about 1,000 tracks, or 240 um of gap at a 0.48 um pitch on both layers. The
+# short sides carry no pins, so their halo is widened: it blocks placement but not routing, and
+# it is left out of the utilization area.
 # Each row stands flush with the west and east core edges, so its outer halos lie outside the
 # core, and its two gaps each hold two halos and 40.32 um of rows for spare cells:
 #   row        = 3 x 416.64 + 2 x (2 H + 40.32)       = 1,330.56 + 4 H
 #   keep-out   = (3 x 416.64 + 4 H) x (138.78 + 158.78 + 138.78)
 #   cells      = 0.52 x (side^2 - keep-out)
 # H = 44 um gives a row and a core side of 1,506.56 um, 1,647,500 um2 left for cells, 52.0% with
-# the planned area, and gaps of 128.32 um with 1,069 vertical tracks through the middle row.
+# the planned area, and gaps of 128.32 um with 1,068 vertical tracks through the middle row.
 set channel_rows 40.32
 set macro_gap [expr {2 * $halo_side + $channel_rows}]
 set row_width [expr {3 * $macro_width + 2 * $macro_gap}]

@@ -6,9 +6,11 @@ read_constraints
 
 # Route globally on Metal2 to Metal5
 # Metal2 and Metal3 keep much of their tracks in reserve for the detailed router, which crowding on
-# Metal2 slows most. The routing tracks were made on the cell grid in the floorplan stage.
+# Metal2 slows most. Metal2 keeps half rather than two thirds, because with 0.65 the two gaps
+# in the middle macro row held about 600 vertical crossings, and 523 crossing nets with the local
+# wiring overflowed them. The routing tracks were made on the cell grid in the floorplan stage.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15

@@ -31,7 +31,8 @@ global_placement -density 0.62 -pad_left 1 -pad_right 1
 # Left alone, the placer mixes the decoder and the read path across the middle macro row, and about
 # 750 nets then cross that row, more than its channels hold. Every cell carries its unit in its
 # name, so a decoder cell found below the row, or a read-side cell above it, is mirrored across the
-# row into its own band, and incremental placement then spreads the bands again. The receive writer
+# row into its own band, and global placement restarts from there to spread the bands again.
+# Incremental placement would skip that step, because every cell is already placed. The receive writer
 # joins the decoder side, because its 34-bit word from rd_fifo crosses the row on fewer wires than
 # its buses to the buffer control. Shared units stay where the placer put them.
 set bands {
@@ -130,6 +131,7 @@ foreach inst [$block getInsts] {
   }
 }
 set bus_flops {}
+set bus_pads {}
 set port_flops 0
 foreach pad_name $port_pads {
   set pad [$block findInst $pad_name]
@@ -140,9 +142,22 @@ foreach pad_name $port_pads {
       continue
     }
     set net [$iterm getNet]
+    # Look through one inverter or buffer, as on a register that resets to one
+    set loads [$net getITerms]
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+      if {$pin eq "p2c" && [regexp {^sg13g2_(inv|buf)_\d+$} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend loads {*}[[$output getNet] getITerms]
+          }
+        }
+      }
+    }
+    foreach iterm $loads {
+      set inst [$iterm getInst]
+      set pin_name [[$iterm getMTerm] getName]
+      if {![string match sg13g2_sdf* [[$inst getMaster] getName]] || $pin_name ni {D Q}} {
         continue
       }
       place_beside_pad $inst $pad $offset
@@ -150,6 +165,7 @@ foreach pad_name $port_pads {
       incr port_flops
       if {[string match u_pad_ob_* $pad_name]} {
         lappend bus_flops [$inst getName]
+        lappend bus_pads $pad_name
       }
       if {$pad_name eq "u_pad_ob_clk"} {
         set toggle_flop [$inst getName]
@@ -176,13 +192,53 @@ repair_tie_fanout sg13g2_tielo/L_LO
 # and repair would chase it.
 set_propagated_clock [get_clocks {ob_clk_div ob_clk}]
 
-# Keep repair off the bus launch
-# The forwarded clock and the data must see the same cells from the gate to the pads, so the nets
-# from the bus flops to their pads are left unbuffered. The flops themselves stay free, because
-# repair must still buffer their inputs, and are given one master again after repair.
-foreach name $bus_flops {
-  [[[$block findInst $name] findITerm Q] getNet] setDoNotTouch 1
+# Drive each bus pad alike
+# The forwarded clock and the data must see the same cells from the gate to the pads, and 5% OCV
+# on the pad's delay into the board load leaves only about 0.1 ns of the window, so every pad
+# gets its own sg13g2_buf_8 beside it for a sharp edge. Every other load of a bus flop (the toggle,
+# enable feedback and scan) moves behind a sg13g2_buf_1, so each flop sees the same two loads. The
+# nets from flop to pad are kept from repair, and the flops and pad buffers are given one master
+# again after it.
+set db [ord::get_db]
+set bus_pad_buffers {}
+foreach name $bus_flops pad_name $bus_pads {
+  set flop [$block findInst $name]
+  lassign [$flop getLocation] x y
+  set launch [[$flop findITerm Q] getNet]
+  set pad_pin [[$block findInst $pad_name] findITerm c2p]
+  set side_loads {}
+  foreach iterm [$launch getITerms] {
+    if {[$iterm isInputSignal] && $iterm ne $pad_pin} {
+      lappend side_loads $iterm
+    }
+  }
+
+  set pad_buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] ${pad_name}_buffer]
+  set pad_net [odb::dbNet_create $block ${pad_name}_drive]
+  $pad_pin disconnect
+  [$pad_buffer findITerm A] connect $launch
+  [$pad_buffer findITerm X] connect $pad_net
+  $pad_pin connect $pad_net
+  $pad_buffer setLocation $x $y
+  $pad_buffer setPlacementStatus PLACED
+  lappend bus_pad_buffers [$pad_buffer getName]
+
+  set side_buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_1] ${pad_name}_side_buffer]
+  set side_net [odb::dbNet_create $block ${pad_name}_side]
+  [$side_buffer findITerm A] connect $launch
+  [$side_buffer findITerm X] connect $side_net
+  foreach iterm $side_loads {
+    $iterm disconnect
+    $iterm connect $side_net
+  }
+  $side_buffer setLocation $x $y
+  $side_buffer setPlacementStatus PLACED
+
+  $launch setDoNotTouch 1
+  $pad_net setDoNotTouch 1
 }
+global_connect
+puts "place: [llength $bus_pad_buffers] bus pads driven by sg13g2_buf_8"
 
 # Repair slew, capacitance and fanout
 # repair_design leaves a net under case analysis alone, so scan_en is freed while it runs and its
@@ -195,8 +251,10 @@ set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 
 # Repair setup at the slow corner
+# The margin covers the longer wires of global routing, on which setup read up to 1.1 ns worse
+# than on the placement estimate.
 estimate_parasitics -placement
-repair_timing -setup -skip_last_gasp -verbose
+repair_timing -setup -setup_margin 0.3 -skip_last_gasp -verbose
 
 # Remove rebuffer chains on side paths
 # repair_timing can string long chains of rebuffer cells on a path that it then gives up on, and
@@ -237,10 +295,10 @@ puts "place: [llength $chained] rebuffer cells in chains of four or more"
 if {[llength $chained] > 0} {
   remove_buffers {*}$chained
   estimate_parasitics -placement
-  repair_timing -setup -skip_last_gasp
+  repair_timing -setup -setup_margin 0.3 -skip_last_gasp
 }
 
-# Give the bus flops the master of the ob_clk toggle flop
+# Give the bus flops the master of the ob_clk toggle flop, and the pad buffers sg13g2_buf_8
 set toggle_master [[[$block findInst $toggle_flop] getMaster] getName]
 set swapped 0
 foreach name $bus_flops {
@@ -250,7 +308,14 @@ foreach name $bus_flops {
     incr swapped
   }
 }
-puts "place: $swapped bus flops set back to $toggle_master"
+foreach name $bus_pad_buffers {
+  set inst [$block findInst $name]
+  if {[[$inst getMaster] getName] ne "sg13g2_buf_8"} {
+    $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+    incr swapped
+  }
+}
+puts "place: $swapped bus flops and pad buffers set back to one master"
 
 # Legalize
 detailed_placement

@@ -32,6 +32,8 @@ foreach group [lsort [sta::path_group_names]] {
 }
 puts $summary [format "%-16s %10.3f %12.3f" all [sta::time_sta_ui [sta::worst_slack_cmd max]] \
   [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+puts $summary [format "%-16s %10.3f %12.3f" "hold, all" [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+  [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
 
 # Write the worst paths
 set paths_file $report_dir/${stage}_paths.txt
