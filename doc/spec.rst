@@ -570,18 +570,33 @@ sg13g2_IOPadOut4mA. Five VDD and five VSS pads feed the core ring.
 Area, core and die
 ------------------
 
-Standard-cell area is planned at 640,000 um2 after the clock tree and
-repair, because the plan's storage of about 4,000 flip-flops takes 63.5 um2
-each once scan is in. At 52% utilization this needs 1.23 mm2 of rows. Each
-macro (416.64 x 118.78 um) keeps a halo of 20 um on its pin edge and its back
-and 10 um on its short sides, which have no pins, so one macro with its halo
-takes 436.64 x 158.78 um and the nine take 0.62 mm2. The core is then about
-1.85 mm2, 1,360 um square. A row of three macros 40 um apart with 10 um
-halos at its ends needs 3 x 416.64 + 2 x 40 + 2 x 10 = 1,350 um, which fits.
-The die adds, on each side, 40 um of core ring and gap, 180 um of pad, 70 um
-of bond pad and a seal-ring offset of 70 um, which gives about 2,080 um
-square. The first synthesis replaces the planned cell area, and the outline
-is fixed at RTL freeze.
+The first synthesis of the complete RTL, with CHIEN_LANES = 4 and scan flops
+in place, gives about 713,000 um2 of standard cells. With 20% for the clock
+tree and repair, the planned cell area is 856,000 um2, which at 52%
+utilization needs 1.65 mm2 of rows.
+
+Each macro (416.64 x 118.78 um) keeps a halo of 20 um on its pin edge and its
+back. Its short sides have no pins and keep a halo of 44 um, which blocks
+placement but not routing, so the gaps between the macros of a row serve as
+routing channels. Neighbouring halos are 40.32 um apart, which leaves rows
+for spare cells in each gap. The middle row is a wall for vertical wires on
+Metal2 and Metal4, and about 511 nets must cross it. Each gap of 128.64 um
+gives 1,068 vertical tracks on the two layers together, against 1,022 for
+twice the crossing nets. Each row stands flush with the west and east core
+edges, so its outer halos fall outside the core.
+
+The row width is 3 x 416.64 + 2 x (2H + 40.32) = 1,330.56 + 4H with a halo H,
+and the keep-out of the macros with their halos is (3 x 416.64 + 4H) x 436.34
+um2 for the three rows. The cells then get 0.52 x (side^2 - keep-out). With
+H = 44 um the core side is 1,506.72 x 1,508.22 um, which leaves 1,647,500 um2
+for cells at 52% of the planned area. The die adds, on each side, 40 um of
+core ring and gap, 180 um of pad, 70 um of bond pad and a seal-ring offset of
+70 um, and is 2,234 um square.
+
+The placed cell area of the trial netlist is 732,138 um2, so the placed
+utilization is 44.4%, under the 52% target, because the planned 20% of clock
+tree and repair is not yet used. The outline is fixed at RTL freeze from the
+area after the clock tree.
 
 Floorplan
 ---------

@@ -5,7 +5,7 @@ set -e
 cd "$(dirname "$0")/.."
 
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
-out=build/tb
+out=${TB_OUT:-build/tb}
 mkdir -p $out
 
 if [ -z "$NOBUILD" ]; then

@@ -934,7 +934,7 @@ package scarba_model_pkg;
     endfunction
 
     // Decode a buffer and form the burst
-    // A sector closed at a new start has no end word, so its id_valid may read as 0
+    // A sector closed at a new start has no end word, so its id_valid reads as 0
     function void burst_words(sector_record s, int words, bit filled_at_start, burst_expectation b, bit drop_valid);
       byte_t contents [2400];
       bit erased [120];
@@ -1156,11 +1156,8 @@ package scarba_model_pkg;
         b.truncatable = truncated;
         b.last_bit_cycle = (s.aborted || s.cut_short || s.ds_missing) ? -1 : s.last_bit_cycle;
         b.number = s.number;
-        for (int w = words_low; w <= words_high; w++) begin
-          burst_words(s, w, filled, b, 0);
-          if (filled && s.id_valid)
-            burst_words(s, w, filled, b, 1);
-        end
+        for (int w = words_low; w <= words_high; w++)
+          burst_words(s, w, filled, b, filled);
         bursts.push_back(b);
 
         // the bench knows the data it wrote

@@ -17,7 +17,9 @@ module scarba_tb;
   wire ob_clk;
   wire [15:0] ob_data;
   logic spi_sck = 0;
-  logic spi_csn = 1;
+  // Start spi_csn low, so that it rises with the first rst_n. The SPI transfer reset then has a falling edge,
+  // which a simulator needs to apply an asynchronous reset from a random start.
+  logic spi_csn = 0;
   logic spi_mosi = 0;
   wire spi_miso;
   wire irq;
@@ -80,7 +82,9 @@ module scarba_tb;
   real core_high;
   realtime core_rise_time = 0;
   longint core_edges = 0;
+  bit core_clk_run = 1;
   bit rd_clk_run = 1;
+  bit rd_follows_core = 0;
   realtime rd_rise_time = 0;
   int rd_edges = 0;
 
@@ -90,6 +94,8 @@ module scarba_tb;
     core_high = $floor(core_period * 500.0) / 1000.0;
     #1.0;
     forever begin
+      if (!core_clk_run)
+        wait (core_clk_run);
       core_rise_time = $realtime;
       core_edges++;
       core_clk = 1;
@@ -99,11 +105,18 @@ module scarba_tb;
     end
   end
 
-  // rd_clk stops low when rd_clk_run falls
+  // rd_clk stops low when rd_clk_run falls, and copies core_clk in test mode
   initial begin
     #3.0;
     forever begin
-      if (rd_clk_run) begin
+      if (rd_follows_core) begin
+        @(posedge core_clk);
+        rd_rise_time = $realtime;
+        rd_edges++;
+        rd_clk = 1;
+        @(negedge core_clk);
+        rd_clk = 0;
+      end else if (rd_clk_run) begin
         rd_rise_time = $realtime;
         rd_edges++;
         rd_clk = 1;
@@ -111,7 +124,7 @@ module scarba_tb;
         rd_clk = 0;
         #12.5;
       end else begin
-        wait (rd_clk_run);
+        wait (rd_clk_run || rd_follows_core);
       end
     end
   end
@@ -187,6 +200,8 @@ module scarba_tb;
   int burst_next = 0;
   int worst_latency = 0;
   bit truncation_allowed = 0;
+  int bursts_done = 0;
+  realtime burst_end_time = 0;
 
   // scoreboard of the core registers
   int score_streamed = 0;
@@ -371,6 +386,8 @@ module scarba_tb;
       return;
 
     progress($sformatf("burst of sector %0d: header %h trailer %h", b.number, burst_buffer[0], burst_buffer[BURST_WORDS - 1]));
+    burst_end_time = $realtime;
+    bursts_done++;
     score_streamed = (score_streamed + 1) & 'hffff;
     if (burst_buffer[BURST_WORDS - 1][14]) begin
       score_bad = (score_bad + 1) & 'hffff;
@@ -764,6 +781,7 @@ module scarba_tb;
 
 
   bit auto_disabled = 0;
+  bit keep_flywheel = 0;
 
   task automatic run_stream(string name);
     sector_record last;
@@ -782,7 +800,7 @@ module scarba_tb;
     foreach (model.sectors[i])
       if (model.sectors[i].mark_cycle < model.stream_cycles - model.tail_cycles - 50)
         last = model.sectors[i];
-    if (last != null) begin
+    if (last != null && !keep_flywheel) begin
       period = model.config_value(SECTOR_PERIOD, last.mark_cycle + 2);
       for (int cycle = last.end_cycle + 12; cycle < last.mark_cycle + period - 12; cycle++) begin
         if (slot_free(cycle - 40)) begin

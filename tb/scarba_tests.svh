@@ -373,7 +373,28 @@
     schedule_write(first_cycle(s[6]) + 650, IRQ_CLEAR, 16'h0004);
     schedule_reads(first_cycle(s[6]) + 1200, '{'h20, 'h21, 'h22});
     end_stream(1400);
+    fork
+      read_across_burst_end(6, 1030);
+    join_none
     run_stream("spi");
+  endtask
+
+  // Read SECTORS_STREAMED late in a burst. The count rises during the transfer, after the snapshot has frozen.
+  task automatic read_across_burst_end(int burst, int word);
+    logic [15:0] value;
+    int previous_count;
+    real lead;
+
+    do
+      @(negedge core_clk);
+    while (!(burst_next == burst && burst_active && burst_buffer.size() >= word));
+    previous_count = score_streamed;
+    progress($sformatf("spi: SECTORS_STREAMED read across the end of burst %0d", burst));
+    spi_transfer(1, 'h21, 16'h0000, value);
+    lead = (burst_end_time + 1.5 * core_period) - spi_select_time;
+    check(bursts_done > 0 && lead > 60.0 && lead < 300.0,
+          $sformatf("SECTORS_STREAMED counts %0.1f ns after spi_csn falls, inside the transfer", lead));
+    check(value == 16'(previous_count), $sformatf("SECTORS_STREAMED reads %0d from the fall of spi_csn, not %0d", previous_count, value));
   endtask
 
   // ---------------------------------------------------------------------
@@ -665,23 +686,101 @@
     end_stream(1500);
     run_stream("chip reset");
 
-    // in test mode rst_n resets every domain directly
-    progress("reset_all: rst_n in test mode, then back to functional mode");
-    read_monitor_on = 0;
-    bus_monitor_on = 0;
-    test_mode = 1;
-    #100.0;
-    rst_n = 0;
-    #20.0;
-    check(!rd_gate && !rd_acq && !rd_sector && !ob_clk && ob_data == 0 && !irq && !spi_miso,
-          "outputs low with rst_n low in test mode");
-    rst_n = 1;
-    #500.0;
-    test_mode = 0;
+    test_mode_capture();
     start_chip();
     spi_write(MARK_THRESHOLD, 16'h0005);
     spi_expect(MARK_THRESHOLD, 16'h0005, "after test mode");
     spi_expect('h11, 16'h0000, "after test mode");
+  endtask
+
+  // Switch test_mode while every clock is low, so that no clock mux makes an edge
+  task automatic enter_test_mode();
+    rd_clk_run = 0;
+    #30.0;
+    @(negedge core_clk);
+    #1.0;
+    test_mode = 1;
+    rd_follows_core = 1;
+  endtask
+
+  task automatic leave_test_mode();
+    rd_follows_core = 0;
+    @(negedge core_clk);
+    @(negedge core_clk);
+    #1.0;
+    test_mode = 0;
+    rd_clk_run = 1;
+  endtask
+
+  // Stop core_clk one edge after a burst ends, where the burst is counted at the next edge, and apply rst_n
+  task automatic reset_as_burst_ends(int counted);
+    wait (bursts_done > counted);
+    @(posedge core_clk);
+    core_clk_run = 0;
+    @(negedge core_clk);
+    #2.0;
+    progress("reset_all: rst_n with core_clk stopped as the burst ends");
+    read_monitor_on = 0;
+    bus_monitor_on = 0;
+    rst_n = 0;
+    #100.0;
+    rst_n = 1;
+    reset_mirror();
+    clear_score();
+    #10.0;
+    core_clk_run = 1;
+    repeat (4) @(posedge core_clk);
+    #1.0;
+    read_monitor_on = 1;
+    bus_monitor_on = 1;
+  endtask
+
+  // In test mode core_clk clocks every domain and rst_n acts directly
+  task automatic test_mode_capture();
+    sector_plan p;
+    int counted;
+
+    progress("reset_all: a sector and its burst in test mode, read domain on core_clk");
+    read_monitor_on = 0;
+    bus_monitor_on = 0;
+    enter_test_mode();
+    rst_n = 0;
+    #20.0;
+    check(!rd_gate && !rd_acq && !rd_sector && !ob_clk && ob_data == 0 && !irq && !spi_miso,
+          "outputs low with rst_n low in test mode");
+    #80.0;
+    rst_n = 1;
+    reset_mirror();
+    clear_score();
+    #50.0;
+    read_monitor_on = 1;
+    bus_monitor_on = 1;
+
+    counted = bursts_done;
+    fork
+      reset_as_burst_ends(counted);
+    join_none
+
+    // run a short sector with rd_clk copying core_clk, so the stream checks work as in functional mode
+    // Give the model one core_clk cycle per read cycle, because core_clk now clocks the read domain.
+    keep_flywheel = 1;
+    model.core_period_ns = 25.0;
+    begin_stream(20);
+    p = short_sector();
+    place_at(p, 30, 2);
+    end_stream(300);
+    run_stream("test mode");
+    keep_flywheel = 0;
+    model.core_period_ns = core_period;
+    check(bursts_done > counted, "a burst in test mode");
+
+    // check that the counters read 0, also for a burst that ended just before rst_n
+    leave_test_mode();
+    #200.0;
+    progress("reset_all: registers after rst_n in test mode");
+    for (int a = 'h20; a <= 'h26; a++)
+      spi_expect(a, 16'h0000, "after rst_n in test mode as a burst ended");
+    spi_expect('h11, 16'h0000, "after rst_n in test mode");
   endtask
 
   // ---------------------------------------------------------------------
