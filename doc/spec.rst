@@ -317,7 +317,8 @@ in order. It keeps a 120-bit erasure map for the buffer and sets bit k when a
 word of block k is erased. At the sector end word, it writes zero erased
 words up to word 599, and the buffer becomes full. A sector start word while
 a sector is still being received first closes that sector as cut short in
-the same way. If the next buffer is not free at a sector start, the sector
+the same way. Such a sector has no end word, so its trailer reports
+id_valid, coasted and data_sync_missing as 0 and cut_short as 1. If the next buffer is not free at a sector start, the sector
 is dropped and counted as an overrun, and the writer discards words until the
 next sector start. Data and end words that arrive outside a sector are
 discarded.
