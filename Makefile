@@ -28,7 +28,7 @@ function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff_function
 
 # Physical flow stages
-synth floorplan place groute constraints:
+synth floorplan place groute constraints picture:
 	make -C flow $@
 
 flow: groute constraints

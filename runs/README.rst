@@ -1,0 +1,80 @@
+Runs
+====
+
+Each row is one flow run of the full chip, level ``scarba``, at the slow
+corner (1.08 V, 125 C) with 5% derates and the locked uncertainty. Slack is
+at placement, with ideal clocks apart from the bus clocks, and the
+global-route column gives core_clk setup read again at global route. DRC is
+not yet run, because no run has reached detailed routing. Each run that
+decided something has a record beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - logic cells
+     - core_clk WNS / TNS (ns)
+     - ob_clk WNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - core_clk at global route (ns)
+     - cell area (um2), utilization
+     - DRC
+   * - first placement (record 02)
+     - place
+     - about 35,800
+     - -8.378 / -2,332.0
+     - -0.487
+     - not reported
+     - not run
+     - not run
+     - 685,916, 48.8%
+     - not run
+   * - middle-row wall (record 03)
+     - global route, not converged
+     - 38,069
+     - -2.376 / -91.1
+     - -1.331
+     - not reported
+     - 217,878
+     - -26.1
+     - 777,285, 50.7%
+     - not run
+   * - wider channels, placed repair (record 04)
+     - global route
+     - 35,313
+     - +0.039 / 0
+     - -0.087
+     - -0.547
+     - 0
+     - -0.377
+     - 742,786, 45.0%
+     - not run
+   * - 0.3 ns repair margin (record 05)
+     - global route, not converged
+     - 34,624
+     - +0.313 / 0
+     - -0.091
+     - -0.542
+     - 902
+     - -0.330
+     - 736,641, 44.6%
+     - not run
+   * - Metal2 reserve 0.5, trial netlist
+     - global route
+     - 34,719
+     - +0.323 / 0
+     - -0.083
+     - -0.548
+     - 0
+     - -0.438
+     - 732,138, 44.4%
+     - not run
+
+Hold is read with ideal clocks before the clock tree; its worst paths are
+SRAM write data, which hold repair after the tree takes up.
+
+Record 01 gives the first synthesis and the choice of CHIEN_LANES = 4.
+runs/layout.png is the placed chip of the last row, drawn by
+``make picture``.
