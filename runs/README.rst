@@ -23,7 +23,7 @@ decided something has a record beside this file.
      - DRC
    * - first placement (record 02)
      - place
-     - about 35,800
+     - not recorded (39,333 placed cells)
      - -8.378 / -2,332.0
      - -0.487
      - not reported
