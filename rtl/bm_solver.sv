@@ -46,10 +46,9 @@ module bm_solver (
   logic [4:0] omega_step;
   logic [4:0] length;
   logic [7:0] group_gamma [4];
-  logic [7:0] partial_sum [4];
-  logic [7:0] partial_input [4];
-  logic locate_value;
-  logic locate_clear;
+  logic [7:0] partial_sum [2];
+  logic [7:0] partial_input [2];
+  logic locating;
   logic [7:0] group_delta [4];
   logic [63:0] group_powers [4];
   logic [7:0] delta;
@@ -67,6 +66,8 @@ module bm_solver (
   logic window_shift;
   logic load_edge;
   logic shift_next;
+  logic discrepancy_next;
+  logic [2:0] in_discrepancy;
   logic [16:0] update_cycle;
   logic [16:0] load_window;
   logic [16:0] initialize_locator;
@@ -84,7 +85,6 @@ module bm_solver (
   logic [14:0] chunk_taken;
   logic [119:0] lowest;
   logic [6:0] taken_index;
-  logic [6:0] found_index;
   logic found_valid;
   logic lookup_valid;
   logic locate_first;
@@ -112,7 +112,11 @@ module bm_solver (
           end
         end
         LOAD: begin
-          state_next = (erasures == 5'd16) ? PRESHIFT : DISCREPANCY;
+          if (erasures == 5'd16) begin
+            state_next = PRESHIFT;
+          end else begin
+            state_next = DISCREPANCY;
+          end
         end
         PRESHIFT: begin
           state_next = OMEGA;
@@ -121,7 +125,11 @@ module bm_solver (
           state_next = UPDATE;
         end
         UPDATE: begin
-          state_next = last_iteration ? OMEGA : DISCREPANCY;
+          if (last_iteration) begin
+            state_next = OMEGA;
+          end else begin
+            state_next = DISCREPANCY;
+          end
         end
         OMEGA: begin
           if (omega_step == 5'd16) begin
@@ -129,8 +137,10 @@ module bm_solver (
           end
         end
         HANDOFF: begin
-          if (solution_take) begin
-            state_next = (lane == 2'd3) ? WAIT : LOAD;
+          if (solution_take && lane == 2'd3) begin
+            state_next = WAIT;
+          end else if (solution_take) begin
+            state_next = LOAD;
           end
         end
         default: begin
@@ -220,6 +230,20 @@ module bm_solver (
   assign shift_next = (state == LOAD && erasures == 5'd16) || state == PRESHIFT || state == DISCREPANCY
                    || (state == UPDATE && last_iteration) || (state == OMEGA && omega_step != 5'd16);
 
+  assign discrepancy_next = (state == LOAD && erasures != 5'd16) || (state == UPDATE && !last_iteration);
+
+  // Hold the discrepancy state three times, one for each kind of copy below
+  for (genvar c = 0; c < 3; c++) begin : g_discrepancy
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        in_discrepancy[c] <= 1'b0;
+      end else begin
+        in_discrepancy[c] <= discrepancy_next;
+      end
+    end
+  end
+
   for (genvar p = 0; p < 17; p++) begin : g_select
     (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
@@ -230,10 +254,10 @@ module bm_solver (
         auxiliary_operand_select[p] <= 1'b0;
         initialize_locator[p] <= 1'b0;
       end else begin
-        update_cycle[p] <= (state == DISCREPANCY);
+        update_cycle[p] <= in_discrepancy[0];
         load_window[p] <= !shift_next;
-        gamma_operand[p] <= (state == DISCREPANCY);
-        auxiliary_operand_select[p] <= (state == DISCREPANCY);
+        gamma_operand[p] <= in_discrepancy[1];
+        auxiliary_operand_select[p] <= in_discrepancy[2];
         initialize_locator[p] <= (state == LOCATE) && locate_first;
       end
     end
@@ -299,7 +323,7 @@ module bm_solver (
     end
   end
 
-  // Register the number of the block taken
+  // Number the block taken
   for (genvar i = 0; i < 7; i++) begin : g_index
     logic [119:0] mask;
 
@@ -310,15 +334,9 @@ module bm_solver (
     assign taken_index[i] = |(lowest & mask);
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      found_index <= 7'd0;
-    end else begin
-      found_index <= taken_index;
-    end
-  end
-
-  // Look up its erasure locator alpha^(119-k) a cycle after the search, to keep the search short
+  // Register the number and look up its erasure locator alpha^(119-k) in the next cycle, to keep
+  // the search short. Each half of the table has its own copy of the number, which would drive
+  // 34 loads alone.
   for (genvar k = 0; k < 128; k++) begin : g_locator_table
     if (k < 120) begin : g_position
       assign locator_table[k] = gf_pkg::gf_power(119 - k);
@@ -327,7 +345,22 @@ module bm_solver (
     end
   end
 
-  assign locator_value = locator_table[found_index];
+  for (genvar h = 0; h < 2; h++) begin : g_lookup
+    logic [6:0] found_index;
+    logic [7:0] entry;
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        found_index <= 7'd0;
+      end else begin
+        found_index <= taken_index;
+      end
+    end
+
+    assign entry = locator_table[found_index];
+    assign locator_value[4*h +: 4] = entry[4*h +: 4];
+  end
 
   // Share multipliers between discrepancy, update and Omega. Lambda and B are
   // held multiplied by x^(17-r) in iteration r, so position p always meets
@@ -349,10 +382,10 @@ module bm_solver (
     assign auxiliary_product[p] = gf_pkg::gf_multiply_powers(auxiliary_operand, group_powers[GROUP]);
   end
 
-  // Sum the products in four partial sums, finished in the next cycle
-  for (genvar k = 0; k < 4; k++) begin : g_partial
-    localparam int FIRST = (k == 0) ? 0 : 4 * k + 1;
-    localparam int LAST = 4 * k + 4;
+  // Sum the products in two halves, finished in the next cycle
+  for (genvar k = 0; k < 2; k++) begin : g_partial
+    localparam int FIRST = (k == 0) ? 0 : 9;
+    localparam int LAST = (k == 0) ? 8 : 16;
 
     for (genvar j = 0; j < 8; j++) begin : g_bit
       logic [LAST-FIRST:0] terms;
@@ -373,43 +406,36 @@ module bm_solver (
   );
 
   // Put the erasure locator in place of the partial sums while locating
-  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      locate_value <= 1'b0;
-      locate_clear <= 1'b0;
+      locating <= 1'b0;
     end else begin
-      locate_value <= (state == LOCATE);
-      locate_clear <= (state == LOCATE);
+      locating <= (state == LOCATE);
     end
   end
 
-  assign partial_input[0] = locate_value ? locator_value : partial_sum[0];
-  assign partial_input[1] = locate_clear ? 8'd0 : partial_sum[1];
-  assign partial_input[2] = locate_clear ? 8'd0 : partial_sum[2];
-  assign partial_input[3] = locate_clear ? 8'd0 : partial_sum[3];
+  assign partial_input[0] = locating ? locator_value : partial_sum[0];
+  assign partial_input[1] = locating ? 8'd0 : partial_sum[1];
 
-  // Register the partial sums once for each group of four or five coefficients, which finishes
-  // the discrepancy itself and sends it to its multipliers as eight powers. A single copy would
+  // Register both halves once for each group of four or five coefficients, which finishes the
+  // discrepancy beside its multipliers and sends it to them as eight powers. A single copy would
   // fan out to all 17 multipliers through the full XOR depth of the update.
   for (genvar g = 0; g < 4; g++) begin : g_group
     localparam int FIRST = (g == 0) ? 0 : 4 * g + 1;
-    logic [7:0] partial [4];
+    logic [7:0] partial [2];
 
     (* keep *)
     always_ff @(posedge partial_clk or negedge rst_n) begin
       if (!rst_n) begin
-        for (int k = 0; k < 4; k++) begin
-          partial[k] <= 8'd0;
-        end
+        partial[0] <= 8'd0;
+        partial[1] <= 8'd0;
       end else begin
-        for (int k = 0; k < 4; k++) begin
-          partial[k] <= partial_input[k];
-        end
+        partial[0] <= partial_input[0];
+        partial[1] <= partial_input[1];
       end
     end
 
-    assign group_delta[g] = (partial[0] ^ partial[1]) ^ (partial[2] ^ partial[3]);
+    assign group_delta[g] = partial[0] ^ partial[1];
 
     // Keep gamma beside its multipliers too, loaded whenever B is
     always_ff @(posedge auxiliary_clk or negedge rst_n) begin
@@ -428,7 +454,7 @@ module bm_solver (
     end
   end
 
-  assign delta = group_delta[0];
+  assign delta = group_delta[3];
 
   // Decide the length change of this iteration
   always_ff @(posedge clk or negedge rst_n) begin
@@ -550,6 +576,8 @@ module bm_solver (
   end
 
   // Register the degree of Lambda and the verdict while Omega is collected, when Lambda is final
+  // The verdict uses the degree registered a cycle before, which is settled long before the
+  // 17 Omega cycles end.
   always_comb begin
     degree = 5'd0;
     for (int p = 1; p < 17; p++) begin
@@ -579,7 +607,8 @@ module bm_solver (
     end
   end
 
-  // Present the next codeword's syndromes from its load on, well before they are taken
+  // Select the next codeword's syndromes from the previous load on, since syndrome takes the lane
+  // a cycle late
   assign syndrome_lane = load_lane;
   assign solution_valid = (state == HANDOFF);
   assign solution_group = group;

@@ -75,6 +75,7 @@ module chien_forney #(
   logic b_root;
   logic b_last;
   logic [7:0] b_omega;
+  logic [7:0] b_odd;
   logic [6:0] b_block;
   logic c_root;
   logic c_last;
@@ -296,6 +297,7 @@ module chien_forney #(
       b_root <= 1'b0;
       b_last <= 1'b0;
       b_omega <= 8'd0;
+      b_odd <= 8'd0;
       b_block <= 7'd0;
       root_count <= 5'd0;
     end else begin
@@ -306,6 +308,7 @@ module chien_forney #(
       b_root <= a_valid && (remaining != '0);
       b_last <= a_valid && a_last && !more_roots;
       b_omega <= select_omega;
+      b_odd <= select_odd;
       b_block <= a_base + 7'(select_index);
       if (start) begin
         root_count <= 5'd0;
@@ -316,30 +319,10 @@ module chien_forney #(
   end
 
   // Invert the derivative term
-  // Each third of the table has its own copy of the selected term, because one register would
-  // drive the 64 first-level gates of the whole table.
-  for (genvar t = 0; t < 3; t++) begin : g_inverse
-    localparam int LOW = 3 * t;
-    localparam int WIDTH = (t == 2) ? 2 : 3;
-    logic [7:0] odd_copy;
-    logic [7:0] inverse;
-
-    (* keep *)
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        odd_copy <= 8'd0;
-      end else begin
-        odd_copy <= select_odd;
-      end
-    end
-
-    gf_inverse u_inverse (
-      .value   (odd_copy),
-      .inverse (inverse)
-    );
-
-    assign odd_inverse[LOW +: WIDTH] = inverse[LOW +: WIDTH];
-  end
+  gf_inverse u_inverse (
+    .value   (b_odd),
+    .inverse (odd_inverse)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

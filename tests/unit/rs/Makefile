@@ -40,8 +40,11 @@ icarus:
 mutants:
 	@$(HERE)/run_mutants.sh "$(ROOT)" "$(BUILD)" "$(MUTANTS)"
 
+# Units to synthesize and time; rs_datapath joins the three for the paths between them
+UNITS ?= syndrome bm_solver chien_forney
+
 synth:
-	@$(HERE)/synth_units.sh "$(ROOT)" "$(BUILD)"
+	@$(HERE)/synth_units.sh "$(ROOT)" "$(BUILD)" "$(UNITS)"
 
 clean:
 	rm -rf $(BUILD)/obj_* $(BUILD)/*.log

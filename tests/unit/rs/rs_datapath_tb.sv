@@ -209,6 +209,30 @@ module rs_datapath_tb #(
     end
   endtask
 
+  // Inverter, checked over every value against the tables above
+  logic [7:0] inverse_input;
+  logic [7:0] inverse_output;
+
+  gf_inverse u_inverse_check (
+    .value   (inverse_input),
+    .inverse (inverse_output)
+  );
+
+  task automatic check_inverter();
+    int wrong;
+    wrong = 0;
+    for (int v = 0; v < 256; v++) begin
+      inverse_input = 8'(v);
+      #1;
+      if ((v == 0) ? (inverse_output != 8'd0) : (field_mul(8'(v), inverse_output) != 8'd1)) begin
+        wrong++;
+        errors_seen++;
+        $display("ERROR inverse of %0d given as %0d", v, inverse_output);
+      end
+    end
+    $display("inverter checked over 256 values, %0d wrong", wrong);
+  endtask
+
   // Random numbers, reproducible from the seed
   function automatic int unsigned next_random();
     random_state = random_state ^ (random_state << 13);
@@ -405,6 +429,14 @@ module rs_datapath_tb #(
   // Drive on the falling edge, so gated registers never race the bench
   task automatic feed_sector();
     groups_fed = 0;
+
+    // Start some sectors after the erasure locator is done, as a busy buffer port would
+    if (gap_percent > 0) begin
+      repeat (random_below(24)) begin
+        @(negedge clk);
+      end
+    end
+
     for (int g = 0; g < 5; g++) begin
       while (!group_accept) begin
         @(negedge clk);
@@ -690,11 +722,14 @@ module rs_datapath_tb #(
     end
   end
 
-  // Idle must never show while a codeword is in flight
+  // Idle must never show while a codeword is in flight, from the edge after its first word
+  bit feeding_before;
+
   always @(posedge clk) begin
-    if (rst_n && idle && (feeding || done_count != 4 * groups_fed)) begin
+    if (rst_n && idle && (feeding_before || done_count != 4 * groups_fed)) begin
       fail("idle while a codeword is in flight");
     end
+    feeding_before = feeding;
   end
 
   // Clock, cycle count and watchdog
@@ -771,6 +806,7 @@ module rs_datapath_tb #(
     repeat (2) @(negedge clk);
 
     $display("rs_datapath_tb: test %s, seed %0d, CHIEN_LANES %0d, %0d sectors", test_name, seed, CHIEN_LANES, sector_total);
+    check_inverter();
     for (int s = 0; s < sector_total; s++) begin
       int errors_before;
       errors_before = errors_seen;

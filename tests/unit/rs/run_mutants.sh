@@ -22,6 +22,17 @@ mutants=(
   "13@chien_forney.sv@< 8'd120@< 8'd128"
   "8@chien_forney.sv@!draining && solver_idle@solver_idle"
   "8@syndrome.sv@&& !input_valid && !syndrome_valid@&& !syndrome_valid"
+  "8@gf_pkg.sv@COMPOSITE_LAMBDA = 4'h9@COMPOSITE_LAMBDA = 4'h8"
+  "8@bm_solver.sv@load_lane <= load_lane + 2'd1;@load_lane <= lane;"
+  "8@bm_solver.sv@assign chunk_taken[c] = chunk_any[c] && !chunk_below;@assign chunk_taken[c] = chunk_any[c];"
+  "8@bm_solver.sv@chunk_any[c] <= chunk_taken[c] ? others_pending : chunk_any[c];@chunk_any[c] <= chunk_any[c];"
+  "8@bm_solver.sv@ && !found_valid && !locate_first@ && !locate_first"
+  "8@bm_solver.sv@(state == LOCATE) && locate_first;@(state == LOCATE);"
+  "8@bm_solver.sv@in_discrepancy[c] <= discrepancy_next;@in_discrepancy[c] <= 1'b0;"
+  "8@bm_solver.sv@|| (state == UPDATE && last_iteration)@"
+  "8@chien_forney.sv@term_load <= !loaded_next && !searching_next;@term_load <= !loaded_next;"
+  "8@syndrome.sv@first_word <= (word_block == 7'd0);@first_word <= (word_block == 7'd1);"
+  "8@syndrome.sv@lane_select <= syndrome_lane;@lane_select <= 2'd0;"
 )
 
 for index in "${!mutants[@]}"; do
