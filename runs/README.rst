@@ -61,7 +61,7 @@ decided something has a record beside this file.
      - -0.330
      - 736,641, 44.6%
      - not run
-   * - Metal2 reserve 0.5, trial netlist
+   * - Metal2 reserve 0.5
      - global route
      - 34,719
      - +0.323 / 0
@@ -70,6 +70,16 @@ decided something has a record beside this file.
      - 0
      - -0.438
      - 732,138, 44.4%
+     - not run
+   * - trial netlist, commit a47e146
+     - global route
+     - 34,898
+     - +0.385 / 0
+     - -0.070
+     - -0.548
+     - 0
+     - -0.194
+     - 734,014, 44.5%
      - not run
 
 Hold is read with ideal clocks before the clock tree; its worst paths are
