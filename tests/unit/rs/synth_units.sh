@@ -56,7 +56,7 @@ for unit in $units; do
     failed=$((failed + 1))
     continue
   fi
-  grep -E "^worst slack|^tns|^endpoints|^registers" "$dir/timing.log" | sed 's/^/  /'
+  grep -E "^worst slack max|^tns|^endpoints|^registers" "$dir/timing.log" | sed 's/^/  /'
   sed -n '/^largest register fanouts/,/^registers driving/p' "$dir/timing.log" | sed -n '2,4p'
 
   # Pass at 0.5 ns of slack or more on every endpoint and no register over 32 loads

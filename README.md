@@ -26,7 +26,7 @@ scan flops and clock gates, with ideal clocks before the clock tree.
 | decoder rate, worst interval between group starts | 256 core cycles | 205 | bench `+test=workload` under `make function` |
 | latency, last channel bit to first ob_clk edge of the burst | 1,600 core cycles | 1,260 | bench `+test=workload` |
 | sector mark to rd_acq at its pad | 5 read cycles | 4 at all six phases | bench `+test=workload` |
-| core_clk setup at placement (first milestone) | no worse than -0.365 ns | +0.385 ns (-0.194 ns read again at global route) | flow `place`, runs/README.rst last row |
+| core_clk setup at placement (trial-netlist target) | no worse than -0.365 ns | +0.385 ns (-0.194 ns read again at global route) | flow `place`, runs/README.rst last row |
 | every other clock at placement | met | rd_clk +5.704, ob_clk_div +0.601, spi_clk +8.175, ob_clk **-0.070 ns** | flow `place` |
 | global-route overflow | 0 | 0 | flow `groute` |
 | utilization of the core that macros, halos and pads leave | 52% | 44.5% placed (51.9% planned with 20% for tree and repair) | flow `place` |
@@ -47,7 +47,7 @@ from synthesis through global route with its checks.
 Closed:
 - The bench passes every run (`signoff --only lock,design,bench`), with the
   three figures inside their limits.
-- Placed core_clk setup meets the first milestone, and global route has no
+- Placed core_clk setup meets the trial-netlist target, and global route has no
   overflow after the macro-row channels were widened (runs/04 and 05).
 - `signoff --early` passes lock, sdc, constrained and exceptions on the
   placed database.
