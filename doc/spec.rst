@@ -344,7 +344,7 @@ corrections: a read and a write each, a write   at most 64 port cycles
 alone in an erased block
 ================================================ =========================
 
-The erasure locator takes 2f cycles once a sector. syndrome is
+The erasure locator takes f + 2 cycles once a sector, within the plan's 2f for f of 2 or more. syndrome is
 double-buffered and runs one group ahead of the solver. The solver's
 Lambda and Omega are double-buffered, so the search of one codeword runs
 while the solver works on the next.
@@ -430,21 +430,24 @@ start.
 ============================================= ==========================
 step                                          core_clk cycles
 ============================================= ==========================
-front end: last bit to the last word written  30 at most (derived below)
-erasure locator                               32 at most (2f, f <= 16)
+front end: last bit to the last word written  35 at most (derived below)
+erasure locator                               18 at most (f + 2)
 syndrome of group 0                           124
 solver, five groups                           5 x 208
 last group's search and corrections           172
 streamer start                                10
-total                                         1,408
+total                                         1,399
 ============================================= ==========================
 
-The front end, in rd_clk cycles of 25 ns, is: one cycle in the input
-register, the realignment and RLL look-ahead of one three-bit word,
-decoding, the packer's word register and the FIFO write. The word then
-crosses two core_clk synchronizer stages on the Gray pointer and is written
-into the buffer. The exact count follows the RTL's stages and
-is given with the measured figures.
+The front end takes 9 rd_clk edges of 25 ns from the edge that samples the
+last bit of block 119 to the last word in the FIFO's write register: the
+input register, the realignment and RLL look-ahead of one three-bit word,
+decoding, the block's five-word hold (a defect in the block's last cycle
+still erases it) and the packer's word register. That is 30.8 core_clk
+cycles. The word then crosses two core_clk synchronizer stages on the Gray
+pointer, leaves the FIFO's output register and is written into the buffer,
+which gives at most 35. The workload measures 1,260 cycles in all, because
+the search and corrections of the last group take less than their bound.
 
 SPI
 ---
