@@ -337,7 +337,7 @@ stage, per group of four codewords               cycles
 syndrome: 120 reads plus pipeline                124, plus stalls
 solver, per codeword: 2(16 - f) iterations,      at most 208 a group
 16 for Omega, 4 for the load
-Chien search and Forney, per codeword: 120 /     at most 140 a group
+Chien search and Forney, per codeword: 120 /     at most 188 a group
 CHIEN_LANES, one stall for each extra root in
 a cycle, 4 of pipeline
 corrections: a read and a write each, a write   at most 64 port cycles
@@ -434,9 +434,9 @@ front end: last bit to the last word written  35 at most (derived below)
 erasure locator                               18 at most (f + 2)
 syndrome of group 0                           124
 solver, five groups                           5 x 208
-last group's search and corrections           172
+last group's search and corrections           200 at most (4 lanes)
 streamer start                                10
-total                                         1,399
+total                                         1,427
 ============================================= ==========================
 
 The front end takes 9 rd_clk edges of 25 ns from the edge that samples the
