@@ -69,6 +69,16 @@ Open:
 - The flow and bench figures above were taken on commit a47e146; later
   commits changed only documents and records.
 
+Known weaknesses, found by the model, the unit benches or reading the RTL:
+- In SEARCH, random data comes within 4 bits of the sector mark about once
+  in 40 sectors, so a false sector can start there (doc/spec.rst, Sector
+  format). It ends with data_sync_missing and streams as erased words.
+- In test mode spi_csn does not clear the SPI transfer state, so only one
+  transfer works after each rst_n.
+- bm_solver takes sector_begin only while the decoder is idle, which
+  decode_ctl guarantees; a start in mid-codeword is not handled.
+- The good-copy count of the ID check reaches the FIFO end word but no
+  register or trailer, so nothing outside the chip sees it.
 
 ## Running it
 
