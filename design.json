@@ -76,7 +76,7 @@
       "+test=workload",
       "+test=limits",
       "+test=coast",
-      "+test=slip",
+      "+test=slip,open",
       "+test=spi",
       "+test=config",
       "+test=reset_read",

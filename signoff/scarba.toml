@@ -1,9 +1,13 @@
 include = "signoff/scarba.limits.toml"
 design = "design.json"
 
+# the database to judge: final, or an earlier stage with -D stage=groute
+[vars]
+stage = "final"
+
 [files]
 synth = "build/flow/synth.v"
-odb = "build/flow/final.odb"
+odb = "build/flow/$stage.odb"
 gds = "build/flow/final.gds"
 
 [[macro]]
@@ -56,3 +60,81 @@ output_ns = [0.0, 10.0]
 [[timing.macro_pin]]
 name = ["u_pad_rd_gate/pad", "u_pad_rd_acq/pad", "u_pad_rd_sector/pad", "u_pad_ob_clk/pad", "u_pad_ob_data_*/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad", "u_pad_scan_out_*/pad"]
 reason = "a 10 pF board load exceeds the output pads' Liberty capacitance limit, though their tables reach 30 pF"
+
+# scan chains
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for a scan flop and stitches four chains from the scan_in pads to the scan_out pads, which the RTL leaves unread and tied low"
+
+# test mode resets
+# In test mode the reset synchronizers are bypassed and the soft resets blocked, so this entry takes rst_n in shift before the functional reset entries.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in test mode rst_n reaches every register directly through the bypassed reset synchronizers, and the tester holds it still while the chains shift"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "u_core.u_spi_regs.soft_reset_read", "u_core.u_spi_regs.soft_reset_core", "u_core.u_rd_reset_sync.stage2", "u_core.u_core_reset_sync.stage2"]
+to = ["u_core.u_rd_reset_sync.stage*", "u_core.u_core_reset_sync.stage*", "u_core.u_rd_fifo.u_write_reset.stage*", "u_core.u_rd_fifo.u_read_reset.stage*"]
+modes = ["func"]
+reason = "rst_n and the soft resets assert asynchronously and release through a two-stage reset synchronizer in the rd_clk and core_clk domains, and each rd_fifo side takes the other side's reset through a reset synchronizer of its own"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_spi_regs.*"]
+modes = ["func"]
+reason = "the SPI domain is reset by rst_n alone, asserted and released asynchronously because spi_sck runs only during a transfer, and rst_n must rise while spi_csn is high and at least 100 ns before the first spi_csn fall"
+
+# Gray pointers and update toggles
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_rd_fifo.u_write_gray_sync.data_in", "u_core.u_rd_fifo.read_gray"]
+reason = "the rd_fifo write and read pointers cross as Gray codes through two-stage synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_spi_regs.read_update", "u_core.u_spi_regs.core_update", "u_core.u_spi_regs.clear_update"]
+reason = "each configuration write toggles an update bit that crosses into the read or core domain through a two-stage synchronizer"
+
+# SPI select
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_csn"]
+to = ["u_core.u_spi_regs.u_read_snapshot.u_select_sync.stage1", "u_core.u_spi_regs.u_core_snapshot.u_select_sync.stage1"]
+reason = "spi_csn enters the rd_clk and core_clk domains through a two-stage synchronizer, which freezes that domain's status snapshot while it is low"
+
+# FIFO words and configuration copies
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_rd_fifo.entry_word"]
+to = ["u_core.u_rd_fifo.fifo_data", "u_core.u_rd_fifo.fifo_kind"]
+reason = "the core loads a FIFO word only when the synchronized write Gray pointer shows it written, through the output register's clock gate"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi_regs.read_enable", "u_core.u_spi_regs.mark_threshold", "u_core.u_spi_regs.sector_period", "u_core.u_spi_regs.u_read_config.config_in", "u_core.u_spi_regs.coast_limit", "u_core.u_spi_regs.irq_enable", "u_core.u_spi_regs.clear_mask"]
+reason = "the read and core domains load their configuration copies on a change of the synchronized update toggle, and once after their own release from reset"
+
+# status snapshots
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_spi_regs.snapshot_*"]
+to = ["u_core.u_spi_regs.shift_out", "u_core.u_spi_regs.spi_miso"]
+reason = "each source domain freezes its snapshot while its synchronized spi_csn is low, and the SPI side loads it on the turnaround edge at least 320 ns after spi_csn falls, far more than the three rd_clk cycles the freeze needs"
+
+# state codes that no input reaches
+[[coverage.exclude]]
+module = "buffer_ctl"
+text = ["default: begin"]
+reason = "a buffer's state register only ever takes the six codes of buffer_state_t, so the default arm of its case is never reached"
+
+[[coverage.exclude]]
+module = "decode_ctl"
+text = ["default: begin"]
+reason = "the decoding state register only ever takes the five codes of decode_state_t, so the default arm of its case is never reached"

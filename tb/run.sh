@@ -29,7 +29,7 @@ fi
 if [ $# -gt 0 ]; then
   runs="$*"
 else
-  runs="workload limits coast slip spi config reset_read reset_core reset_all defect \
+  runs="workload limits coast slip,open spi config reset_read reset_core reset_all defect \
 model_case+case=clean,limit,beyond model_case+case=slip,cut,coast"
 fi
 

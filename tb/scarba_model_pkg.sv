@@ -147,12 +147,14 @@ package scarba_model_pkg;
     int end_cycle;
     int last_bit_cycle;
     bit aborted;
+    bit closed_by_start;
     int abort_cycle;
     int window;
     sector_plan plan;
 
     function new();
       aborted = 0;
+      closed_by_start = 0;
       cut_short = 0;
       ds_missing = 0;
       blocks = 0;
@@ -834,6 +836,7 @@ package scarba_model_pkg;
       sector_record s;
       if (open_at(current, cycle)) begin
         current.aborted = 1;
+        current.closed_by_start = 1;
         current.abort_cycle = cycle;
       end
       s = new();
@@ -934,7 +937,8 @@ package scarba_model_pkg;
     endfunction
 
     // Decode a buffer and form the burst
-    // A sector closed at a new start has no end word, so its id_valid reads as 0
+    // A sector that the core closes at the next start word has no end word, so its id_valid, coasted
+    // and data_sync_missing read as 0. One that the read path closes at a new start has its end word.
     function void burst_words(sector_record s, int words, bit filled_at_start, burst_expectation b, bit drop_valid);
       byte_t contents [2400];
       bit erased [120];
@@ -980,8 +984,8 @@ package scarba_model_pkg;
       trailer[14] = (uncorrectable > 0);
       trailer[13] = (f > PARITY);
       trailer[12] = cut;
-      trailer[11] = s.ds_missing;
-      trailer[10] = s.coasted;
+      trailer[11] = s.ds_missing && !drop_valid;
+      trailer[10] = s.coasted && !drop_valid;
       trailer[9:5] = 5'(uncorrectable);
       trailer[4:0] = (f > 31) ? 5'd31 : 5'(f);
       b.words.push_back(trailer);
@@ -1086,6 +1090,8 @@ package scarba_model_pkg;
               break;
             end
           end
+          if (s.closed_by_start)
+            close = s.abort_cycle + 3;
           if (close < 0)
             continue;
           filled = 1;
@@ -1157,7 +1163,7 @@ package scarba_model_pkg;
         b.last_bit_cycle = (s.aborted || s.cut_short || s.ds_missing) ? -1 : s.last_bit_cycle;
         b.number = s.number;
         for (int w = words_low; w <= words_high; w++)
-          burst_words(s, w, filled, b, filled);
+          burst_words(s, w, filled, b, filled && !s.closed_by_start);
         bursts.push_back(b);
 
         // the bench knows the data it wrote

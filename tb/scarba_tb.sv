@@ -1070,9 +1070,11 @@ module scarba_tb;
   // Run control
 
   string test_name;
+  string test_names [$];
   int seed;
   real watchdog_us;
 
+  // A run may chain several tests, as in +test=slip,open
   initial begin
     coding::init_tables();
     model.core_period_ns = core_period;
@@ -1081,20 +1083,24 @@ module scarba_tb;
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
     progress($sformatf("test %s, core_clk period %0.3f ns", test_name, core_period));
-    case (test_name)
-      "workload": test_workload();
-      "limits": test_limits();
-      "coast": test_coast();
-      "slip": test_slip();
-      "spi": test_spi();
-      "config": test_config();
-      "reset_read": test_reset_read();
-      "reset_core": test_reset_core();
-      "reset_all": test_reset_all();
-      "defect": test_defect();
-      "model_case": test_model_case();
-      default: check(0, {"unknown test ", test_name});
-    endcase
+    split_names(test_name, test_names);
+    foreach (test_names[i]) begin
+      case (test_names[i])
+        "workload": test_workload();
+        "limits": test_limits();
+        "coast": test_coast();
+        "slip": test_slip();
+        "open": test_open();
+        "spi": test_spi();
+        "config": test_config();
+        "reset_read": test_reset_read();
+        "reset_core": test_reset_core();
+        "reset_all": test_reset_all();
+        "defect": test_defect();
+        "model_case": test_model_case();
+        default: check(0, {"unknown test ", test_names[i]});
+      endcase
+    end
     finish_run();
   end
 

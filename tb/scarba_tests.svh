@@ -259,6 +259,51 @@
   endtask
 
   // ---------------------------------------------------------------------
+  // Sector starts while a sector is open
+
+  task automatic test_open();
+    sector_plan s [4];
+    int cycle;
+
+    start_chip();
+    progress("open: found and coasted starts in mid-data, a start in the last block");
+    spi_write(CONTROL, 16'h0019);
+    spi_write(SECTOR_PERIOD, 16'd3000);
+    begin_stream(20);
+
+    // found sector whose data stops at block 60, closed by a coasted start in block 65
+    s[0] = new_sector();
+    s[0].end_block = 60;
+    s[0].add_errors(2);
+    place_at(s[0], 30, 1);
+
+    // coasted sector at the predicted place, closed by a found mark in block 65
+    s[1] = new_sector();
+    s[1].sm_destroy = 1;
+    s[1].end_block = 60;
+    place_at(s[1], first_cycle(s[0]) + 3000, 1);
+    schedule_write(first_cycle(s[1]) + 500, SECTOR_PERIOD, 5350);
+
+    // whole sector except block 119, closed by a found mark while block 119 decodes
+    s[2] = new_sector();
+    s[2].end_block = 119;
+    s[2].add_errors(3);
+    erase_random(s[2], 2, 0);
+    place_at(s[2], first_cycle(s[1]) + 3000, 4);
+    schedule_write(first_cycle(s[2]) + 500, SECTOR_PERIOD, 5400);
+    schedule_reads(first_cycle(s[2]) + 600, '{'h10, 'h11, 'h12, 'h21, 'h22, 'h24});
+
+    // the sector that closes it ends normally
+    s[3] = new_sector();
+    s[3].add_errors(4);
+    place_at(s[3], first_cycle(s[2]) + 5350, 0);
+    cycle = end_cycle(s[3]) + 1150;
+    cycle = schedule_reads(cycle, '{'h20, 'h21, 'h22, 'h23, 'h24, 'h11, 'h12, 'h13, 'h14});
+    end_stream(cycle - end_cycle(s[3]) + 60);
+    run_stream("open");
+  endtask
+
+  // ---------------------------------------------------------------------
   // SPI, registers and interrupts
 
   task automatic test_spi();
@@ -874,13 +919,9 @@
     return 1;
   endfunction
 
-  task automatic test_model_case();
-    string list;
-    string names [$];
+  function automatic void split_names(string list, ref string names [$]);
     string current;
-
-    if (!$value$plusargs("case=%s", list))
-      list = "clean,limit,beyond,slip,cut,coast";
+    names.delete();
     current = "";
     for (int i = 0; i < list.len(); i++) begin
       if (list[i] == ",") begin
@@ -892,6 +933,15 @@
     end
     if (current.len() > 0)
       names.push_back(current);
+  endfunction
+
+  task automatic test_model_case();
+    string list;
+    string names [$];
+
+    if (!$value$plusargs("case=%s", list))
+      list = "clean,limit,beyond,slip,cut,coast";
+    split_names(list, names);
     foreach (names[i])
       run_case(names[i]);
   endtask
