@@ -7,10 +7,13 @@ export FLOW_THREADS
 
 include model/model.mk
 
-.PHONY: all ci unit bench function early flow synth floorplan place groute check-floorplan \
-  check-negative constraints signoff clean
+.PHONY: all ci unit bench function early flow synth floorplan place groute finish gds timing \
+  check-floorplan check-negative constraints signoff project-signoff clean
 
 all: ci
+
+include scripts/sim.mk
+include scripts/checks.mk
 
 # Unit benches of each part of the design
 unit:
@@ -25,13 +28,13 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_bench
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff_function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_function
 
 # Physical flow stages
-synth floorplan place groute constraints picture:
+synth floorplan place groute finish gds timing constraints picture:
 	make -C flow $@
 
-flow: groute constraints
+flow: gds constraints
 
 check-floorplan check-negative:
 	make -C flow $@
@@ -42,9 +45,19 @@ early: place
 
 ci: model-test function place constraints early check-floorplan check-negative
 
-# Whole sign-off of the finished layout
-signoff:
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff
+# Whole sign-off of the finished layout, then the project's own checks
+# Every project check runs even when the command or an earlier check fails, and the target fails
+# if any of them fails. The command's own lines are kept in build/signoff.log.
+signoff: flow
+	mkdir -p build; status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff > build/signoff.log 2>&1 || status=1; \
+	grep -E "^(PASS|FAIL|OPEN|N/A|SIGNOFF)" build/signoff.log; \
+	make project-signoff || status=1; exit $$status
+
+project-signoff:
+	status=0; \
+	for target in project-checks scan-sim xprop-sim; do make $$target || status=1; done; \
+	exit $$status
 
 clean:
 	rm -rf build/*

@@ -68,3 +68,4 @@ proc check_macros {stage halo_side halo_edge} {
   }
   puts "$stage: [llength $boxes] macros inside the core, on grid, apart by their halos"
 }
+

@@ -237,7 +237,27 @@ foreach name $bus_flops pad_name $bus_pads {
   $launch setDoNotTouch 1
   $pad_net setDoNotTouch 1
 }
+
+# Delay the forwarded clock by one sg13g2_buf_2
+# With matched paths the window at the pads is lopsided at the slow corner: setup against ob_clk
+# read 0.00 ns and hold 0.19 ns after the clock tree, because 5% OCV on the pads' 4.3 ns falls on
+# the setup side. The extra stage moves ob_clk about 0.08 ns later and splits the window (0.07 ns
+# setup, 0.11 ns hold in that trial; the fast corner kept 0.35 ns each way).
+set clock_buffer [$block findInst u_pad_ob_clk_buffer]
+set clock_launch [[$clock_buffer findITerm A] getNet]
+set clock_delay [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] u_pad_ob_clk_delay]
+set clock_delayed [odb::dbNet_create $block u_pad_ob_clk_delayed]
+$clock_launch setDoNotTouch 0
+[$clock_buffer findITerm A] disconnect
+[$clock_delay findITerm A] connect $clock_launch
+[$clock_delay findITerm X] connect $clock_delayed
+[$clock_buffer findITerm A] connect $clock_delayed
+$clock_delay setLocation {*}[$clock_buffer getLocation]
+$clock_delay setPlacementStatus PLACED
+$clock_launch setDoNotTouch 1
+$clock_delayed setDoNotTouch 1
 global_connect
+$clock_delay setDoNotTouch 1
 puts "place: [llength $bus_pad_buffers] bus pads driven by sg13g2_buf_8"
 
 # Repair slew, capacitance and fanout

@@ -11,7 +11,10 @@ if {!([info exists ::clock_tree_built] && $::clock_tree_built)} {
 }
 
 # Report slack by path group
-puts $summary "Timing at slow_1p08V_125C, mode func, 5% derates ($stage)"
+puts $summary "Timing in mode func, 5% derates ($stage), worst of the corners $corners"
+if {[llength $corners] > 1} {
+  puts $summary "The bus clocks ob_clk and ob_clk_div are judged by flow/timing.tcl, one corner a session."
+}
 puts $summary [format "%-16s %10s %12s %10s" group "WNS (ns)" "TNS (ns)" failing]
 foreach group [lsort [sta::path_group_names]] {
   set paths [find_timing_paths -path_group [list $group] -path_delay max -group_path_count 100000 -endpoint_path_count 1]
@@ -43,7 +46,8 @@ report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -d
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $paths_file
 
 # Report utilization
-# Utilization counts standard cells over the core that macros and their halos leave.
+# Utilization counts standard cells, decap and fill aside, over the core that macros and their
+# halos leave.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -51,6 +55,7 @@ set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set cell_area 0.0
 set macro_area 0.0
 set cell_count 0
+set spacer_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
@@ -61,6 +66,8 @@ foreach inst [$block getInsts] {
     set y0 [expr {max([$box yMin] - $halo_edge * $dbu, [$core yMin])}]
     set y1 [expr {min([$box yMax] + $halo_edge * $dbu, [$core yMax])}]
     set macro_area [expr {$macro_area + ($x1 - $x0) * ($y1 - $y0) / $dbu / $dbu}]
+  } elseif {[$master getType] eq "CORE_SPACER"} {
+    set spacer_area [expr {$spacer_area + $area}]
   } elseif {[$master isCore]} {
     set cell_area [expr {$cell_area + $area}]
     incr cell_count
@@ -70,6 +77,7 @@ puts $summary ""
 puts $summary [format "core area                %12.0f um2" $core_area]
 puts $summary [format "macros with halos        %12.0f um2" $macro_area]
 puts $summary [format "standard cells           %12.0f um2 in %d cells" $cell_area $cell_count]
+puts $summary [format "decap and fill           %12.0f um2" $spacer_area]
 puts $summary [format "utilization              %12.1f %%" [expr {100.0 * $cell_area / ($core_area - $macro_area)}]]
 close $summary
 

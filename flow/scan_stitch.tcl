@@ -44,6 +44,20 @@ proc band_order {flops band_height downward} {
   return $ordered
 }
 
+# Tell whether a register's reset pin is driven by logic rather than a tie cell
+proc has_reset {inst} {
+  set iterm [$inst findITerm RESET_B]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return 0
+  }
+  foreach driver [[$iterm getNet] getITerms] {
+    if {[$driver isOutputSignal]} {
+      return [expr {![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}]
+    }
+  }
+  return [expr {[[$iterm getNet] getBTerms] ne ""}]
+}
+
 # Find or make the net on an instance pin
 proc pin_net {inst pin} {
   set iterm [$inst findITerm $pin]
@@ -66,15 +80,18 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set order [concat [band_order [lrange $strip 0 [expr {$half - 1}]] $band_height 1] \
     [band_order [lrange $strip $half end] $band_height 0]]
 
-  # Keep the chain from ending on a synchronizer's first stage
+  # End the chain on a register with a reset that is no synchronizer's first stage
+  # The scan output pad shows the last register in functional mode too, so a register without a
+  # reset (an SRAM read-data register) would leave the pad unknown after reset.
   set last [expr {[llength $order] - 1}]
   for {set index $last} {$index >= 0} {incr index -1} {
-    if {[string map {\\ {}} [[lindex $order $index 0] getName]] ni $first_stages} {
+    set inst [lindex $order $index 0]
+    if {[string map {\\ {}} [$inst getName]] ni $first_stages && [has_reset $inst]} {
       break
     }
   }
   if {$index < 0} {
-    error "scan: chain $chain holds only synchronizer first stages"
+    error "scan: chain $chain has no register with a reset to end on"
   }
   if {$index != $last} {
     set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]

@@ -11,10 +11,26 @@ set_thread_count $::env(FLOW_THREADS)
 set halo_edge 20.0
 set halo_side 44.0
 
-# Read the slow corner
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $platform/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
-read_liberty $sram_dir/lib/${sram_master}_slow_1p08V_125C.lib
+# Read the slow corner, and the fast one where a stage repairs hold
+# A stage that sets corners to {slow fast} before this file gets both; setup is then judged at slow
+# and hold at fast.
+if {![info exists corners]} {
+  set corners slow
+}
+set corner_views {
+  slow {sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C slow_1p08V_125C}
+  fast {sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C fast_1p32V_m55C}
+}
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+foreach corner $corners {
+  lassign [dict get $corner_views $corner] stdcell_view io_view sram_view
+  set corner_option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+  read_liberty {*}$corner_option $platform/lib/$stdcell_view.lib
+  read_liberty {*}$corner_option $platform/lib/$io_view.lib
+  read_liberty {*}$corner_option $sram_dir/lib/${sram_master}_$sram_view.lib
+}
 
 # Cells that placement and repair must not use
 set dont_use_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1

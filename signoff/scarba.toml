@@ -1,6 +1,9 @@
 include = "signoff/scarba.limits.toml"
 design = "design.json"
 
+# a flat chip of 2.2 mm: every tool gets three times its usual time
+patience = 3
+
 # the database to judge: final, or an earlier stage with -D stage=groute
 [vars]
 stage = "final"
@@ -12,6 +15,11 @@ gds = "build/flow/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# the main DRC rules on every run; the extra rules, which take over an hour on this die, are left
+# out as at a release of over 10,000 cells
+[decks]
+extra_rules = false
 
 # pad cells at each corner
 [[corner]]

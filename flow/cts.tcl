@@ -1,0 +1,109 @@
+# Clock trees of scarba_chip
+set corners {slow fast}
+source flow/setup.tcl
+source flow/checks.tcl
+source flow/repair.tcl
+
+read_db $build/place.odb
+read_constraints
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set db [ord::get_db]
+
+# Place spare-cell groups
+# One group stands on each point of a 125 um grid over the core, so that no row site is more than
+# 150 um from a group, with 25 um left for the legalizer's moves out of macros and their halos.
+# Every input of a group is tied low by the group's own tie cell. The flop's clock is tied too, so
+# the tree builder leaves it alone, and the flops stay free of dont-touch (ODB-0370). Dont-touch is
+# set only after the supplies are connected, because global_connect skips dont-touch cells.
+set spare_masters {sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_inv_4 sg13g2_buf_4 sg13g2_mux2_2 sg13g2_a21oi_2
+  sg13g2_xor2_1 sg13g2_dfrbp_1}
+set pitch [expr {round(125.0 * $dbu)}]
+set columns [expr {int(ceil(double([$core dx]) / $pitch))}]
+set rows [expr {int(ceil(double([$core dy]) / $pitch))}]
+set groups 0
+set kept {}
+set kept_nets {}
+for {set column 0} {$column < $columns} {incr column} {
+  for {set row 0} {$row < $rows} {incr row} {
+    set x [expr {[$core xMin] + round(($column + 0.5) * [$core dx] / $columns)}]
+    set y [expr {[$core yMin] + round(($row + 0.5) * [$core dy] / $rows)}]
+    set prefix spare_${column}_${row}
+    set tie [odb::dbInst_create $block [$db findMaster sg13g2_tielo] ${prefix}_tie]
+    set tie_net [odb::dbNet_create $block ${prefix}_low]
+    [$tie findITerm L_LO] connect $tie_net
+    $tie setLocation $x $y
+    $tie setPlacementStatus PLACED
+    lappend kept $tie
+    foreach master_name $spare_masters {
+      set master [$db findMaster $master_name]
+      set kind [lindex [split $master_name _] 1]
+      set inst [odb::dbInst_create $block $master ${prefix}_$kind]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm connect $tie_net
+        }
+      }
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      if {![$master isSequential]} {
+        lappend kept $inst
+      }
+    }
+    lappend kept_nets $tie_net
+    incr groups
+  }
+}
+global_connect
+foreach inst $kept {
+  $inst setDoNotTouch 1
+}
+foreach net $kept_nets {
+  $net setDoNotTouch 1
+}
+detailed_placement
+puts "cts: $groups spare-cell groups of [llength $spare_masters] cells"
+
+# Build the clock trees
+# Liberty's fanout limit of 8 binds the tree too, so leaves hold at most 8 sinks. Buffers stand
+# 250 um apart on the long runs to the macro rows and the pads, because at 100 um the trunk alone
+# took 14 buffer stages. Level balancing gives the gated branches as many stages as the free ones.
+# The tree builder puts clock gates with the SRAMs on its macro tree, whose leaves then reached up to
+# 833 um and took 0.7 ns, so macro clusters are kept to 120 um.
+set_dont_use [get_lib_cells sg13g2_buf_16]
+clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \
+  -sink_clustering_enable -sink_clustering_size 8 -balance_levels \
+  -macro_clustering_size 4 -macro_clustering_max_diameter 120 \
+  -distance_between_buffers 250 -repair_clock_nets
+detailed_placement
+
+# Read the constraints again with the tree built
+# The port budgets and the bus clocks then follow the real clock arrivals.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+report_clock_latency -include_internal_latency > $build/reports/cts_latency.txt
+report_clock_skew > $build/reports/cts_skew.txt
+
+# Repair setup at slow and hold at fast
+# scan_en is freed for the hold repair, so that scan shift paths between the registers of one domain
+# get their hold buffers too. The 0.05 ns hold margin covers the fast corner's minimum wire RC,
+# which the placement estimate does not model.
+repair_timing -setup -setup_margin 0.2 -skip_last_gasp
+repair_hold 0.05 20
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Check supplies of the new cells
+global_connect
+check_supply_pins cts
+check_macros cts $halo_side $halo_edge
+
+# Report timing on the placed wires
+estimate_parasitics -placement
+set stage cts
+source flow/report.tcl
+
+write_db $build/cts.odb

@@ -1,0 +1,103 @@
+# Repairs on the routed database of scarba_chip
+source flow/setup.tcl
+source flow/checks.tcl
+
+read_db $build/route.odb
+set ::clock_tree_built 1
+read_constraints
+set block [ord::get_db_block]
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+# Find what is left to repair
+# Timing is read at slow on the extracted wires, and the ECO routes only when timing or antennas
+# need it.
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+# Read the extracted wires back, since the timer is not annotated by the extraction alone
+write_spef $build/eco_slow.spef
+read_spef $build/eco_slow.spef
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set antenna_nets [check_antennas]
+puts [format "eco: setup slack %.3f ns, hold slack %.3f ns at slow, %d nets with antenna violations" \
+  $setup_slack $hold_slack $antenna_nets]
+if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $antenna_nets == 0} {
+  puts "eco: nothing to repair"
+  write_db $build/eco.odb
+  exit
+}
+
+# Note where every cell stands, and lock it
+# Only new and resized cells may then move, so that few nets need routing again.
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+
+# Repair slew, setup and hold at slow
+# On extracted wires the reset's fanout tree and a few long nets driven by the smallest buffers
+# missed setup and recovery by up to 0.62 ns, which the placement estimate had not shown. The
+# repair runs with the slow corner alone, because with both corners loaded the bus clocks' mixed
+# latencies stopped the hold repair after three buffers.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.05 -skip_last_gasp
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
+set_case_analysis 0 [get_ports scan_en]
+repair_antennas -iterations 3
+
+# Free the resized cells and legalize the new ones
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Remove the wires of every net whose pins were added or moved
+# The nets on macro and pad pins lose their wires too: a router started on a saved database
+# stops on their off-grid jogs (DRT-1010).
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [$inst getMaster]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [$master getName]] \
+      && ![$master isBlock] && ![$master isPad]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets routed again"
+global_connect
+global_route -end_incremental
+detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
+set antenna_nets [check_antennas]
+puts "eco: $antenna_nets nets with antenna violations after the repair"
+check_placement -verbose
+check_supply_pins eco
+
+write_db $build/eco.odb

@@ -1,0 +1,29 @@
+# Fill cells and hand-off views of scarba_chip
+source flow/setup.tcl
+source flow/checks.tcl
+
+read_db $build/eco.odb
+set ::clock_tree_built 1
+read_constraints
+
+# Fill the remaining row sites
+# Fill cells only: decap was placed before routing.
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+check_supply_pins finish
+
+# Write the database and the views
+# The DEF and the netlist are written before extraction, which drops the router's patches.
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog $build/final.v
+write_verilog -include_pwr_gnd $build/final_power.v
+
+# Report timing on the extracted wires at slow
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+# Read the extracted wires back, since the timer is not annotated by the extraction alone
+write_spef $build/final_slow.spef
+read_spef $build/final_slow.spef
+set stage final
+source flow/report.tcl

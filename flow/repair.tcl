@@ -1,0 +1,49 @@
+# Repair procedures shared by the stages
+
+# Repair hold at fast, leaving out the bus registers' inputs
+# With two corners loaded, ob_clk_div takes the slow corner's latency up to its gate at the fast
+# corner too, so hold into the bus registers reads about 1 ns worse than in a session of one
+# corner. Buffers added for that broke setup at slow by 0.75 ns, so the nets into their data and
+# scan inputs are kept from this repair. The shift mode's own repair, with no generated clock,
+# still covers the scan inputs.
+proc repair_hold {margin max_percent} {
+  set block [ord::get_db_block]
+  set kept {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^u_core\.u_ob_streamer\.ob_(data\\\[\d+\\\]|clk)\$} [$inst getName]]} {
+      continue
+    }
+    foreach pin {D SCD} {
+      set net [[$inst findITerm $pin] getNet]
+      if {$net ne "NULL" && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend kept $net
+      }
+    }
+  }
+  if {[llength $kept] < 17} {
+    error "repair_hold: found only [llength $kept] bus register input nets"
+  }
+  unset_case_analysis [get_ports scan_en]
+  set sram_clocks [add_sram_hold_margin]
+  repair_timing -hold -hold_margin $margin -max_buffer_percent $max_percent
+  unset_clock_uncertainty -hold $sram_clocks
+  set_case_analysis 0 [get_ports scan_en]
+  foreach net $kept {
+    $net setDoNotTouch 0
+  }
+}
+
+# Give the SRAM inputs 0.3 ns more hold margin for the repairs
+# Their hold time is 0.85 ns at slow, and on extracted wires after routing they read 0.34 ns
+# worse than on the placement estimate, because the port registers' extra clock stages behind their
+# gates lose more delay than the macro's own leaf. The margin is set on the macros' clock pins and
+# taken off again after the repair.
+proc add_sram_hold_margin {} {
+  set sram_clocks [get_pins -hierarchical *u_sram.u_macro/A_CLK]
+  if {[llength $sram_clocks] != 9} {
+    error "add_sram_hold_margin: found [llength $sram_clocks] of 9 SRAM clock pins"
+  }
+  set_clock_uncertainty -hold 0.35 $sram_clocks
+  return $sram_clocks
+}
