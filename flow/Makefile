@@ -29,7 +29,7 @@ define stage
 	@cat $(OUT)/logs/$(1).time
 endef
 
-.PHONY: all synth floorplan scan pdn place groute constraints check-floorplan check-negative clean
+.PHONY: all synth floorplan scan pdn place cts shift_hold groute route eco finish timing constraints check-floorplan check-negative clean
 
 all: groute constraints check-floorplan
 
@@ -38,7 +38,12 @@ floorplan: $(OUT)/floorplan.odb
 scan: $(OUT)/scan.odb
 pdn: $(OUT)/pdn.odb
 place: $(OUT)/place.odb
+cts: $(OUT)/cts.odb
+shift_hold: $(OUT)/shift_hold.odb
 groute: $(OUT)/groute.odb
+route: $(OUT)/route.odb
+eco: $(OUT)/eco.odb
+finish: $(OUT)/final.odb
 
 $(OUT)/synth.v: synth.tcl $(addprefix $(ROOT)/,$(RTL_FILES))
 	@mkdir -p $(ROOT)/$(LOGS) $(ROOT)/$(BUILD_DIR)/reports
@@ -61,10 +66,39 @@ $(OUT)/place.odb: place.tcl scan_stitch.tcl report.tcl checks.tcl $(OUT)/pdn.odb
 	$(call stage,place)
 	@cat $(OUT)/reports/place_summary.txt
 
-$(OUT)/groute.odb: groute.tcl report.tcl $(OUT)/place.odb
+$(OUT)/cts.odb: cts.tcl report.tcl checks.tcl repair.tcl $(OUT)/place.odb
+	$(call stage,cts)
+	@cat $(OUT)/reports/cts_summary.txt
+
+$(OUT)/shift_hold.odb: shift_hold.tcl repair.tcl scarba_shift.sdc $(OUT)/cts.odb
+	$(call stage,shift_hold)
+
+$(OUT)/groute.odb: groute.tcl report.tcl repair.tcl $(OUT)/shift_hold.odb
 	$(call stage,groute)
 	@grep -A9 "GRT-0096" $(OUT)/logs/groute.log
 	@cat $(OUT)/reports/groute_summary.txt
+
+$(OUT)/route.odb: route.tcl $(OUT)/groute.odb
+	$(call stage,route)
+
+$(OUT)/route_slow.spef: extract.tcl $(OUT)/route.odb
+	$(call stage,extract)
+
+$(OUT)/eco.odb: eco.tcl repair.tcl $(OUT)/route.odb $(OUT)/route_slow.spef
+	$(call stage,eco)
+
+$(OUT)/final.odb: finish.tcl report.tcl checks.tcl $(OUT)/eco.odb
+	$(call stage,finish)
+	@cat $(OUT)/reports/final_summary.txt
+
+# Report a stage at each corner and mode in sessions of one corner
+TIMING_STAGE ?= final
+timing: $(OUT)/$(TIMING_STAGE).odb
+	@for mode in func shift; do for corner in slow fast; do \
+	  (cd $(ROOT) && TIMING_STAGE=$(TIMING_STAGE) TIMING_CORNER=$$corner SDC_FILE=flow/scarba_$$mode.sdc \
+	    $(OPENROAD) -log $(LOGS)/timing_$(TIMING_STAGE)_$${corner}_$$mode.log flow/timing.tcl > /dev/null) || exit 1; \
+	  cat $(OUT)/reports/$(TIMING_STAGE)_$${corner}_scarba_$$mode.txt; \
+	done; done
 
 # Read both modes on the placed design and fail on anything check_setup finds
 constraints: $(OUT)/place.odb scarba_func.sdc scarba_shift.sdc
@@ -91,3 +125,5 @@ picture: $(OUT)/place.odb picture.py
 	cd $(ROOT) && echo "read_db $(BUILD_DIR)/place.odb; write_def $(BUILD_DIR)/place.def" > $(BUILD_DIR)/picture.tcl
 	cd $(ROOT) && $(OPENROAD) $(BUILD_DIR)/picture.tcl > /dev/null
 	cd $(ROOT) && $(PYTHON_EXE) flow/picture.py $(BUILD_DIR)/place.def runs/layout.png
+
+include gds.mk

@@ -66,16 +66,64 @@ detailed_placement
 puts "cts: $groups spare-cell groups of [llength $spare_masters] cells"
 
 # Build the clock trees
-# Liberty's fanout limit of 8 binds the tree too, so leaves hold at most 8 sinks. Buffers stand
+# Liberty's fanout limit of 8 binds the tree too, so leaves hold at most 8 sinks, within 60 um so
+# that the clock slew at typical stays under 150 ps (one leaf of a wider cluster gave 168 ps). Buffers stand
 # 250 um apart on the long runs to the macro rows and the pads, because at 100 um the trunk alone
 # took 14 buffer stages. Level balancing gives the gated branches as many stages as the free ones.
 # The tree builder puts clock gates with the SRAMs on its macro tree, whose leaves then reached up to
 # 833 um and took 0.7 ns, so macro clusters are kept to 120 um.
 set_dont_use [get_lib_cells sg13g2_buf_16]
 clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \
-  -sink_clustering_enable -sink_clustering_size 8 -balance_levels \
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 -balance_levels \
   -macro_clustering_size 4 -macro_clustering_max_diameter 120 \
   -distance_between_buffers 250 -repair_clock_nets
+
+# Split the clock nets that drive more than 8 buffers
+# The tree builder leaves the first buffer of some gated trees with 16 or 32 loads, over
+# Liberty's fanout limit of 8. Each group of up to 8 loads, taken in order across the die, gets
+# its own sg13g2_buf_8 at the group's centre.
+set db [ord::get_db]
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  if {[llength $loads] <= 8} {
+    continue
+  }
+  set loads [lsort -integer -index 1 $loads]
+  for {set first 0} {$first < [llength $loads]} {incr first 8} {
+    set group [lrange $loads $first [expr {$first + 7}]]
+    set x 0
+    set y 0
+    foreach load $group {
+      set x [expr {$x + [lindex $load 1]}]
+      set y [expr {$y + [lindex $load 2]}]
+    }
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] clkbuf_split_$split]
+    set branch [odb::dbNet_create $block clknet_split_$split]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    foreach load $group {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    incr split
+  }
+}
+global_connect
+puts "cts: $split buffers split the clock nets of more than 8 loads"
 detailed_placement
 
 # Read the constraints again with the tree built

@@ -13,18 +13,17 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
 # Find what is left to repair
-# Timing is read at slow on the extracted wires, and the ECO routes only when timing or antennas
-# need it.
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-# Read the extracted wires back, since the timer is not annotated by the extraction alone
-write_spef $build/eco_slow.spef
-read_spef $build/eco_slow.spef
+# Timing is read at slow on the extracted wires, and the ECO routes only when timing, with the
+# setup margin below, or antennas need it.
+# The wires were extracted in a session of their own, because extraction drops the router's
+# patches from the database that this stage writes.
+read_spef $build/route_slow.spef
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set antenna_nets [check_antennas]
 puts [format "eco: setup slack %.3f ns, hold slack %.3f ns at slow, %d nets with antenna violations" \
   $setup_slack $hold_slack $antenna_nets]
-if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $antenna_nets == 0} {
+if {$setup_slack >= 0.6 && $hold_slack >= 0.0 && $antenna_nets == 0} {
   puts "eco: nothing to repair"
   write_db $build/eco.odb
   exit
@@ -44,10 +43,12 @@ foreach inst [$block getInsts] {
 # On extracted wires the reset's fanout tree and a few long nets driven by the smallest buffers
 # missed setup and recovery by up to 0.62 ns, which the placement estimate had not shown. The
 # repair runs with the slow corner alone, because with both corners loaded the bus clocks' mixed
-# latencies stopped the hold repair after three buffers.
+# latencies stopped the hold repair after three buffers. The setup margin of 0.6 ns covers the
+# maximum RC of sign-off's slow corner, about 11% over the nominal extraction read here, which
+# read setup and recovery up to 0.55 ns worse there.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0.05 -skip_last_gasp
+repair_timing -setup -setup_margin 0.6 -skip_last_gasp
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
 set_case_analysis 0 [get_ports scan_en]

@@ -17,8 +17,10 @@ estimate_parasitics -placement
 puts "shift_hold: hold slack before repair [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ns"
 
 # Repair hold at fast
+# The margin of 0.1 ns covers the minimum wire RC of the fast corner at sign-off, where a scan
+# link read 0.01 ns short after a margin of 0.05 ns.
 set sram_clocks [add_sram_hold_margin]
-repair_timing -hold -hold_margin 0.05 -allow_setup_violations -max_buffer_percent 20
+repair_timing -hold -hold_margin 0.1 -allow_setup_violations -max_buffer_percent 20
 unset_clock_uncertainty -hold $sram_clocks
 detailed_placement
 optimize_mirroring
