@@ -85,8 +85,10 @@ bench run (``+test=NAME``) or the sign-off or flow run that covers the row.
        toggles only during a burst of fixed length (header, 1,040 data
        words, trailer), with at least 8 idle periods between bursts. No
        flow control. The freed slot carries irq on the north side.
-     - flow floorplan check (pad sides); bench ``workload``: framing by
-       ob_clk edges, burst length and idle gap
+     - flow floorplan check (pad sides, every bus pad east), in CI; bench
+       ``workload``: framing by ob_clk edges, burst length and idle gap;
+       the routed chip's LVS in the first sign-off run (runs/07) finds every
+       bus port on its east pad
    * - R7
      - serious
      - With ob_clk taken from the divider and data from flip-flops on the
@@ -96,8 +98,10 @@ bench run (``+test=NAME``) or the sign-off or flow run that covers the row.
        that load on its phase, all on one core_clk leaf beside the east
        pads. The SDC's generated clocks time only the loading edges
        (multicycle 0 for setup, -1 for hold).
-     - sign-off timing: ob_data output setup and hold at slow and fast,
-       from the first routed run
+     - sign-off timing of the routed chip (runs/07): ob_data output setup
+       and hold pass at slow, typical and fast; flow/timing.tcl reads the
+       window at slow as +0.121 ns setup and +0.106 ns hold, at fast
+       +0.373 and +0.359 ns
    * - R8
      - serious
      - Three macros with 40 um channels and 20 um end halos need 1,369.9
@@ -108,7 +112,8 @@ bench run (``+test=NAME``) or the sign-off or flow run that covers the row.
        and the macro row. Area re-planned at 640,000 um2, giving about
        1,360 um.
      - flow floorplan check (legal macros, halos, orientation, channels
-       with rows) and check_placement
+       with rows) and check_placement; sign-off placement and macros pass
+       on the routed chip (runs/07), and spare cells stand in the channels
    * - R9
      - minor
      - With f = 16 in every codeword the solver takes 80 cycles a group
@@ -155,8 +160,9 @@ bench run (``+test=NAME``) or the sign-off or flow run that covers the row.
      - A clock mux selected by scan_en as well as test_mode can glitch
        when scan_en falls with the clock low.
      - Test clock muxes are selected by test_mode alone.
-     - crossings and timing in ``shift``; the scan shift simulation
-       through every chain
+     - crossings and timing in ``shift``: sign-off slack passes in
+       ``shift`` at every corner on the routed chip (runs/07); the scan shift
+       simulation passes through all four chains of the final netlist
    * - R14
      - serious
      - A codeword with f = 15 erased blocks and one more byte error has

@@ -597,10 +597,24 @@ for cells at 52% of the planned area. The die adds, on each side, 40 um of
 core ring and gap, 180 um of pad, 70 um of bond pad and a seal-ring offset of
 70 um, and is 2,234 um square.
 
-The placed cell area of the trial netlist is 732,138 um2, so the placed
-utilization is 44.4%, under the 52% target, because the planned 20% of clock
-tree and repair is not yet used. The outline is fixed at RTL freeze from the
-area after the clock tree.
+The flow places the core 362.88 um in from the die edge, which is the 360 um
+above rounded up to whole rows, and rounds the die side up to a whole
+micrometre, so the die is 2,234 um square.
+
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The first routed run has 833,216 um2 of standard cells, spare cells
+included and decap and fill left out (flow ``finish``, ``make
+project-checks``). Utilization is taken over the core less the macros with
+their halos and the strips beside them that hold no rows, which leaves
+1,641,555 um2, so the utilization is 50.8%. At 52% the cells need
+833,216 / 0.52 = 1,602,338 um2 of rows, and with the keep-out of 622,186 um2
+the core side from the area alone is 1,491.5 um. The macro row needs
+1,330.56 + 4 x 44 = 1,506.6 um, which governs, so the outline stays at a core
+of 1,506.72 x 1,508.22 um and a die of 2,234 um. Utilization reaches 52% on
+this outline only with about 20,000 um2 more cells, so it stays below the
+target until the halos or the macro row change.
 
 Floorplan
 ---------
@@ -628,3 +642,74 @@ Metal4 supply pins to the grid. Signals use Metal1 to Metal5. Static IR drop
 must stay under 2% per rail at 1.25 times the workload's power, which is 1.6%
 at the workload's own power. The decoder runs about 1,400 of every 18,500
 core cycles, so its registers sit behind clock gates.
+
+Clock trees
+-----------
+
+Each clock has its own tree from its pad: core_clk, rd_clk and spi_clk
+through their test clock muxes, and the bus leaf behind the bus clock gate.
+Leaves drive at most 8 sinks within 60 um, because Liberty's fanout limit of
+8 binds the tree too, and the trunk has a buffer every 250 um. The insertion
+delay from each clock pad to every sink must stay within 3.5 ns at the slow
+corner, and the registers on port paths must stay within 300 ps of their
+clock's mean arrival.
+
+The forwarded clock and the bus registers hang on one branch behind the bus
+clock gate. The ob_clk path from its toggle register to its pad has one
+sg13g2_buf_2 more than the data paths. Without it the +/-1 ns window at the
+pads falls almost wholly on the hold side at the slow corner, because 5% OCV
+on the pads' 4.3 ns into the board load counts against setup.
+
+Spare cells and decap
+---------------------
+
+A group of spare cells stands on each point of a 125 um grid over the core:
+one each of sg13g2_nand2_2, sg13g2_nor2_2, sg13g2_inv_4, sg13g2_buf_4,
+sg13g2_mux2_2, sg13g2_a21oi_2, sg13g2_xor2_1 and sg13g2_dfrbp_1, with every
+input, the flop's clock and reset included, tied low by the group's own
+sg13g2_tielo. Groups are named ``spare_COLUMN_ROW_KIND``. No row site may be
+more than 150 um from a spare cell. Decap cells (sg13g2_decap_8 and
+sg13g2_decap_4) fill 6% of the row area, spread evenly over every row, and
+are placed before detailed routing, because decap placed after routing
+breaks the Metal1 spacing rule. At least 5% is required. The remaining sites
+get fill cells only.
+
+Layout stream and fill
+----------------------
+
+You build the chip's GDS with ``make -C flow gds``. It reads
+build/flow/final.def, which the finishing stage writes next to final.odb,
+and writes build/flow/final.gds with the top cell scarba_chip. This is the
+file that the sign-off drc and lvs checks read.
+
+===========  ===============================================================
+step         result
+===========  ===============================================================
+stream       KLayout reads the DEF with the technology, standard-cell, I/O,
+             bond-pad and SRAM LEFs and the kit's layer map, and takes each
+             cell's layout from its GDS library. Each pin label is written on
+             datatype 25 for the kit's LVS and on datatype 2, where Magic
+             takes it as a port.
+seal ring    The kit's sealring.py draws a ring for the 2,234 um die. Its
+             metal lies 32 to 36 um inside the die edge, 34 um from the
+             bond pads.
+fill         Activ and GatPoly fill goes only outside the cell outlines,
+             9.5 um from each bond pad and 5 um inside the seal ring. Metal1
+             to Metal5 get squares of 2.8, 1.2 and 1.0 um that keep 0.5 um
+             from the layer's own shapes and stay out of the SRAMs on
+             Metal1 to Metal4. Fill and seal ring are shapes of the top cell.
+===========  ===============================================================
+
+The stream stops if a master has no layout, a cell is empty, a via use of the
+DEF is lost or a pin has no label. ``make -C flow gds-density`` runs the
+kit's density rules on the result, and ``make -C flow gds-negative`` shows
+that each of these checks fails on a bad input. TopMetal1 and TopMetal2 get
+no fill, because the deck judges them only over the whole chip, where the
+supply grid and the pads alone exceed its 25%.
+
+RTL freeze
+----------
+
+The RTL is frozen from the commit that declares it in the README. From then
+on an RTL change needs a reason from a report, a review finding or a failing
+test, and the change names it.

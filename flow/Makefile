@@ -120,10 +120,8 @@ check-negative: $(OUT)/place.odb
 clean:
 	rm -rf $(OUT)/*.odb $(OUT)/synth.v $(OUT)/reports $(OUT)/logs $(OUT)/negative
 
-# Draw the placed chip for the records
-picture: $(OUT)/place.odb picture.py
-	cd $(ROOT) && echo "read_db $(BUILD_DIR)/place.odb; write_def $(BUILD_DIR)/place.def" > $(BUILD_DIR)/picture.tcl
-	cd $(ROOT) && $(OPENROAD) $(BUILD_DIR)/picture.tcl > /dev/null
-	cd $(ROOT) && $(PYTHON_EXE) flow/picture.py $(BUILD_DIR)/place.def runs/layout.png
+# Draw the routed chip for the records
+picture: $(OUT)/final.odb picture.py
+	cd $(ROOT) && $(PYTHON_EXE) flow/picture.py $(BUILD_DIR)/final.def runs/layout.png
 
 include gds.mk

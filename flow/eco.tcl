@@ -46,8 +46,10 @@ foreach inst [$block getInsts] {
 # latencies stopped the hold repair after three buffers. The setup margin of 0.6 ns covers the
 # maximum RC of sign-off's slow corner, about 11% over the nominal extraction read here, which
 # read setup and recovery up to 0.55 ns worse there.
+# Slew and capacitance keep a 30% margin for the same corner, where the first routed run broke
+# them on 25 and 36 pins, most by under 20%.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 30 -cap_margin 30
 repair_timing -setup -setup_margin 0.6 -skip_last_gasp
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
@@ -96,8 +98,22 @@ puts "eco: [dict size $touched] nets routed again"
 global_connect
 global_route -end_incremental
 detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
+
+# Repair the antennas of the routed again nets
+# Each round puts diodes beside the gates that check_antennas names and routes again, in this
+# session, three rounds at most.
 set antenna_nets [check_antennas]
 puts "eco: $antenna_nets nets with antenna violations after the repair"
+set round 0
+while {$antenna_nets > 0 && $round < 3} {
+  incr round
+  repair_antennas -iterations 3
+  check_placement -verbose
+  global_connect
+  detailed_route -output_drc $build/reports/eco_drc_antenna_$round.rpt -verbose 1
+  set antenna_nets [check_antennas]
+  puts "eco: $antenna_nets nets with antenna violations after round $round"
+}
 check_placement -verbose
 check_supply_pins eco
 

@@ -102,8 +102,8 @@ def fill_passes(name, region, patterns):
     for pattern in patterns:
         remaining = db.Region()
         scratch.fill_region(region, pattern["cell"].cell_index(), pattern["box"],
-                            db.Vector(pattern["box"].width(), 0), db.Vector(0, pattern["box"].height()),
-                            db.Point(0, 0), remaining, db.Vector(pattern["margin"], pattern["margin"]),
+                            db.Vector(pattern["step"][0], 0), db.Vector(0, pattern["step"][1]),
+                            None, remaining, db.Vector(pattern["margin"], pattern["margin"]),
                             None)
         region = remaining
     count = sum(instance.na * instance.nb if instance.is_regular_array() else 1
@@ -115,11 +115,13 @@ def fill_passes(name, region, patterns):
     return count
 
 
+# Only the pattern's own shapes must lie inside the region, and the pitch keeps patterns apart, so
+# a pattern fits into a gap as narrow as itself.
 def pattern_cell(name, shapes, pitch_x, pitch_y, margin):
     cell = layout.create_cell(name)
     for (layer, datatype), shape in shapes:
         cell.shapes(layout.layer(layer, datatype)).insert(shape)
-    return {"cell": cell, "box": box(0, 0, pitch_x, pitch_y), "margin": um(margin)}
+    return {"cell": cell, "box": cell.bbox(), "step": (um(pitch_x), um(pitch_y)), "margin": um(margin)}
 
 
 # Make the Activ and GatPoly fill
@@ -127,11 +129,14 @@ def pattern_cell(name, shapes, pitch_x, pitch_y, margin):
 # 0.2 um (GFil.j), as in the kit's own filler. Pitches keep Activ 1.2 um (AFil.b) and GatPoly
 # 0.9 um (GFil.c) apart. The area keeps 1.1 um from every cell (AFil.c, AFil.d, GFil.d, GFil.e),
 # 9.5 um from each bond pad's opening (Pad.d1R) and 5 um from the seal ring (Seal.b).
+# GatPoly squares alone then take what is left, because the rows, full of cells, leave too little
+# room for the crossed patterns to reach the 15% of GatPoly over the chip (GFil.g).
 feol_patterns = [
     pattern_cell("fill_feol_large", [((1, 22), box(0.2, 0.0, 4.0, 3.8)), ((5, 22), box(0.0, 0.5, 4.2, 3.3))],
                  5.1, 5.0, 1.0),
     pattern_cell("fill_feol_small", [((1, 22), box(0.2, 0.0, 1.8, 1.6)), ((5, 22), box(0.0, 0.3, 2.0, 1.3))],
                  2.9, 2.6, 1.0),
+    pattern_cell("fill_poly", [((5, 22), box(0.0, 0.0, 2.0, 2.0))], 2.9, 2.9, 1.0),
 ]
 feol_area = (inside_seal.sized(-um(5.0)) - cells.sized(um(1.1)) - bond_pads.sized(um(9.5))
              - trans.sized(um(1.1)) - flat(1, 23) - flat(5, 23))
@@ -143,13 +148,23 @@ print(f"fill: Activ and GatPoly, {count} patterns in {feol_area.area() * 1e-6:.0
 # The smallest squares reach the gaps between the Metal1 rails of runs of core fill cells, where
 # most of the core's Metal1 fill goes. Squares keep 0.5 um from the layer's own shapes (MFil.c,
 # 0.42 um) and 1 um from TRANS (MFil.d), and stay out of the SRAMs on the layers that they draw.
-metal_layers = [("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 50), ("Metal5", 67)]
-for name, layer in metal_layers:
-    patterns = [
-        pattern_cell(f"fill_{name}_large", [((layer, 22), box(0, 0, 2.8, 2.8))], 4.2, 4.2, 1.4),
-        pattern_cell(f"fill_{name}_small", [((layer, 22), box(0, 0, 1.2, 1.2))], 2.0, 2.0, 0.8),
-        pattern_cell(f"fill_{name}_tiny", [((layer, 22), box(0, 0, 1.0, 1.0))], 1.5, 1.5, 0.5),
-    ]
+# On Metal1 and Metal2, bars along the routing direction then take the long gaps between routed
+# wires, where the routed core left Metal2 under 25% in some 800 um windows (MxFil.h).
+metal_layers = [("Metal1", 8, "x"), ("Metal2", 10, "y"), ("Metal3", 30, "x"), ("Metal4", 50, "y"),
+                ("Metal5", 67, "x")]
+for name, layer, direction in metal_layers:
+    bar = box(0, 0, 4.0, 1.0) if direction == "x" else box(0, 0, 1.0, 4.0)
+    bar_pitch = (4.5, 1.45) if direction == "x" else (1.45, 4.5)
+    patterns = [pattern_cell(f"fill_{name}_large", [((layer, 22), box(0, 0, 2.8, 2.8))], 3.3, 3.3, 0.5)]
+    # Metal4 and Metal5 reach their density with large squares alone, and with every pattern they
+    # went over the 60% maximum. Metal3 takes small squares too, and Metal1 and Metal2 all four.
+    if layer in (8, 10, 30):
+        patterns.append(pattern_cell(f"fill_{name}_small", [((layer, 22), box(0, 0, 1.2, 1.2))], 1.7, 1.7, 0.5))
+    if layer in (8, 10):
+        patterns += [
+            pattern_cell(f"fill_{name}_bar", [((layer, 22), bar)], *bar_pitch, 0.5),
+            pattern_cell(f"fill_{name}_tiny", [((layer, 22), box(0, 0, 1.0, 1.0))], 1.5, 1.5, 0.5),
+        ]
     drawn = flat(layer, 0) + flat(layer, 2)
     area = (inside_seal.sized(-um(2.0)) - drawn.sized(um(0.5)) - trans.sized(um(1.0))
             - flat(layer, 23) - flat(layer, 24) - no_metal_fill)

@@ -39,7 +39,8 @@ foreach statement [split $text ";"] {
   if {[string match sg13g2_sdf* $master]} {
     incr flop_count
     set on_chain($name) 0
-  } elseif {[string match sg13g2_df* $master]} {
+  } elseif {[string match sg13g2_df* $master] && ![string match spare_* $name]} {
+    # Spare flops stay off the chains: their inputs are tied until an ECO uses them
     lappend plain_flops $name
   }
 
