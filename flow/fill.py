@@ -106,6 +106,13 @@ def fill_passes(name, region, patterns):
                             None, remaining, db.Vector(pattern["margin"], pattern["margin"]),
                             None)
         region = remaining
+
+    # Snap every pattern to the 5 nm drawing grid
+    # The origin is chosen for each polygon, so that patterns fit the gaps between wires, and can
+    # fall off the grid. Pitches and keep-outs are multiples of 5 nm with room for the 2.5 nm shift.
+    for instance in scratch.each_inst():
+        displacement = instance.trans.disp
+        instance.trans = db.Trans(db.Vector(round(displacement.x / 5) * 5, round(displacement.y / 5) * 5))
     count = sum(instance.na * instance.nb if instance.is_regular_array() else 1
                 for instance in scratch.each_inst())
     for index in layout.layer_indexes():
