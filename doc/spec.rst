@@ -604,13 +604,13 @@ micrometre, so the die is 2,234 um square.
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
 
-The first routed run has 833,216 um2 of standard cells, spare cells
-included and decap and fill left out (flow ``finish``, ``make
-project-checks``). Utilization is taken over the core less the macros with
-their halos and the strips beside them that hold no rows, which leaves
-1,641,555 um2, so the utilization is 50.8%. At 52% the cells need
-833,216 / 0.52 = 1,602,338 um2 of rows, and with the keep-out of 622,186 um2
-the core side from the area alone is 1,491.5 um. The macro row needs
+The routed chip has 833,501 um2 of standard cells, spare cells included and
+decap and fill left out (flow ``finish`` and ``make project-checks`` on the
+final database of runs/07). Utilization is taken over the core less the
+macros with their halos and the strips beside them that hold no rows, which
+leaves 1,641,555 um2, so the utilization is 50.8%. At 52% the cells need
+833,501 / 0.52 = 1,602,887 um2 of rows, and with the keep-out of 622,186 um2
+the core side from the area alone is 1,491.7 um. The macro row needs
 1,330.56 + 4 x 44 = 1,506.6 um, which governs, so the outline stays at a core
 of 1,506.72 x 1,508.22 um and a die of 2,234 um. Utilization reaches 52% on
 this outline only with about 20,000 um2 more cells, so it stays below the

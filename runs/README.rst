@@ -2,11 +2,12 @@ Runs
 ====
 
 Each row is one flow run of the full chip, level ``scarba``, at the slow
-corner (1.08 V, 125 C) with 5% derates and the locked uncertainty. Slack is
-at placement, with ideal clocks apart from the bus clocks, and the
-global-route column gives core_clk setup read again at global route. DRC is
-not yet run, because no run has reached detailed routing. Each run that
-decided something has a record beside this file.
+corner (1.08 V, 125 C) with 5% derates and the locked uncertainty. In the
+rows up to the trial netlist, slack is at placement, with ideal clocks apart
+from the bus clocks, and the global-route column gives core_clk setup read
+again at global route. In the routed rows, slack and hold are sign-off's over
+every mode and corner, and the global-route column is the flow's own reading
+there. Each run that decided something has a record beside this file.
 
 .. list-table::
    :header-rows: 1
@@ -81,10 +82,41 @@ decided something has a record beside this file.
      - -0.194
      - 734,014, 44.5%
      - not run
+   * - routed, first ECO, sign-off run 1 (record 07)
+     - GDS
+     - 34,898
+     - +0.119 / 0
+     - met (in slack)
+     - +0.049
+     - 0
+     - -0.106
+     - 832,028, 50.7%
+     - 16 rules: density only
+   * - routed, slew margin and new fill, sign-off run 2 (record 07)
+     - GDS
+     - 34,898
+     - +0.120 / 0
+     - +0.121
+     - +0.049
+     - 0
+     - -0.106
+     - 833,501, 50.8%
+     - 3 rules: fill off the 5 nm grid
+   * - fill on the grid, sign-off run 3 (record 07)
+     - GDS
+     - 34,898
+     - +0.120 / 0
+     - +0.121
+     - +0.049
+     - 0
+     - -0.106
+     - 833,501, 50.8%
+     - 0
 
 Hold is read with ideal clocks before the clock tree; its worst paths are
 SRAM write data, which hold repair after the tree takes up.
 
 Record 01 gives the first synthesis and the choice of CHIEN_LANES = 4.
-runs/layout.png is the placed chip of the last row, drawn by
-``make picture``.
+runs/layout.png is the routed chip of the last row, drawn by
+``make picture``. runs/signoff.csv holds the main figures of the last whole
+sign-off run, written by ``signoff run --record``.

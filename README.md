@@ -8,68 +8,85 @@ interleaved RS(120,104) codewords in place in nine 256x32 SRAMs, and streams
 the corrected sector on a 16-bit bus with a forwarded clock. It is one flat
 level, `scarba`, with 66 pads, timed at 137 MHz at the slow corner.
 
-![placed chip](runs/layout.png)
+![routed chip](runs/layout.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), and the design review is in
-[doc/design_review.rst](doc/design_review.rst).
+[doc/design_review.rst](doc/design_review.rst). The chip is **not signed
+off**: the last whole sign-off run ended in SIGNOFF FAIL on four checks,
+whose misses now stand in signoff/pending and below. With those rows, a run
+of only those four checks on the same database reads SIGNOFF PARTIAL with
+all four open, so a whole run is expected to read SIGNOFF OPEN; that whole
+run has not been made.
 
 ## Targets and measured results
 
-Figures come from the runs named in the last column, on the commit that
-this README was last written with (see "Status"). The placed figures are at
-the slow corner (1.08 V, 125 C) with 5% derates, the locked uncertainty,
-scan flops and clock gates, with ideal clocks before the clock tree.
+The layout figures come from the third whole sign-off run of the routed chip
+(runs/07-first-routed-chip.rst), on the flow scripts of commit
+68320dc and the RTL of commit a47e146. Timing is sign-off's, with
+extracted parasitics, 5% OCV and the locked uncertainty, in both modes at
+the slow, typical and fast corners.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| decoder rate, worst interval between group starts | 256 core cycles | 205 | bench `+test=workload` under `make function` |
+| decoder rate, worst interval between group starts | 256 core cycles | 205 | bench `+test=workload` |
 | latency, last channel bit to first ob_clk edge of the burst | 1,600 core cycles | 1,260 | bench `+test=workload` |
 | sector mark to rd_acq at its pad | 5 read cycles | 4 at all six phases | bench `+test=workload` |
-| core_clk setup at placement (trial-netlist target) | no worse than -0.365 ns | +0.385 ns (-0.194 ns read again at global route) | flow `place`, runs/README.rst last row |
-| every other clock at placement | met | rd_clk +5.704, ob_clk_div +0.601, spi_clk +8.175, ob_clk **-0.070 ns** | flow `place` |
-| global-route overflow | 0 | 0 | flow `groute` |
-| utilization of the core that macros, halos and pads leave | 52% | 44.5% placed (51.9% planned with 20% for tree and repair) | flow `place` |
-| size | about 32,000 cells (sign-off bar 96,000) | 34,898 logic cells without buffers and ties, CHIEN_LANES = 4 | flow `synth`, runs/01-first-synthesis.rst |
-| mutants over all modules | 26 of 30 | 25 of 30 (listed in signoff/pending) | `make function` |
-| mutants in control logic | 14 of 20 | 16 of 20 | `make function` |
-| constraints, exceptions, port budgets before routing | pass | pass | `signoff --early` on the placed database |
-| clock insertion, skew, IR drop, DRC, LVS, antenna, fill | see the specification | not run: no clock tree or routing yet | |
-
+| setup and hold, every mode and corner | 0 ns or better | setup +0.120 ns, hold +0.049 ns | sign-off `slack` |
+| output bus window at the pads, +/-1 ns of ob_clk | met at slow and fast | slow +0.121 / +0.106 ns, fast +0.373 / +0.359 ns (setup / hold) | sign-off `slack`; flow/timing.tcl |
+| insertion delay, pad to every sink, slow | 3.5 ns | 2.18 ns (core_clk) | `make project-checks`; sign-off `clocks` |
+| clock slew at typical | 150 ps | **175 ps on one pin** | sign-off `clocks` |
+| slew and capacitance | Liberty's limits | **4 pins over capacitance at slow** | sign-off `electrical` |
+| static IR drop at the workload's power | 1.6% (2% at 1.25 times) | 0.18% (2.2 mV at 24.7 mW) | sign-off `ir`, `power` |
+| DRC with fill, seal ring and pads | no marker | 0 markers (main rules with density; 838 Pad.fR markers inside the kit's bond pad and I/O cells are not counted) | sign-off `drc` |
+| LVS | pass | pass, 24 of 24 items | sign-off `lvs` |
+| antenna | clean | clean | sign-off `antenna` |
+| signals on Metal1 to Metal5 | no signal above Metal5 | **fails as counted**: the 46 port nets reach their bond pads on TopMetal2; no signal wire above Metal5 | sign-off `routing` |
+| spare cells, no row site farther than | 150 um | 109.3 um (Manhattan), 169 groups | `make project-checks` |
+| decap | 5% of row area | 6.00% | `make project-checks` |
+| utilization of the core that macros, halos and pads leave | 52% | **50.8%** | `make project-checks` |
+| outline | square | core 1,506.72 x 1,508.22 um, die 2,234 um | doc/spec.rst, Outline at RTL freeze |
+| scan shift through four chains | every chain | 1,589, 1,589, 1,588 and 1,588 flops, 0 wrong bits | `make scan-sim` |
+| no control output unknown after reset | RTL and netlist | pass on both | `make xprop-sim` |
+| coverage | 90% of lines and branches | 99.9% and 99.2% | sign-off `coverage` |
+| mutants over all modules | 26 of 30 | **25 of 30** | sign-off `mutants` |
+| mutants in control logic | 14 of 20 | 16 of 20 | sign-off `mutants` |
+| size | about 32,000 cells (bar 96,000) | 34,898 logic cells, 47,695 placed with tree, repair and spares | sign-off `size`, `placement` |
 
 ## Status
 
-The trial netlist is complete: specification, interface, design review,
-reference model, the whole RTL at full size, a self-checking bench of twelve
-runs that passes under `signoff`, constraints for both modes, and the flow
-from synthesis through global route with its checks.
+The RTL is frozen: rtl/ is unchanged since commit a47e146, and from now on an
+RTL change needs a reason from a report, a review finding or a failing
+test. The chip has been taken through every stage to a merged GDS with pad
+ring, bond pads, seal ring and fill, and judged by three whole sign-off runs
+(runs/07).
 
 Closed:
-- The bench passes every run (`signoff --only lock,design,bench`), with the
-  three figures inside their limits.
-- Placed core_clk setup meets the trial-netlist target, and global route has no
-  overflow after the macro-row channels were widened (runs/04 and 05).
-- `signoff --early` passes lock, sdc, constrained and exceptions on the
-  placed database.
+- Bench, coverage, gate-level simulation, equivalence, RTL match,
+  structure, crossings, timing slack in both modes at every corner,
+  constraints, exceptions, placement, macros, grid, antenna, power, IR drop
+  and LVS pass in the sign-off run.
+- The project's checks of insertion delay, spare cells, decap, the scan shift
+  and the four-state simulation pass.
 
-Open:
-- ob_clk misses placed setup by 0.070 ns on 12 bus outputs. 5% OCV on the
-  pad's 4.3 ns into the 10 pF board load takes about 0.5 ns of the 0.562 ns
-  window, and the clock tree is still ideal. It is judged again after the
-  clock tree.
+Open (each in signoff/pending with its figure):
+- Ports on TopMetal2: sign-off counts the chip's 46 port nets above Metal5
+  because each ends on its bond pad. The command's own figures show no
+  signal wire on TopMetal1 or TopMetal2. This is listed as a fault of the
+  command's reading of a pad-ring chip.
+- Parasitics: 8 spare-cell tie nets are only partly annotated, although the
+  routing check finds no open on them. The cause is not found.
+- Clock slew: one register clock pin at 175 ps at typical, against 150 ps.
+- Capacitance: 4 pins at slow, among them an SRAM data output at 71 fF
+  against 64 fF.
+- Utilization 50.8% against 52%: the macro row, not the cell area, sets
+  the core side (doc/spec.rst, Outline at RTL freeze).
 - Mutants over all modules: 25 of 30, under the bar of 26. The five
-  survivors are equivalent or unobservable (signoff/pending).
-- Placed utilization is 44.5% against 52%. The core was sized for the
-  planned area with 20% for the clock tree and repair, which is not yet used.
-  The outline is fixed at RTL freeze.
-- Not run yet: scan shift simulation, clock tree, detailed routing, fill,
-  GDS, the whole sign-off run (timing with parasitics, power, IR drop, DRC,
-  LVS), coverage, gate-level simulation and the project's own scripts for
-  insertion delay, skew, spare cells and decap. The RTL is not frozen.
-- The flow and bench figures above were taken on commit a47e146; later
-  commits changed only documents and records.
+  survivors are equivalent or unobservable.
+- The kit's extra DRC rules were not run (left out as at a release of this size).
 
-Known weaknesses, found by the model, the unit benches or reading the RTL:
+Known weaknesses, found by the model, the unit benches, the runs or reading
+the RTL:
 - In SEARCH, random data comes within 4 bits of the sector mark about once
   in 40 sectors, so a false sector can start there (doc/spec.rst, Sector
   format). It ends with data_sync_missing and streams as erased words.
@@ -79,22 +96,40 @@ Known weaknesses, found by the model, the unit benches or reading the RTL:
   decode_ctl guarantees; a start in mid-codeword is not handled.
 - The good-copy count of the ID check reaches the FIFO end word but no
   register or trailer, so nothing outside the chip sees it.
+- The output bus window keeps only about 0.1 ns each way at slow, because 5%
+  OCV on the pads' 4.3 ns into the 10 pF board load takes most of it.
+- The flow repairs hold with both corners loaded, where the bus clocks read
+  wrong latencies, so the bus registers' inputs are kept from that repair
+  and judged in sessions of one corner.
+- The scan shift simulation leaves out, after capture, the registers that
+  load an SRAM output, since the SRAM holds unknown data.
 
 ## Running it
 
 You need the installed tools `signoff` (the project's sign-off command, which
-judges every result), Verilator, Yosys with read_slang, OpenROAD, Python 3 and
-the IHP SG13G2 PDK in `$PDK_ROOT`. Make `build/` a link to a folder under
+judges every result), Verilator, Icarus Verilog, Yosys with read_slang,
+OpenROAD, KLayout with its Python module in `$PYTHON_EXE`, Python 3 and the
+IHP SG13G2 PDK in `$PDK_ROOT`. Make `build/` a link to a folder under
 /var/cache if you want results to survive a new checkout.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, the bench with mutants through `signoff`, the flow through placement, the constraint checks, `signoff --early` on the placed database, and the floorplan and scan checks with their negative tests |
+| `make ci` | the test command: model tests, the bench with coverage and mutants through `signoff`, the flow through placement, the constraint checks, `signoff --early` on the placed database, and the floorplan and scan checks with their negative tests |
 | `make bench` | the top-level bench through `signoff` (lock, design, bench) |
 | `tb/run.sh [RUN...]` | the bench runs directly, with logs in build/tb |
 | `make unit` | the unit benches of each part |
 | `make cases` | rebuilds tests/cases from the reference model |
-| `make synth floorplan place groute` | the flow stages, with databases in build/flow |
-| `make signoff` | the whole sign-off run |
+| `make synth floorplan place groute finish gds` | the flow stages, with databases in build/flow |
+| `make timing` | the final database's slack by group, one corner a session |
+| `make signoff` | rebuilds the chip to GDS, runs the whole sign-off command into build/signoff, then the project's checks; about an hour and a half |
+| `make project-checks` | utilization, insertion delay, spare-cell distance and decap share on build/flow/final.odb |
+| `make scan-sim xprop-sim` | the scan shift simulation of the final netlist and the four-state simulation after reset |
+| `make project-checks-negative scan-sim-negative xprop-sim-negative` | each project check run on a damaged input, which it must reject |
+| `make -C flow gds-density gds-negative` | the kit's density rules on the GDS, and the GDS checks on bad inputs |
+
+The project's checks cover only targets that the sign-off command does not
+measure, and each prints one line ending in PASS or FAIL. Utilization must
+round to the specification's 52%, from 51.5% up to 52.5%. The flow stages
+are one Tcl script each in flow/, run in OpenROAD, Yosys or KLayout.
 
 Continuous integration runs `.ci/run`, which calls `make ci`.
