@@ -123,7 +123,10 @@ over the chip (worst window 15.1%), Metal1 51.5% (34.1%), Metal2 49.8%
 
 The third run ends in SIGNOFF FAIL with 24 checks passed; routing,
 parasitics, clocks and electrical fail and mutants is open. Its lines are in
-runs/07-signoff-run3.txt, and each miss stands in signoff/pending. The
+runs/07-signoff-run3.txt, and each miss now stands in signoff/pending. A
+fourth whole run on the same database and GDS, with those rows, reads
+SIGNOFF OPEN with 25 checks passed, the record of the main figures among
+them (runs/07-signoff-run4.txt). The
 bond pad against its I/O cell gives 838 Pad.fR markers inside the kit's
 cells, which the command notes and does not count.
 

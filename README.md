@@ -13,15 +13,13 @@ level, `scarba`, with 66 pads, timed at 137 MHz at the slow corner.
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), and the design review is in
 [doc/design_review.rst](doc/design_review.rst). The chip is **not signed
-off**: the last whole sign-off run ended in SIGNOFF FAIL on four checks,
-whose misses now stand in signoff/pending and below. With those rows, a run
-of only those four checks on the same database reads SIGNOFF PARTIAL with
-all four open, so a whole run is expected to read SIGNOFF OPEN; that whole
-run has not been made.
+off**: the last whole sign-off run reads SIGNOFF OPEN, with 25 checks passed
+and five open, each listed in signoff/pending and below.
 
 ## Targets and measured results
 
-The layout figures come from the third whole sign-off run of the routed chip
+The layout figures come from the third and fourth whole sign-off runs of the
+routed chip, which judged the same database and GDS
 (runs/07-first-routed-chip.rst), on the flow scripts of commit
 68320dc and the RTL of commit a47e146. Timing is sign-off's, with
 extracted parasitics, 5% OCV and the locked uncertainty, in both modes at
@@ -58,14 +56,14 @@ the slow, typical and fast corners.
 The RTL is frozen: rtl/ is unchanged since commit a47e146, and from now on an
 RTL change needs a reason from a report, a review finding or a failing
 test. The chip has been taken through every stage to a merged GDS with pad
-ring, bond pads, seal ring and fill, and judged by three whole sign-off runs
-(runs/07).
+ring, bond pads, seal ring and fill, and judged by four whole sign-off runs
+(runs/07). The fourth run reads SIGNOFF OPEN.
 
 Closed:
 - Bench, coverage, gate-level simulation, equivalence, RTL match,
   structure, crossings, timing slack in both modes at every corner,
-  constraints, exceptions, placement, macros, grid, antenna, power, IR drop
-  and LVS pass in the sign-off run.
+  constraints, exceptions, placement, macros, grid, antenna, power, IR drop,
+  DRC, LVS and the record of the main figures pass in the sign-off run.
 - The project's checks of insertion delay, spare cells, decap, the scan shift
   and the four-state simulation pass.
 
