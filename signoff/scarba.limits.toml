@@ -129,3 +129,13 @@ max = 1600
 [[goal]]
 figure = "bench_mark_acq_cycles"
 max = 5
+
+# outline at RTL freeze
+# A square die whose core is 52% used, taken at its lower rounding edge of
+# 51.5%, over the area that macros and their halos leave. The 833,501 um2 of
+# cells and the 622,186 um2 of macros and halos give a core side of 1,497 um,
+# and 362.88 um of seal ring, pads and supply ring on each side give a die
+# of at most 2,223 um.
+[[goal]]
+figure = "die_area_um2"
+max = 4941729
