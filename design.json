@@ -75,14 +75,14 @@
     "plusargs": [
       "+test=workload",
       "+test=limits",
-      "+test=coast",
+      "+test=coast,false_mark",
       "+test=slip,open",
       "+test=spi",
       "+test=config",
       "+test=reset_read",
       "+test=reset_core",
       "+test=reset_all",
-      "+test=defect",
+      "+test=defect,id_copies",
       "+test=model_case +case=clean,limit,beyond",
       "+test=model_case +case=slip,cut,coast"
     ]

@@ -54,8 +54,9 @@ irq                              valid within two core_clk periods (14.6 ns)
                                  sample it through a synchronizer
 scan_in, scan_en, test_mode      in shift, change between 2 ns and 10 ns
                                  after a rising edge of core_clk
-scan_out and every output        in shift, valid within 10 ns after the
-                                 rising edge of core_clk
+scan_out and every output        in shift, valid within 30 ns after the
+                                 rising edge of core_clk, 10 ns before the
+                                 next one at the 40 ns shift period
 ================================ =============================================
 
 Read channel
@@ -86,14 +87,17 @@ word     content
 0        header: track low byte in bits 15:8, sector number in 7:0
 1-1,040  data bytes 2n-2 (bits 15:8) and 2n-1 (bits 7:0) of blocks 0 to
          103, for word n
-1,041    trailer: bit 15 id_valid, 14 uncorrectable, 13 erasure overflow,
-         12 cut_short, 11 data_sync_missing, 10 coasted, 9:5 number of
-         uncorrectable codewords, 4:0 erased blocks f (saturating at 31)
+1,041    trailer: bit 15 id_valid, 14:13 number of ID copies whose AM
+         was found and whose CRC matches (0 to 3), 12 cut_short, 11
+         data_sync_missing, 10 coasted, 9:5 number of uncorrectable
+         codewords (20 when f > 16), 4:0 erased blocks f (saturating at
+         31)
 ======== ==============================================================
 
-A sector whose codewords are all correctable arrives corrected, with bit 14
-low. An uncorrectable codeword's bytes arrive as received, with its erased
-blocks as zero. With f over 16 the whole sector arrives as received.
+A sector whose codewords are all correctable arrives corrected, with bits
+9:5 zero. An uncorrectable codeword's bytes arrive as received, with its
+erased blocks as zero. With f over 16 (bits 4:0 over 16) the whole sector
+arrives as received.
 
 SPI
 ---
@@ -157,8 +161,10 @@ address name               access reset     content
                                             uncorrectable sector, bit 2
                                             overrun
 0x21    SECTORS_STREAMED   r      0         bursts sent, wrapping
-0x22    SECTORS_BAD        r      0         sectors streamed with bit 14
-                                            of the trailer, wrapping
+0x22    SECTORS_BAD        r      0         sectors streamed with an
+                                            uncorrectable codeword
+                                            (trailer bits 9:5 not zero),
+                                            wrapping
 0x23    CORRECTED_BYTES    r      0         corrected bytes, saturating
 0x24    LAST_TRAILER       r      0         trailer of the last burst
 0x25    GROUP_CYCLES_MAX   r      0         worst interval between group

@@ -93,9 +93,18 @@ least 3. Random data alone can come closer to SM: over 40 random sectors of
 the reference model, a data window came within 4 bits of SM about once in 40
 sectors and within 5 bits about once in 3. In TRACK only the window is
 searched, so this does no harm. In SEARCH, with the default MARK_THRESHOLD of
-4, a false sector can start inside data about once in 40 sectors. Its address
-marks and data sync are then not found, it ends with data_sync_missing, and
-it streams as a sector of erased words, which the trailer marks.
+4, a false sector can start inside data about once in 40 sectors. None of
+its address marks is then found at its place, so the flywheel returns to
+SEARCH when the third AM's window closes (see Flywheel), and it accepts a
+real mark at any time before that too. The false sector itself goes on until
+its data sync is found missing, ends with data_sync_missing and streams as a
+sector of erased words, which the trailer marks, unless the real mark comes
+first, which drops it before any of its words is written. While sync
+detection searches for an AM or the DS of the false sector, the correlator
+compares that pattern and not SM, so a real mark whose last bit falls in one
+of those four windows (about 5 cycles each, 20 to 24 in all, against a
+sector period of 5,400) is not found. The flywheel then stays in SEARCH and
+takes the next sector's mark.
 
 RLL(1,7) code
 ~~~~~~~~~~~~~
@@ -189,8 +198,20 @@ so its phase.
 Flywheel
 ~~~~~~~~
 
-The flywheel has two states. In SEARCH every found mark starts a sector and
-moves the flywheel to TRACK. In TRACK it predicts the next mark exactly
+The flywheel has three states. In SEARCH every found mark starts a sector and
+moves the flywheel to CONFIRM. In CONFIRM a found mark also starts a sector,
+which drops the sector before it (its start word is not yet out), and the
+flywheel waits for sync detection to judge the sector's address marks: when
+one of the three AMs is found in its window, the flywheel moves to TRACK at
+once; when the window of the third closes and none was found, it returns to
+SEARCH. A mark found in SEARCH therefore leads to TRACK only when an address
+mark after it stands where the sector format puts it. The prediction counts
+from the sector start in CONFIRM as in TRACK, so the first predicted mark is
+the same as if the flywheel had moved to TRACK at the mark. A real sector
+whose first AM is damaged moves the flywheel to TRACK at its second or third
+AM. Only a sector that loses all three returns to SEARCH, and its data
+field is then searched for SM, so a data window within MARK_THRESHOLD of SM
+(about once in 40 sectors) can start a false sector and drop it. In TRACK it predicts the next mark exactly
 SECTOR_PERIOD cycles (5,400 after reset) after the last sector's first bit,
 and mark search accepts a mark only within WINDOW cycles (4 after reset)
 either side of the prediction. A mark found in the window starts the next
@@ -202,7 +223,7 @@ then is the mark known to be missing. rd_gate and rd_acq of a coasted
 sector count from the predicted position. When the miss count would exceed
 COAST_LIMIT (2 after reset), the flywheel returns to SEARCH instead, and no
 sector starts. While CONTROL.read_enable is low the flywheel stays in SEARCH
-and no sector starts.
+and no sector starts. READ_STATUS bit 0 is high in TRACK only.
 
 Read gate and acquisition
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -311,6 +332,13 @@ streaming. Each macro has its own port multiplexer and a read-data register
 beside its pins, because the macro's clock-to-output of about 5.2 ns at the
 slow corner leaves too little of the cycle for logic.
 
+At the macro pins, A_MEN is high only in a cycle that reads or writes the
+macro, and A_REN is the inverse of A_WEN, so no cycle both writes and reads.
+Macro 2 of a buffer holds words 512 to 599 at addresses 0 to 87, and no
+cycle of it addresses 88 to 255. A buffer's macro m is written only with
+words 256m to 256m + 255 of its sector, each once by the receive writer,
+and again only by a correction.
+
 The receive writer takes the next buffer in turn at each sector start word,
 if that buffer is free, and writes the sector's words at addresses 0 to 599
 in order. It keeps a 120-bit erasure map for the buffer and sets bit k when a
@@ -318,7 +346,8 @@ word of block k is erased. At the sector end word, it writes zero erased
 words up to word 599, and the buffer becomes full. A sector start word while
 a sector is still being received first closes that sector as cut short in
 the same way. Such a sector has no end word, so its trailer reports
-id_valid, coasted and data_sync_missing as 0 and cut_short as 1. If the next buffer is not free at a sector start, the sector
+id_valid, the good-copy count, coasted and data_sync_missing as 0 and
+cut_short as 1. If the next buffer is not free at a sector start, the sector
 is dropped and counted as an overrun, and the writer discards words until the
 next sector start. Data and end words that arrive outside a sector are
 discarded.
@@ -396,12 +425,20 @@ word 1,041 is the trailer. Parity bytes are not sent.
 word     content
 ======== ==============================================================
 header   track low byte in bits 15:8, sector number in bits 7:0
-trailer  bit 15 id_valid, bit 14 uncorrectable (a codeword or the whole
-         sector), bit 13 erasure overflow (f > 16), bit 12 cut_short
+trailer  bit 15 id_valid, bits 14:13 number of good ID copies (0 to 3,
+         from the sector end status), bit 12 cut_short
          (cut short, data sync missing or filled at a new sector start),
          bit 11 data_sync_missing, bit 10 coasted, bits 9:5 number of
-         uncorrectable codewords (0 to 20), bits 4:0 f, saturating at 31
+         uncorrectable codewords (0 to 20, and 20 when f > 16), bits 4:0
+         f, saturating at 31
 ======== ==============================================================
+
+A sector has an uncorrectable codeword when bits 9:5 are not zero, and its
+erasures exceed the code when bits 4:0 are over 16. The trial netlist's
+trailer carried these two facts as flags in bits 14 and 13 and dropped the
+good-copy count of the sector end status, so nothing outside the chip saw
+how many ID copies passed their CRC. The count now takes bits 14:13, and
+LAST_TRAILER reports it with the rest of the trailer.
 
 ob_clk is low between bursts and ob_data is zero. After each burst ob_clk
 stays low for at least 8 of its periods (16 core_clk cycles) before the next

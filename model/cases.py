@@ -19,40 +19,41 @@ def sector(number, **settings):
 
 # Each case is its first sector's phase, its sector plans and what each
 # sector must come out as: phase (None when coasted), good ID copies, f,
-# uncorrectable codewords and the trailer's flag bits 15:10.
+# uncorrectable codewords and the trailer's bits 15:10 (id_valid, the good
+# copy count, cut_short, data_sync_missing and coasted).
 CASES = {
     "clean": (0, [
-        (sector(1, drift=3), dict(phase=0, copies=3, erased=0, uncorrectable=0, flags=0b100000)),
-        (sector(2), dict(phase=3, copies=3, erased=0, uncorrectable=0, flags=0b100000)),
+        (sector(1, drift=3), dict(phase=0, copies=3, erased=0, uncorrectable=0, flags=0b111000)),
+        (sector(2), dict(phase=3, copies=3, erased=0, uncorrectable=0, flags=0b111000)),
     ]),
     "limit": (5, [
         (sector(3, errors=every(8), drift=1),
-         dict(phase=5, copies=3, erased=0, uncorrectable=0, flags=0b100000)),
+         dict(phase=5, copies=3, erased=0, uncorrectable=0, flags=0b111000)),
         (sector(4, defect_runs=[(40, 55)], drift=-2),
-         dict(phase=0, copies=3, erased=16, uncorrectable=0, flags=0b100000)),
+         dict(phase=0, copies=3, erased=16, uncorrectable=0, flags=0b111000)),
         (sector(5, errors=every(4), defect_blocks=[3, 60], unlocked_blocks=[20, 90],
                 broken_resyncs=[10, 111, 119]),
-         dict(phase=4, copies=3, erased=7, uncorrectable=0, flags=0b100000)),
+         dict(phase=4, copies=3, erased=7, uncorrectable=0, flags=0b111000)),
     ]),
     "beyond": (2, [
         (sector(6, defect_runs=[(0, 16)], errors=every(2)),
          dict(phase=2, copies=3, erased=17, uncorrectable=20, flags=0b111000)),
         (sector(7, defect_runs=[(100, 114)], errors={codeword: 1 for codeword in range(10)}),
-         dict(phase=2, copies=3, erased=15, uncorrectable=10, flags=0b110000)),
+         dict(phase=2, copies=3, erased=15, uncorrectable=10, flags=0b111000)),
     ]),
     "slip": (1, [
         (sector(8, slips=[(30, 100, 1), (50, 10, -3), (70, 50, -1), (100, 120, 2)]),
-         dict(phase=1, copies=3, erased=0, uncorrectable=0, flags=0b100000)),
+         dict(phase=1, copies=3, erased=0, uncorrectable=0, flags=0b111000)),
         (sector(9, slips=[(110, 200, 4)]),
-         dict(phase=0, copies=3, erased=9, uncorrectable=0, flags=0b100000)),
+         dict(phase=0, copies=3, erased=9, uncorrectable=0, flags=0b111000)),
     ]),
     "coast": (4, [
         (sector(10, errors=every(3), drift=3),
-         dict(phase=4, copies=3, erased=0, uncorrectable=0, flags=0b100000)),
+         dict(phase=4, copies=3, erased=0, uncorrectable=0, flags=0b111000)),
         (sector(11, mark_damaged=True, crc_damaged=[0], errors=every(2)),
-         dict(phase=None, copies=2, erased=0, uncorrectable=0, flags=0b100001)),
+         dict(phase=None, copies=2, erased=0, uncorrectable=0, flags=0b110001)),
         (sector(12, address_mark_damaged=[0], crc_damaged=[2], errors=every(1)),
-         dict(phase=1, copies=1, erased=0, uncorrectable=0, flags=0b100000)),
+         dict(phase=1, copies=1, erased=0, uncorrectable=0, flags=0b101000)),
     ]),
     "cut": (3, [
         (sector(13, cut_at=40),
@@ -60,7 +61,7 @@ CASES = {
         (sector(14, sync_damaged=True),
          dict(phase=3, copies=3, erased=120, uncorrectable=20, flags=0b111110)),
         (sector(15, errors=every(1)),
-         dict(phase=3, copies=3, erased=0, uncorrectable=0, flags=0b100000)),
+         dict(phase=3, copies=3, erased=0, uncorrectable=0, flags=0b111000)),
     ]),
 }
 

@@ -45,12 +45,12 @@ class SectorResult:
     @property
     def trailer(self):
         id_valid = self.status & 1
+        good_copies = (self.status >> 1) & 3
         coasted = (self.status >> 3) & 1
         sync_missing = (self.status >> 4) & 1
         cut_short = (self.status >> 5) & 1
         value = id_valid << 15
-        value |= int(bool(self.uncorrectable)) << 14
-        value |= int(self.erased_blocks > ERASURE_LIMIT) << 13
+        value |= good_copies << 13
         value |= int(bool(cut_short or sync_missing or self.filled_at_start)) << 12
         value |= sync_missing << 11
         value |= coasted << 10
@@ -135,7 +135,7 @@ class Core:
         status = self.status
         trailer = sector.trailer
         status.sectors_streamed = (status.sectors_streamed + 1) & 0xFFFF
-        if trailer & (1 << 14):
+        if (trailer >> 5) & 0x1F:
             status.sectors_bad = (status.sectors_bad + 1) & 0xFFFF
             status.irq_pending |= 0b010
         status.corrected_bytes = min(status.corrected_bytes + sector.corrected_bytes, 0xFFFF)

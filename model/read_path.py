@@ -19,6 +19,13 @@ RESYNC_REACH = 3
 CUT_LIMIT = 17
 WORDS_PER_BLOCK = 5
 
+# rd_clk cycles from the cycle that holds a mark's last bit to mark_found and to the start pulse
+FOUND_DELAY = 2
+START_DELAY = 3
+
+# cycles from a block's DS or resync result to its last nibble at the packer
+DECODE_CYCLES = 41
+
 
 class StreamEnded(Exception):
     pass
@@ -49,6 +56,16 @@ class SectorRecord:
     cut_short: bool = False
     sync_missing: bool = False
     words: list = field(default_factory=list)
+
+    # sync detection timing, in rd_clk cycles counted like the channel cycles
+    pulse: int = None
+    last_event: int = None
+    borrowed: set = field(default_factory=set)
+    address_mark_events: list = field(default_factory=list)
+    begin_cycle: int = None
+    close_cycle: int = None
+    decode_cycles: list = field(default_factory=list)
+    complete: bool = True
 
     @property
     def start_cycle(self):
@@ -130,13 +147,6 @@ class ReadPath:
                 best = (end - len(layout.SECTOR_MARK) + 1, distance)
         return best
 
-    def search(self, first_cycle):
-        for cycle in range(first_cycle, self.cycles):
-            found = self.mark_in_cycle(cycle)
-            if found:
-                return found
-        return None
-
     def search_window(self, predicted):
         window = self.config.window
         size = len(layout.SECTOR_MARK)
@@ -148,7 +158,60 @@ class ReadPath:
                 return found, cycle
         return None, last_end // layout.CYCLE_BITS
 
+    def tracks(self, record, cycle):
+        # CONFIRM ends in TRACK once any AM was found before this cycle's mark_found
+        for position, event in zip(record.address_marks, record.address_mark_events):
+            if position is not None:
+                return cycle + FOUND_DELAY > event
+        return False
+
+    def free_search(self, cycle, latest, sectors):
+        # SEARCH and CONFIRM: every mark starts a sector while the correlator compares SM
+        previous = None
+        current = None
+        while True:
+            if current is not None and self.tracks(current, cycle):
+                return current
+            holder = previous if latest is not None and latest.pulse is not None and cycle <= latest.pulse else latest
+            try:
+                found = None if holder is not None and cycle in holder.borrowed else self.mark_in_cycle(cycle)
+            except StreamEnded:
+                if latest is not None and not latest.complete:
+                    raise ValueError(f"the channel ends inside the sector that starts at bit {latest.start}")
+                return None
+            if found:
+                start, distance = found
+                pulse = cycle + START_DELAY
+                self.interrupt(latest, pulse, sectors)
+                record = self.read_sector(start, False, pulse)
+                record.mark_distance = distance
+                self.starts += 1
+                sectors.append(record)
+                previous, latest, current = latest, record, record
+            cycle += 1
+
+    def interrupt(self, record, pulse, sectors):
+        # a new start drops a sector before its start word, and cuts one after it
+        if record is None or (record.complete and pulse > record.close_cycle):
+            return
+        if not record.complete and pulse > record.last_event:
+            raise ValueError(f"the channel ends inside the sector that starts at bit {record.start}")
+        if record.begin_cycle is None or pulse <= record.begin_cycle:
+            sectors.remove(record)
+            return
+        kept = sum(1 for cycle in record.decode_cycles if cycle + DECODE_CYCLES <= pulse)
+        record.block_starts = record.block_starts[:kept]
+        record.erased = record.erased[:kept]
+        record.blocks = record.blocks[:kept]
+        record.resync_offsets = record.resync_offsets[:kept]
+        record.decode_cycles = record.decode_cycles[:kept]
+        record.cut_short = kept < layout.BLOCKS
+        record.words = record.words[:1 + WORDS_PER_BLOCK * kept] + [(KIND_END, record.status)]
+        record.close_cycle = pulse
+        record.complete = True
+
     def run(self):
+        self.starts = 0
         sectors = []
         if not self.config.read_enable:
             return sectors
@@ -156,43 +219,48 @@ class ReadPath:
         misses = 0
         search_from = 0
         previous_cycle = None
+        latest = None
         while True:
+            if not tracking:
+                record = self.free_search(search_from, latest, sectors)
+                if record is None:
+                    break
+                tracking = True
+                misses = 0
+                previous_cycle = record.start_cycle
+                latest = record
+                continue
+
+            # find the predicted mark in its window, or coast over it
             try:
-                # find the next mark, or coast over a missed one
-                if not tracking:
-                    found = self.search(search_from)
-                    if found is None:
-                        break
+                predicted = previous_cycle + self.config.sector_period
+                found, closing_cycle = self.search_window(predicted)
+                if found:
                     start, distance = found
                     coasted = False
+                    misses = 0
+                    pulse = (start + len(layout.SECTOR_MARK) - 1) // layout.CYCLE_BITS + START_DELAY
+                elif misses + 1 > self.config.coast_limit:
+                    tracking = False
+                    misses = 0
+                    search_from = closing_cycle + 1
+                    continue
                 else:
-                    predicted = previous_cycle + self.config.sector_period
-                    found, closing_cycle = self.search_window(predicted)
-                    if found:
-                        start, distance = found
-                        coasted = False
-                        misses = 0
-                    elif misses + 1 > self.config.coast_limit:
-                        tracking = False
-                        misses = 0
-                        search_from = closing_cycle + 1
-                        continue
-                    else:
-                        misses += 1
-                        start, distance = layout.CYCLE_BITS * predicted, None
-                        coasted = True
+                    misses += 1
+                    start, distance, pulse = layout.CYCLE_BITS * predicted, None, None
+                    coasted = True
             except StreamEnded:
                 break
 
             # read the sector, which must lie whole in the stream
-            try:
-                record = self.read_sector(start, coasted)
-            except StreamEnded as ended:
-                raise ValueError(f"the channel ends inside the sector that starts at bit {start}") from ended
+            record = self.read_sector(start, coasted, pulse)
+            if not record.complete:
+                raise ValueError(f"the channel ends inside the sector that starts at bit {start}")
             record.mark_distance = distance
+            self.starts += 1
             sectors.append(record)
-            tracking = True
             previous_cycle = record.start_cycle
+            latest = record
         return sectors
 
     def find(self, pattern, expected, reach, threshold):
@@ -203,22 +271,44 @@ class ReadPath:
                 return position
         return None
 
-    def read_sector(self, start, coasted):
-        record = SectorRecord(start, coasted)
-        anchor, anchor_offset = start, 0
-        reach = layout.CYCLE_BITS * self.config.window + SYNC_REACH if coasted else SYNC_REACH
+    def note_search(self, record, expected_last, reach, found_last):
+        # the correlator serves sync detection from the cycle of the window's first bit to the result
+        first = (expected_last - reach) // layout.CYCLE_BITS
+        if record.last_event is not None:
+            first = max(first, record.last_event + 1)
+        last_bit = expected_last + reach if found_last is None else found_last
+        event = last_bit // layout.CYCLE_BITS + 1
+        record.borrowed.update(range(first, event + 1))
+        record.last_event = event
+        return event
+
+    def read_sector(self, start, coasted, pulse=None):
+        record = SectorRecord(start, coasted, pulse=pulse, last_event=pulse)
+        try:
+            self.read_fields(record)
+        except StreamEnded:
+            record.complete = False
+        return record
+
+    def read_fields(self, record):
+        anchor, anchor_offset = record.start, 0
+        reach = layout.CYCLE_BITS * self.config.window + SYNC_REACH if record.coasted else SYNC_REACH
+        size = len(layout.ADDRESS_MARK)
 
         # find the three ID copies
         for copy in range(layout.ID_COPIES):
             nominal = layout.COPY_START + layout.COPY_BITS * copy
-            position = self.find(layout.ADDRESS_MARK, anchor + nominal - anchor_offset, reach,
-                                 ADDRESS_MARK_THRESHOLD)
+            expected = anchor + nominal - anchor_offset
+            position = self.find(layout.ADDRESS_MARK, expected, reach, ADDRESS_MARK_THRESHOLD)
+            event = self.note_search(record, expected + size - 1, reach,
+                                     None if position is None else position + size - 1)
+            record.address_mark_events.append(event)
             record.address_marks.append(position)
             if position is None:
                 record.copies_good.append(False)
                 continue
             anchor, anchor_offset, reach = position, nominal, SYNC_REACH
-            first = position + len(layout.ADDRESS_MARK)
+            first = position + size
             fields = rll.decode(self.bits[first:first + layout.ID_BITS])
             good = crc.crc16(fields[:4]) == (fields[4] << 8 | fields[5])
             record.copies_good.append(good)
@@ -227,16 +317,22 @@ class ReadPath:
         record.words.append((KIND_START, record.id_word))
 
         # find the data sync
-        record.sync = self.find(layout.DATA_SYNC, anchor + layout.SYNC_START - anchor_offset, reach,
-                                SYNC_THRESHOLD)
+        size = len(layout.DATA_SYNC)
+        expected = anchor + layout.SYNC_START - anchor_offset
+        record.sync = self.find(layout.DATA_SYNC, expected, reach, SYNC_THRESHOLD)
+        record.begin_cycle = self.note_search(record, expected + size - 1, reach,
+                                              None if record.sync is None else record.sync + size - 1)
         if record.sync is None:
             record.sync_missing = True
             record.words.append((KIND_END, record.status))
-            return record
+            record.close_cycle = record.begin_cycle
+            return
 
         # read the blocks, realigning at each resync
         failures = 0
+        size = layout.RESYNC_BITS
         block_start = record.sync + len(layout.DATA_SYNC)
+        decode_cycle = record.begin_cycle
         for block in range(layout.BLOCKS):
             resync_found = True
             resync_start = block_start
@@ -250,6 +346,8 @@ class ReadPath:
                     if self.locked(position, position + layout.RESYNC_BITS):
                         offset = trial
                         break
+                decode_cycle = self.note_search(record, expected + size - 1, RESYNC_REACH,
+                                                None if offset is None else expected + offset + size - 1)
                 record.resync_offsets.append(offset)
                 if offset is None:
                     resync_found = False
@@ -262,6 +360,7 @@ class ReadPath:
                     block_start = resync_start + layout.RESYNC_BITS
                 if failures == CUT_LIMIT:
                     record.cut_short = True
+                    record.close_cycle = decode_cycle
                     break
             else:
                 record.resync_offsets.append(0)
@@ -274,6 +373,7 @@ class ReadPath:
             record.block_starts.append(block_start)
             record.erased.append(erased)
             record.blocks.append(data)
+            record.decode_cycles.append(decode_cycle)
 
             # pack four bytes a word, lane j in bits 8j+7:8j
             for word in range(WORDS_PER_BLOCK):
@@ -285,5 +385,6 @@ class ReadPath:
                     value |= data[4 * word + lane] << (8 * lane)
                 record.words.append((KIND_DATA, value))
 
+        if record.close_cycle is None:
+            record.close_cycle = decode_cycle + DECODE_CYCLES
         record.words.append((KIND_END, record.status))
-        return record

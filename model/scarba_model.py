@@ -41,7 +41,8 @@ class Prediction:
 
 
 def predict(stream, config=None):
-    sectors = ReadPath(stream, config).run()
+    path = ReadPath(stream, config)
+    sectors = path.run()
     fifo = [word for sector in sectors for word in sector.words]
     core = Core()
     core.receive(fifo)
@@ -50,7 +51,7 @@ def predict(stream, config=None):
     # read-domain and core-domain status
     last = sectors[-1].id_fields if sectors else [0, 0, 0, 0]
     registers = {
-        "SECTORS_READ": len(sectors) & 0xFFFF,
+        "SECTORS_READ": path.starts & 0xFFFF,
         "MARKS_MISSED": sum(sector.coasted for sector in sectors) & 0xFFFF,
         "LAST_TRACK": (last[0] << 8) | last[1],
         "LAST_SECTOR": (last[2] << 8) | last[3],

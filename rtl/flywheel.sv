@@ -8,6 +8,8 @@ module flywheel (
   input  logic [15:0] cfg_sector_period,
   input  logic [3:0]  cfg_window,
   input  logic [3:0]  cfg_coast_limit,
+  input  logic        am_found,
+  input  logic        am_last_missing,
   output logic        start_now,
   output logic        start_now_coasted,
   output logic        start_now_late,
@@ -24,6 +26,7 @@ module flywheel (
   // A coasted sector is placed as if its mark ended at bit 2 of its cycle
   localparam logic [2:0] COAST_ALIGN = 3'd2;
 
+  logic               confirm;
   logic signed [16:0] until_prediction;
   logic signed [16:0] window;
   logic signed [16:0] late;
@@ -56,6 +59,7 @@ module flywheel (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       status_track <= 1'b0;
+      confirm <= 1'b0;
       status_coasted <= 1'b0;
       status_miss_count <= '0;
       until_prediction <= '0;
@@ -64,8 +68,10 @@ module flywheel (
     end else begin
       if (!cfg_read_enable || give_up) begin
         status_track <= 1'b0;
+        confirm <= 1'b0;
       end else if (found_start) begin
-        status_track <= 1'b1;
+        // A mark found outside TRACK waits in CONFIRM for an AM of its sector
+        confirm <= !status_track;
         status_coasted <= 1'b0;
         status_miss_count <= '0;
         until_prediction <= $signed({1'b0, cfg_sector_period}) - 17'sd1 + late;
@@ -76,8 +82,20 @@ module flywheel (
         until_prediction <= $signed({1'b0, cfg_sector_period}) - window - 17'sd1;
         count_sectors_read <= count_sectors_read + 16'd1;
         count_marks_missed <= count_marks_missed + 16'd1;
-      end else if (status_track) begin
-        until_prediction <= until_prediction - 17'sd1;
+      end else begin
+        // Judge the sector by its AMs, which the start above outranks in the same cycle. The third window
+        // closing with no find means that none of the three was found, because a found one ends CONFIRM.
+        if (confirm && am_found) begin
+          status_track <= 1'b1;
+          confirm <= 1'b0;
+        end else if (confirm && am_last_missing) begin
+          confirm <= 1'b0;
+        end
+
+        // Count CONFIRM cycles too, so the first prediction matches a direct move to TRACK
+        if (status_track || confirm) begin
+          until_prediction <= until_prediction - 17'sd1;
+        end
       end
     end
   end

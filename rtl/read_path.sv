@@ -51,6 +51,8 @@ module read_path (
   logic            end_coasted;
   logic            end_data_sync_missing;
   logic            end_cut_short;
+  logic            am_found;
+  logic            am_last_missing;
 
   logic            nibble_valid;
   logic [3:0]      nibble;
@@ -90,6 +92,8 @@ module read_path (
     .cfg_sector_period  (cfg_sector_period),
     .cfg_window         (cfg_window),
     .cfg_coast_limit    (cfg_coast_limit),
+    .am_found           (am_found),
+    .am_last_missing    (am_last_missing),
     .start_now          (start_now),
     .start_now_coasted  (start_now_coasted),
     .start_now_late     (start_now_late),
@@ -140,7 +144,9 @@ module read_path (
     .sector_end            (sector_end),
     .end_coasted           (end_coasted),
     .end_data_sync_missing (end_data_sync_missing),
-    .end_cut_short         (end_cut_short)
+    .end_cut_short         (end_cut_short),
+    .am_found              (am_found),
+    .am_last_missing       (am_last_missing)
   );
 
   rll_decode u_rll_decode (

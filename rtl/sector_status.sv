@@ -64,10 +64,10 @@ module sector_status (
   for (genvar b = 0; b < 3; b++) begin : g_record
     logic [15:0] id;
     logic        id_valid;
+    logic [1:0]  good_copies;
     logic        coasted;
     logic        sync_missing;
     logic        cut_short;
-    logic        erasure_overflow;
     logic [4:0]  erasure_field;
     logic [4:0]  bad_codewords;
     logic [9:0]  corrected_count;
@@ -76,10 +76,10 @@ module sector_status (
       if (!rst_n) begin
         id <= 16'd0;
         id_valid <= 1'b0;
+        good_copies <= 2'd0;
         coasted <= 1'b0;
         sync_missing <= 1'b0;
         cut_short <= 1'b0;
-        erasure_overflow <= 1'b0;
         erasure_field <= 5'd0;
         bad_codewords <= 5'd0;
         corrected_count <= 10'd0;
@@ -88,6 +88,7 @@ module sector_status (
         if (receive_start && start_buffer == b) begin
           id <= {fifo_data[23:16], fifo_data[7:0]};
           id_valid <= 1'b0;
+          good_copies <= 2'd0;
           coasted <= 1'b0;
           sync_missing <= 1'b0;
           cut_short <= 1'b0;
@@ -96,6 +97,7 @@ module sector_status (
         // Take the read path's status from the end word
         if (receive_end && close_buffer == b) begin
           id_valid <= fifo_data[0];
+          good_copies <= fifo_data[2:1];
           coasted <= fifo_data[3];
           sync_missing <= fifo_data[4];
           cut_short <= fifo_data[5];
@@ -108,7 +110,6 @@ module sector_status (
 
         // Take f when decoding starts, and give up every codeword over the limit
         if (decode_start && decode_buffer == b) begin
-          erasure_overflow <= overflow;
           erasure_field <= erasures;
           bad_codewords <= overflow ? CODEWORDS : 5'd0;
           corrected_count <= 10'd0;
@@ -123,8 +124,8 @@ module sector_status (
     end
 
     assign header[b] = id;
-    assign trailer[b] = {id_valid, (bad_codewords != 5'd0), erasure_overflow, cut_short | sync_missing,
-                         sync_missing, coasted, bad_codewords, erasure_field};
+    assign trailer[b] = {id_valid, good_copies, cut_short | sync_missing, sync_missing, coasted, bad_codewords,
+                         erasure_field};
     assign corrected[b] = corrected_count;
   end
 
@@ -141,7 +142,7 @@ module sector_status (
     end
   end
 
-  assign sector_bad = stream_trailer[14];
+  assign sector_bad = stream_trailer[9:5] != 5'd0;
   assign corrected_sum = {1'b0, corrected_bytes} + {7'd0, stream_corrected};
 
   // Counters of streamed sectors and overruns

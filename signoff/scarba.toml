@@ -15,6 +15,9 @@ gds = "build/flow/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+# the project's model of the macro, which checks the pin rules of the specification (Core, Sector
+# buffers) at every edge
+model = ["tb/sram_model.sv"]
 
 # the main DRC rules on every run; the extra rules, which take over an hour on this die, are left
 # out as at a release of over 10,000 cells

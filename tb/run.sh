@@ -8,6 +8,10 @@ kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 out=${TB_OUT:-build/tb}
 mkdir -p $out
 
+# The macro pin monitor binds into the SRAM macros. A sign-off bench may not reach inside the design,
+# so the monitor is built only here and each run is told to expect it.
+monitor=tb/macro_pin_monitor.sv
+
 if [ -z "$NOBUILD" ]; then
   echo "building the testbench in $out/obj"
   verilator --binary --timing -j 2 --timescale 1ns/1ps \
@@ -22,14 +26,14 @@ if [ -z "$NOBUILD" ]; then
     $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
     $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
     $(ls rtl/*_pkg.sv 2>/dev/null) $(ls rtl/*.sv | grep -v '_pkg.sv$') \
-    tb/scarba_code_pkg.sv tb/scarba_model_pkg.sv tb/scarba_tb.sv \
+    tb/scarba_code_pkg.sv tb/scarba_model_pkg.sv tb/scarba_tb.sv $monitor \
     > $out/build.log 2>&1 || { grep -m 5 '%Error' $out/build.log; exit 1; }
 fi
 
 if [ $# -gt 0 ]; then
   runs="$*"
 else
-  runs="workload limits coast slip,open spi config reset_read reset_core reset_all defect \
+  runs="workload limits coast,false_mark slip,open spi config reset_read reset_core reset_all defect,id_copies \
 model_case+case=clean,limit,beyond model_case+case=slip,cut,coast"
 fi
 
@@ -42,7 +46,7 @@ for run in $runs; do
   esac
   log=$out/$(echo "$run" | tr '+=,' '___').log
   start=$(date +%s.%N)
-  $out/obj/scarba_tb +verilator+seed+1 +test=$test $extra +period_ns=7.299 > $log 2>&1 || true
+  $out/obj/scarba_tb +verilator+seed+1 +test=$test $extra +macro_pins +period_ns=7.299 > $log 2>&1 || true
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   verdict=$(grep -v -e '^- ' -e '^FIGURE ' -e '^\s*$' $log | tail -n 1)
   printf '%-36s %-11s %5.1f s  %s\n' "$run" "$verdict" "$seconds" "$(grep -m 1 ' passed, ' $log)"

@@ -5,6 +5,14 @@ package scarba_model_pkg;
   // rd_clk edges from the sampling edge to the pad
   localparam int LATENCY = 3;
 
+  // Flywheel states
+  localparam int SEARCH = 0;
+  localparam int TRACK = 1;
+  localparam int CONFIRM = 2;
+
+  // rd_clk cycles from the bit that decides an AM to the flywheel's new state
+  localparam int CONFIRM_DELAY = 2;
+
   localparam byte LOW = 0;
   localparam byte HIGH = 1;
   localparam byte ANY = 2;
@@ -70,13 +78,18 @@ package scarba_model_pkg;
 
     // Fill the ID and the payload, then encode every codeword
     function void fill(int track, int head, int number);
-      byte_t codeword [BLOCKS];
       for (int c = 0; c < 3; c++) begin
         id[c][0] = byte_t'(track >> 8);
         id[c][1] = byte_t'(track);
         id[c][2] = byte_t'(head);
         id[c][3] = byte_t'(number);
       end
+      fill_payload();
+    endfunction
+
+    // Draw new data bytes and encode every codeword
+    function void fill_payload();
+      byte_t codeword [BLOCKS];
       for (int cw = 0; cw < CODEWORDS; cw++) begin
         for (int k = 0; k < DATA_BLOCKS; k++)
           codeword[k] = byte_t'($urandom);
@@ -150,6 +163,8 @@ package scarba_model_pkg;
     bit closed_by_start;
     int abort_cycle;
     int window;
+    int sync_from [4];
+    int sync_to [4];
     sector_plan plan;
 
     function new();
@@ -596,6 +611,8 @@ package scarba_model_pkg;
             break;
           end
         end
+        s.sync_from[c] = expected - wide + 23;
+        s.sync_to[c] = (s.am_found[c] ? s.am_position[c] : expected + wide) + 23;
         if (s.am_found[c]) begin
           byte_t id4 [4];
           logic [15:0] crc;
@@ -627,6 +644,8 @@ package scarba_model_pkg;
           break;
         end
       end
+      s.sync_from[3] = expected - wide + 47;
+      s.sync_to[3] = (s.ds_missing ? expected + wide : s.ds_position) + 47;
       s.start_word_cycle = (reference + 552 - reference_offset + wide + 48) / 6;
       if (s.ds_missing) begin
         s.end_cycle = (expected + wide + 47) / 6;
@@ -685,7 +704,9 @@ package scarba_model_pkg;
     function void model_read_path();
       int read_from [$];
       int read_to [$];
-      bit track;
+      int state;
+      int confirm_cycle;
+      bit confirm_found;
       int miss;
       int last_mark_cycle;
       int last_first_bit;
@@ -714,7 +735,9 @@ package scarba_model_pkg;
         exp_sector[i] = LOW;
       end
 
-      track = 0;
+      state = SEARCH;
+      confirm_cycle = 0;
+      confirm_found = 0;
       miss = 0;
       last_coasted = 0;
       history = 0;
@@ -754,25 +777,38 @@ package scarba_model_pkg;
             current.abort_cycle = c;
           end
           current = null;
-          track = 0;
+          state = SEARCH;
           miss = 0;
           last_coasted = 0;
         end else if (!enabled) begin
-          track = 0;
-        end else if (!track) begin
+          state = SEARCH;
+        end else if (state != TRACK) begin
+          // A found mark starts a sector. Its first found AM moves the flywheel to TRACK, and the
+          // third AM's window, closing with none found, returns it to SEARCH.
           if (best_end >= 0) begin
+            note_sync_windows(current, c);
             current = start_sector(current, best_end - 47, c, 0, window, c);
-            track = 1;
+            state = CONFIRM;
+            confirm_found = 0;
+            confirm_cycle = current.sync_to[2] / 6 + CONFIRM_DELAY;
+            for (int a = 2; a >= 0; a--)
+              if (current.am_found[a]) begin
+                confirm_found = 1;
+                confirm_cycle = current.sync_to[a] / 6 + CONFIRM_DELAY;
+              end
             miss = 0;
             last_coasted = 0;
             last_mark_cycle = c;
             last_first_bit = best_end - 47;
             period = config_value(SECTOR_PERIOD, c);
+          end else if (state == CONFIRM && c >= confirm_cycle) begin
+            state = confirm_found ? TRACK : SEARCH;
           end
         end else begin
           int predicted;
           predicted = last_mark_cycle + period;
           if (best_end >= 0 && c >= predicted - window && c <= predicted + window) begin
+            note_sync_windows(current, c);
             current = start_sector(current, best_end - 47, c, 0, window, c);
             miss = 0;
             last_coasted = 0;
@@ -781,7 +817,7 @@ package scarba_model_pkg;
             period = config_value(SECTOR_PERIOD, c);
           end else if (c == predicted + window) begin
             if (miss + 1 > ((config_value(FLYWHEEL, c) >> 4) & 'hf)) begin
-              track = 0;
+              state = SEARCH;
             end else begin
               miss++;
               last_coasted = 1;
@@ -792,7 +828,7 @@ package scarba_model_pkg;
             end
           end
         end
-        status_track[c] = track;
+        status_track[c] = (state == TRACK);
         status_miss[c] = miss;
         status_coasted[c] = last_coasted;
       end
@@ -816,6 +852,17 @@ package scarba_model_pkg;
             exp_sector[e] = LOW;
           end
       end
+    endfunction
+
+    // While sync detection searches an AM or the DS of the open sector, the correlator does not look for SM.
+    // The bench does not model the exact edges of these windows, so a mark near one is left in doubt.
+    function void note_sync_windows(sector_record current, int cycle);
+      if (!open_at(current, cycle))
+        return;
+      for (int w = 0; w < 4; w++)
+        if (cycle >= current.sync_from[w] / 6 - 2 && cycle <= current.sync_to[w] / 6 + 2)
+          model_error($sformatf("mark at cycle %0d meets sync window %0d of sector %0d (cycles %0d to %0d)",
+                                cycle, w, current.number, current.sync_from[w] / 6, current.sync_to[w] / 6));
     endfunction
 
     // Test the handle on its own: the simulator evaluates a whole chain of conditions
@@ -867,6 +914,7 @@ package scarba_model_pkg;
       int vfo2_end;
       int spread;
       int nominal;
+      int clip;
 
       start = s.mark_cycle + LATENCY;
       stop = s.aborted ? s.abort_cycle : s.end_cycle;
@@ -885,11 +933,17 @@ package scarba_model_pkg;
         set_span(exp_gate, ((nominal < stop) ? nominal : stop) + LATENCY, ((nominal > stop) ? nominal : stop) + LATENCY + 1, ANY);
 
       // acquisition through the VFO fields and while unlocked
-      set_span(exp_acq, start, vfo1_end - 1, HIGH);
-      set_span(exp_acq, vfo1_end, vfo1_end + 1, ANY);
-      set_span(exp_acq, vfo2_start + 1, vfo2_end - 1, HIGH);
-      set_span(exp_acq, vfo2_start - 1, vfo2_start, ANY);
-      set_span(exp_acq, vfo2_end, vfo2_end + 1, ANY);
+      // A sector that a new mark drops early has no VFO2 of its own, so its spans end with it.
+      clip = stop + LATENCY - 2;
+      set_span(exp_acq, start, (vfo1_end - 1 < clip) ? vfo1_end - 1 : clip, HIGH);
+      if (vfo1_end <= clip)
+        set_span(exp_acq, vfo1_end, vfo1_end + 1, ANY);
+      if (vfo2_start - 1 <= clip) begin
+        set_span(exp_acq, vfo2_start + 1, (vfo2_end - 1 < clip) ? vfo2_end - 1 : clip, HIGH);
+        set_span(exp_acq, vfo2_start - 1, vfo2_start, ANY);
+        if (vfo2_end <= clip)
+          set_span(exp_acq, vfo2_end, vfo2_end + 1, ANY);
+      end
       // the delay from rd_lock to rd_acq is taken as 2 to 4 edges
       for (int c = s.mark_cycle + 1; c <= stop && c < stream_cycles; c++) begin
         if (!cycle_lock[c]) begin
@@ -981,8 +1035,7 @@ package scarba_model_pkg;
       cut = s.cut_short || s.ds_missing || filled_at_start;
       trailer = 0;
       trailer[15] = s.id_valid && !drop_valid;
-      trailer[14] = (uncorrectable > 0);
-      trailer[13] = (f > PARITY);
+      trailer[14:13] = drop_valid ? 2'd0 : 2'(s.good_copies);
       trailer[12] = cut;
       trailer[11] = s.ds_missing && !drop_valid;
       trailer[10] = s.coasted && !drop_valid;
@@ -1246,5 +1299,70 @@ package scarba_model_pkg;
     endfunction
 
   endclass
+
+  // ---------------------------------------------------------------------
+  // Macro pins, followed by one bound monitor at each of the nine macros
+
+  bit pin_watch = 0;
+  int pin_monitors = 0;
+  longint pin_cycles = 0;
+  int pin_receive_writes = 0;
+  int pin_corrections = 0;
+  int pin_reads = 0;
+  int pin_errors = 0;
+  int fill_next [3] = '{0, 0, 0};
+
+  // Forget the buffers' fill at a core reset, since every buffer becomes free
+  function automatic void pin_restart();
+    for (int b = 0; b < 3; b++)
+      fill_next[b] = 0;
+  endfunction
+
+  function automatic void pin_error(int buffer, int macro, string text);
+    pin_errors++;
+    if (pin_errors <= 20)
+      $display("CHECK FAILED at %0.3f ns: macro %0d of buffer %0d: %s", $realtime, macro, buffer, text);
+    else if (pin_errors == 21)
+      $display("CHECK FAILED: further macro pin failures not printed");
+  endfunction
+
+  // Judge one rising A_CLK. fill_next is the next word that the receive writer must write, and
+  // SECTOR_WORDS once the buffer holds a whole sector.
+  function automatic void pin_cycle(int buffer, int macro, logic enable, logic write, logic read,
+                                    logic [7:0] address, logic [31:0] mask);
+    int word;
+    pin_cycles++;
+    if (read == write)
+      pin_error(buffer, macro, $sformatf("A_REN %0d with A_WEN %0d", read, write));
+    if (!enable)
+      return;
+    if (!write && !read)
+      pin_error(buffer, macro, "A_MEN high in a cycle that neither reads nor writes");
+    if (macro == 2 && address >= 88)
+      pin_error(buffer, macro, $sformatf("enabled at address %0d", address));
+    word = 256 * macro + address;
+
+    // receive writes in word order, corrections in one lane of a whole sector
+    if (write) begin
+      if (mask == 32'hffffffff) begin
+        pin_receive_writes++;
+        if (fill_next[buffer] == SECTOR_WORDS && word == 0)
+          fill_next[buffer] = 0;
+        if (word != fill_next[buffer])
+          pin_error(buffer, macro, $sformatf("receive write of word %0d where word %0d is next", word, fill_next[buffer]));
+        fill_next[buffer] = (word + 1 < SECTOR_WORDS) ? word + 1 : SECTOR_WORDS;
+      end else if (mask == 32'h000000ff || mask == 32'h0000ff00 || mask == 32'h00ff0000 || mask == 32'hff000000) begin
+        pin_corrections++;
+        if (fill_next[buffer] != SECTOR_WORDS)
+          pin_error(buffer, macro, $sformatf("correction of word %0d while word %0d of the sector is still to come", word, fill_next[buffer]));
+      end else begin
+        pin_error(buffer, macro, $sformatf("write of word %0d with byte mask %h", word, mask));
+      end
+    end else begin
+      pin_reads++;
+      if (fill_next[buffer] != SECTOR_WORDS)
+        pin_error(buffer, macro, $sformatf("read of word %0d while the buffer holds no whole sector (word %0d next)", word, fill_next[buffer]));
+    end
+  endfunction
 
 endpackage

@@ -51,6 +51,13 @@ module scarba_tb;
     .scan_out  (scan_out)
   );
 
+  // Let the macro pin monitors judge only after reset has acted
+  always @(bus_monitor_on)
+    pin_watch = bus_monitor_on;
+
+  always @(negedge rst_n)
+    pin_restart();
+
   // ---------------------------------------------------------------------
   // Checks
 
@@ -202,6 +209,8 @@ module scarba_tb;
   bit truncation_allowed = 0;
   int bursts_done = 0;
   realtime burst_end_time = 0;
+  logic [15:0] seen_header [$];
+  logic [15:0] seen_trailer [$];
 
   // scoreboard of the core registers
   int score_streamed = 0;
@@ -389,7 +398,7 @@ module scarba_tb;
     burst_end_time = $realtime;
     bursts_done++;
     score_streamed = (score_streamed + 1) & 'hffff;
-    if (burst_buffer[BURST_WORDS - 1][14]) begin
+    if (burst_buffer[BURST_WORDS - 1][9:5] != 0) begin
       score_bad = (score_bad + 1) & 'hffff;
       score_pending[1] = 1;
     end
@@ -397,8 +406,10 @@ module scarba_tb;
     if (score_corrected > 'hffff)
       score_corrected = 'hffff;
     score_trailer = burst_buffer[BURST_WORDS - 1];
-    if (!score_trailer[13])
+    if (score_trailer[4:0] <= PARITY)
       score_decoded++;
+    seen_header.push_back(burst_buffer[0]);
+    seen_trailer.push_back(score_trailer);
     score_pending[0] = 1;
     record_history();
     unsettle_irq(200.0 * core_period);
@@ -515,6 +526,8 @@ module scarba_tb;
     if (address == CONTROL) begin
       control_mirror = value & 16'h003f;
       unsettle_irq(100.0 * core_period);
+      if (value[2])
+        pin_restart();
     end
   endtask
 
@@ -527,6 +540,13 @@ module scarba_tb;
     select = spi_select_time;
     cycle = rd_edges - stream_base;
     check_register(address, value, select, cycle - 40 + 3, what);
+  endtask
+
+  task automatic spi_masked(int address, logic [15:0] mask, logic [15:0] expected, string what);
+    logic [15:0] value;
+    spi_transfer(1, address, 16'h0000, value);
+    check((value & mask) == (expected & mask), $sformatf("register %02h reads %h, expected %h under mask %h %s",
+                                                         address, value, expected, mask, what));
   endtask
 
   task automatic spi_expect(int address, logic [15:0] expected, string what = "");
@@ -650,6 +670,7 @@ module scarba_tb;
   localparam int ACT_READ = 1;
   localparam int ACT_RESET = 2;
   localparam int ACT_WRITE_READ = 3;
+  localparam int ACT_EXPECT = 4;
 
   typedef struct {
     int cycle;
@@ -676,6 +697,18 @@ module scarba_tb;
     w.address = address;
     w.data = data;
     model.writes.push_back(w);
+  endfunction
+
+  // Read a register in the stream and check the bits under the mask against a fixed value
+  function automatic void schedule_expect(int cycle, int address, logic [15:0] mask, logic [15:0] value, string what);
+    action_t a;
+    a.cycle = cycle;
+    a.kind = ACT_EXPECT;
+    a.address = address;
+    a.data = {mask, value};
+    a.delay = 3.0;
+    a.what = what;
+    actions.push_back(a);
   endfunction
 
   function automatic void schedule_read(int cycle, int address, string what = "");
@@ -726,6 +759,9 @@ module scarba_tb;
         end
         ACT_READ: begin
           spi_check(a.address, a.what);
+        end
+        ACT_EXPECT: begin
+          spi_masked(a.address, a.data[31:16], a.data[15:0], a.what);
         end
         ACT_RESET: begin
           truncation_allowed = 1;
@@ -1073,6 +1109,7 @@ module scarba_tb;
   string test_names [$];
   int seed;
   real watchdog_us;
+  realtime watchdog_end = 3.0e6;
 
   // A run may chain several tests, as in +test=slip,open
   initial begin
@@ -1097,6 +1134,8 @@ module scarba_tb;
         "reset_core": test_reset_core();
         "reset_all": test_reset_all();
         "defect": test_defect();
+        "id_copies": test_id_copies();
+        "false_mark": test_false_mark();
         "model_case": test_model_case();
         default: check(0, {"unknown test ", test_names[i]});
       endcase
@@ -1104,16 +1143,25 @@ module scarba_tb;
     finish_run();
   end
 
-  // Watchdog on simulated time
+  // Watchdog on simulated time, which a long test extends
   initial begin
-    if (!$value$plusargs("watchdog_us=%f", watchdog_us))
-      watchdog_us = 3000.0;
-    #(watchdog_us * 1000.0);
+    if ($value$plusargs("watchdog_us=%f", watchdog_us))
+      watchdog_end = watchdog_us * 1000.0;
+    while ($realtime < watchdog_end)
+      #(watchdog_end - $realtime);
     check(0, "watchdog: the test did not finish in time");
     finish_run();
   end
 
   function automatic void finish_run();
+    if ($test$plusargs("macro_pins") || pin_monitors > 0) begin
+      $display("- macro pins: %0d clock edges, %0d receive writes, %0d corrections, %0d reads, %0d violations",
+               pin_cycles, pin_receive_writes, pin_corrections, pin_reads, pin_errors);
+      check(pin_monitors == 9, $sformatf("a pin monitor at each of the nine macros (%0d)", pin_monitors));
+      check(pin_cycles > 0 && pin_errors == 0, $sformatf("macro pins without a violation (%0d)", pin_errors));
+    end else begin
+      $display("- macro pins: not monitored in this build");
+    end
     $display("%0d passed, %0d failed", checks_passed, checks_failed);
     if (checks_failed == 0 && checks_passed > 0)
       $display("BENCH PASS");

@@ -903,6 +903,356 @@
   endtask
 
   // ---------------------------------------------------------------------
+  // Good ID copies in the trailer
+
+  task automatic test_id_copies();
+    sector_plan s [$];
+    sector_plan p;
+    int expected [9] = '{3, 2, 2, 1, 1, 0, 0, 0, 2};
+    int first;
+
+    start_chip();
+    progress("id_copies: sectors with 3, 2, 1 and 0 good ID copies, broken by CRC and by AM");
+    spi_write(SECTOR_PERIOD, 16'd1400);
+    first = bursts_done;
+    begin_stream(20);
+    for (int i = 0; i < 9; i++) begin
+      p = (i < 8) ? short_sector() : new_sector();
+      case (i)
+        0: p.am_flips[1] = 1;
+        1: p.crc_corrupt[0] = 1;
+        2: p.am_destroy[2] = 1;
+        3: begin p.am_destroy[0] = 1; p.crc_corrupt[2] = 1; end
+        4: begin p.am_flips[0] = 2; p.crc_corrupt[1] = 1; p.id[2][3] = p.id[2][3] ^ 8'h3c; end
+        5: for (int c = 0; c < 3; c++) p.crc_corrupt[c] = 1;
+        6: for (int c = 0; c < 3; c++) p.am_destroy[c] = 1;
+        7: begin p.am_destroy[1] = 1; p.crc_corrupt[0] = 1; p.crc_corrupt[2] = 1; end
+        default: begin
+          p.am_destroy[1] = 1;
+          p.add_error_in_codeword(5, 9);
+          for (int cw = 0; cw < CODEWORDS; cw++)
+            if (cw != 5)
+              p.add_error_in_codeword(cw, 4);
+          p.expect_exact = 0;
+        end
+      endcase
+      if (i == 0)
+        place_at(p, 30, 1);
+      else
+        place_at(p, first_cycle(s[i - 1]) + 1400, i % 6);
+      s.push_back(p);
+    end
+    schedule_write(first_cycle(s[7]) + 300, SECTOR_PERIOD, 5400);
+    end_stream(1500);
+    fork
+      read_trailers(first, expected);
+    join_none
+    run_stream("id copies");
+
+    // the count on the bus, independent of the bench's model
+    foreach (expected[i]) begin
+      logic [15:0] header;
+      logic [15:0] trailer;
+      int copy;
+      check(model.sectors.size() > i && model.sectors[i].good_copies == expected[i],
+            $sformatf("id_copies: the bench's model counts %0d good copies in sector %0d", expected[i], i));
+      if (first + i >= seen_trailer.size()) begin
+        check(0, $sformatf("id_copies: burst of sector %0d seen", i));
+        continue;
+      end
+      header = seen_header[first + i];
+      trailer = seen_trailer[first + i];
+      copy = (i == 3) ? 1 : (i == 4) ? 2 : 0;
+      check(trailer[14:13] == expected[i] && trailer[15] == (expected[i] > 0),
+            $sformatf("id_copies: trailer %h of sector %0d holds %0d good copies", trailer, i, expected[i]));
+      if (expected[i] > 0)
+        check(header == {s[i].id[copy][1], s[i].id[copy][3]},
+              $sformatf("id_copies: header %h of sector %0d from copy %0d", header, i, copy + 1));
+      else
+        check(header == 0, $sformatf("id_copies: header %h of sector %0d without a good copy", header, i));
+    end
+    check(seen_trailer.size() > first + 8 && seen_trailer[first + 8][9:5] == 1 && seen_trailer[first + 8][4:0] == 0,
+          "id_copies: one uncorrectable codeword and no erasure in the last sector's trailer");
+    spi_expect('h22, 16'd9, "after eight erased sectors and one with an uncorrectable codeword");
+  endtask
+
+  // Read LAST_TRAILER after each burst and compare it with the bus and the expected count
+  task automatic read_trailers(int first, int expected [9]);
+    logic [15:0] value;
+    foreach (expected[i]) begin
+      wait (bursts_done > first + i);
+      #(20.0 * core_period);
+      spi_transfer(1, 'h24, 16'h0000, value);
+      progress($sformatf("id_copies: LAST_TRAILER %h after sector %0d", value, i));
+      check(value == seen_trailer[first + i] && value[14:13] == expected[i],
+            $sformatf("id_copies: LAST_TRAILER %h after sector %0d, bus %h, %0d good copies", value, i,
+                      seen_trailer[first + i], expected[i]));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------
+  // False sector marks and damaged address marks in SEARCH
+
+  // Random RLL data with no window within the distance of SM, the seam with the data before included
+  function automatic void push_data_clear_of_mark(int bits, int distance);
+    int placed;
+    placed = 0;
+    while (placed < bits) begin
+      int chunk;
+      int start;
+      bit clear;
+      chunk = (bits - placed > 600) ? 600 : bits - placed;
+      start = model.stream_bits.size();
+      clear = 0;
+      for (int attempt = 0; attempt < 50 && !clear; attempt++) begin
+        model.push_random_rll(chunk);
+        clear = 1;
+        for (int position = start - 47; position + 48 <= model.stream_bits.size() && clear; position++)
+          if (position >= 0 && model.distance48(position, SM_PATTERN) <= distance)
+            clear = 0;
+        if (!clear)
+          while (model.stream_bits.size() > start)
+            void'(model.stream_bits.pop_back());
+      end
+      check(clear, "stream plan: random data clear of the sector mark");
+      placed += chunk;
+    end
+  endfunction
+
+  // Place a sector whose data holds no window within the distance of SM, drawing new data until it does
+  function automatic void place_clear_of_mark(sector_plan p, int distance);
+    int start;
+    int plans;
+    start = model.stream_bits.size();
+    plans = model.plans.size();
+    for (int attempt = 0; attempt < 50; attempt++) begin
+      bit clear;
+      model.place_sector(p);
+      clear = 1;
+      for (int position = p.first_bit + 48; position + 47 <= p.data_end_bit && clear; position++)
+        if (model.distance48(position, SM_PATTERN) <= distance)
+          clear = 0;
+      if (clear)
+        return;
+      while (model.stream_bits.size() > start)
+        void'(model.stream_bits.pop_back());
+      while (model.plans.size() > plans)
+        void'(model.plans.pop_back());
+      p.fill_payload();
+    end
+    check(0, "stream plan: sector data clear of the sector mark");
+  endfunction
+
+  function automatic int find_burst(int first, logic [15:0] header);
+    for (int i = first; i < seen_header.size(); i++)
+      if (seen_header[i] == header && seen_trailer[i][15])
+        return i;
+    return -1;
+  endfunction
+
+  // Return the flywheel to SEARCH with read_enable low for one transfer
+  function automatic int back_to_search(int cycle);
+    schedule_write(cycle, CONTROL, 16'h0000);
+    schedule_write(cycle + 60, CONTROL, 16'h0001);
+    return cycle + 100;
+  endfunction
+
+  // The bench's model must find the AMs of a damaged sector as planned, or the status checks mean nothing
+  function automatic void check_damaged_model(sector_plan plan, int index);
+    bit matched;
+    matched = 0;
+    foreach (model.sectors[i])
+      if (model.sectors[i].plan == plan && !model.sectors[i].coasted) begin
+        matched = 1;
+        for (int c = 0; c < 3; c++)
+          check(model.sectors[i].am_found[c] == !(plan.am_destroy[c] || plan.am_flips[c] > 1),
+                $sformatf("false_mark: the model finds AM %0d of damaged sector %0d as planned", c + 1, index));
+      end
+    check(matched, $sformatf("false_mark: damaged sector %0d starts in the model", index));
+  endfunction
+
+  task automatic test_false_mark();
+    int offsets [$];
+    int phases [$];
+    sector_plan real_sector [$];
+    sector_plan next_sector [$];
+    sector_plan damaged [4];
+    sector_plan after_damaged [4];
+    sector_plan p;
+    int first;
+    int cycle;
+    int lost;
+
+    start_chip();
+    progress("false_mark: a false sector mark in SEARCH, then the real mark early, mid-sector and late, at six phases, then damaged AMs");
+    watchdog_end += 6.0e6;
+    worst_mark_acq = 0;
+    for (int ph = 0; ph < 6; ph++)
+      phase_seen[ph] = 0;
+    first = bursts_done;
+    keep_flywheel = 1;
+
+    // Offsets in bits from the false mark's first bit to the real one's: just after the false sector's first
+    // AM window, mid-sector and near a whole sector at every phase, and once each between the later windows
+    // and after the data sync window.
+    for (int ph = 0; ph < 6; ph++) begin
+      offsets.push_back(192);
+      offsets.push_back(16200);
+      offsets.push_back(32280);
+      for (int k = 0; k < 3; k++)
+        phases.push_back(ph);
+    end
+    offsets.push_back(288);
+    phases.push_back(1);
+    offsets.push_back(443);
+    phases.push_back(3);
+    offsets.push_back(603);
+    phases.push_back(5);
+
+    begin_stream(20);
+    cycle = 30;
+    foreach (offsets[k]) begin
+      int false_bit;
+      int real_bit;
+
+      // random data, a planted mark two to four bits off SM, random data up to the real mark
+      push_data_clear_of_mark(6 * cycle + k % 6 - model.stream_bits.size(), 5);
+      false_bit = model.stream_bits.size();
+      model.push_pattern48(SM_PATTERN, 2 + k % 3);
+      real_bit = false_bit + offsets[k];
+      while (real_bit % 6 != phases[k])
+        real_bit++;
+      push_data_clear_of_mark(real_bit - model.stream_bits.size(), 5);
+
+      // the real sector, then the next one at the predicted mark
+      p = new_sector();
+      p.add_errors(3);
+      p.gap_bits = 0;
+      p.phase = -1;
+      model.place_sector(p);
+      real_sector.push_back(p);
+      schedule_expect(first_cycle(p) + 2000, 'h10, 16'h0001, 16'h0001, "in TRACK after the real mark");
+      p = short_sector();
+      place_at(p, first_cycle(real_sector[k]) + 5400, phases[k]);
+      next_sector.push_back(p);
+      schedule_expect(first_cycle(p) + 150, 'h10, 16'h00f3, 16'h0001, "in TRACK after the next mark, nothing missed");
+
+      // Leave time for the real sector's burst, so that a false sector that streams finds a free buffer.
+      cycle = back_to_search(first_cycle(p) + 250) + 700;
+    end
+
+    // Real sectors found in SEARCH with damaged AMs. The first AM found moves the flywheel to TRACK: the
+    // second in sectors 0 and 1 (in 1 with a bad CRC), the third in sector 2. Sector 3 loses all three and
+    // returns it to SEARCH.
+    for (int d = 0; d < 4; d++) begin
+      int decided;
+      damaged[d] = new_sector();
+      damaged[d].add_errors(2);
+      case (d)
+        0: begin
+          damaged[d].am_destroy[0] = 1;
+          damaged[d].id[2][3] = damaged[d].id[2][3] + 8'd50;
+        end
+        1: begin
+          damaged[d].am_flips[0] = 2;
+          damaged[d].crc_corrupt[1] = 1;
+          damaged[d].id[2][1] = damaged[d].id[2][1] ^ 8'h5a;
+          damaged[d].id[2][3] = damaged[d].id[2][3] + 8'd77;
+        end
+        2: begin
+          damaged[d].am_destroy[0] = 1;
+          damaged[d].am_flips[1] = 2;
+          damaged[d].id[2][3] = damaged[d].id[2][3] + 8'd99;
+        end
+        default: begin
+          damaged[d].am_destroy[0] = 1;
+          damaged[d].am_flips[1] = 2;
+          damaged[d].am_destroy[2] = 1;
+        end
+      endcase
+      damaged[d].gap_bits = 6 * cycle + (2 + 3 * d) % 6 - model.stream_bits.size();
+      damaged[d].phase = -1;
+      place_clear_of_mark(damaged[d], 5);
+
+      // READ_STATUS bit 0 before and after the AM that decides, whose last bit is bit 287 or 383, and in the
+      // data field
+      decided = ((d >= 2) ? 383 : 287) / 6 + CONFIRM_DELAY;
+      schedule_expect(first_cycle(damaged[d]) + decided - 10, 'h10, 16'h0001, 16'h0000,
+                      $sformatf("in CONFIRM before damaged sector %0d is decided", d));
+      schedule_expect(first_cycle(damaged[d]) + decided + 50, 'h10, 16'h0001, (d < 3) ? 16'h0001 : 16'h0000,
+                      $sformatf("after the deciding AM window of damaged sector %0d", d));
+      schedule_expect(first_cycle(damaged[d]) + 3000, 'h10, 16'h0001, (d < 3) ? 16'h0001 : 16'h0000,
+                      $sformatf("in the data field of damaged sector %0d", d));
+
+      // The next sector stands at the predicted mark, its mark destroyed after sector 1 so that it is
+      // coasted there. After sector 3 it stands 13 cycles late, where only SEARCH finds it.
+      after_damaged[d] = short_sector();
+      case (d)
+        0: place_at(after_damaged[d], first_cycle(damaged[d]) + 5400 + 2, 4);
+        1: begin
+          after_damaged[d].sm_destroy = 1;
+          after_damaged[d].gap_bits = damaged[d].first_bit + 6 * 5400 + 3 - model.stream_bits.size();
+          after_damaged[d].phase = -1;
+          model.place_sector(after_damaged[d]);
+        end
+        2: place_at(after_damaged[d], first_cycle(damaged[d]) + 5400, 5);
+        default: place_at(after_damaged[d], first_cycle(damaged[d]) + 5400 + 13, 1);
+      endcase
+      schedule_expect(first_cycle(after_damaged[d]) + 150, 'h10, 16'h00f3, (d == 1) ? 16'h0013 : 16'h0001,
+                      $sformatf("in TRACK after the sector that follows damaged sector %0d", d));
+      cycle = back_to_search(first_cycle(after_damaged[d]) + 250);
+    end
+    end_stream(1500);
+    run_stream("false mark");
+    keep_flywheel = 0;
+
+    // real sectors that stream with their ID
+    lost = 0;
+    foreach (real_sector[i]) begin
+      int seen;
+      seen = find_burst(first, {real_sector[i].id[0][1], real_sector[i].id[0][3]});
+      if (seen < 0) begin
+        lost++;
+        progress($sformatf("  real sector %0d at phase %0d, %0d bits after the false mark, lost", i,
+                           real_sector[i].first_bit % 6, offsets[i]));
+      end
+      check(find_burst(first, {next_sector[i].id[0][1], next_sector[i].id[0][3]}) >= 0,
+            $sformatf("false_mark: the sector after real sector %0d streams with its ID", i));
+    end
+    $display("- false_mark: %0d real sectors lost of %0d", lost, real_sector.size());
+    check(lost == 0, $sformatf("false_mark: no real sector lost (%0d of %0d)", lost, real_sector.size()));
+
+    // damaged sectors on the bus: the ID of the first good copy and the count of good copies
+    foreach (damaged[d]) begin
+      int seen;
+      int next;
+      int copy;
+      int good;
+      copy = (d == 0) ? 1 : 2;
+      good = (d == 0) ? 2 : (d == 3) ? 0 : 1;
+      check_damaged_model(damaged[d], d);
+      next = find_burst(first, {after_damaged[d].id[0][1], after_damaged[d].id[0][3]});
+      check(next >= 0, $sformatf("false_mark: the sector after damaged sector %0d streams with its ID", d));
+      if (d < 3) begin
+        seen = find_burst(first, {damaged[d].id[copy][1], damaged[d].id[copy][3]});
+        check(seen >= 0 && seen_trailer[seen][14:13] == good,
+              $sformatf("false_mark: damaged sector %0d streams with the ID of copy %0d and %0d good copies",
+                        d, copy + 1, good));
+      end else begin
+        seen = next - 1;
+        check(next > first && seen_header[seen] == 16'h0000 && seen_trailer[seen][15:10] == 6'b000000,
+              $sformatf("false_mark: damaged sector %0d streams whole, without an ID and without good copies (header %h, trailer %h)",
+                        d, (next > first) ? seen_header[seen] : 16'hxxxx, (next > first) ? seen_trailer[seen] : 16'hxxxx));
+      end
+    end
+
+    $display("- false_mark: mark to rd_acq %0d rd_clk edges at most", worst_mark_acq);
+    check(worst_mark_acq > 0 && worst_mark_acq <= 5, $sformatf("false_mark: mark to rd_acq %0d within 5", worst_mark_acq));
+    for (int ph = 0; ph < 6; ph++)
+      check(phase_seen[ph], $sformatf("false_mark: a real mark measured at phase %0d", ph));
+  endtask
+
+  // ---------------------------------------------------------------------
   // Cases written by the reference model
 
   logic [7:0] case_channel [0:199999];

@@ -23,7 +23,7 @@ import gf
 import rll
 import rs
 import scarba_model
-from read_path import KIND_DATA, KIND_END, KIND_ERASED, KIND_START, ReadConfig
+from read_path import FOUND_DELAY, KIND_DATA, KIND_END, KIND_ERASED, KIND_START, ReadConfig, ReadPath
 
 
 @contextlib.contextmanager
@@ -205,7 +205,7 @@ def check_sector_round_trip(make_stream):
         assert len(bus) == core.BURST_WORDS and bus[0] == 0x2300 | phase, "header"
         for word in range(core.BURST_DATA_WORDS):
             assert bus[1 + word] == (image.data[2 * word] << 8) | image.data[2 * word + 1], f"bus word {word + 1}"
-        assert bus[-1] == 0x8000, "trailer of a clean sector"
+        assert bus[-1] == 0xE000, "trailer of a clean sector: id_valid and three good copies"
 
 
 def sector_summary(prediction, index):
@@ -262,8 +262,133 @@ def check_flywheel(config):
     coasted = [sector.coasted for sector in prediction.sectors]
     assert coasted == [False, True, True, False, False], f"coast limit: {coasted}"
     assert [sector.id_fields[3] for sector in prediction.sectors] == [0, 1, 2, 4, 5], "sector numbers"
-    assert prediction.results[1].trailer == 0x8400 and prediction.results[1].uncorrectable == [], "coasted sector read"
+    assert prediction.results[1].trailer == 0xE400 and prediction.results[1].uncorrectable == [], "coasted sector read"
     assert prediction.registers["MARKS_MISSED"] == 2 and prediction.registers["SECTORS_READ"] == 5
+
+
+def false_mark_stream(gap_bits):
+    # a mark pattern in the gap, followed after gap_bits of VFO by three real sectors
+    writer = layout.ChannelWriter(layout.CYCLE_BITS * cases.IDLE_CYCLES + 1)
+    writer.bits += list(layout.SECTOR_MARK) + layout.vfo_tail(gap_bits)
+    images = [writer.add(layout.SectorPlan(seed=500 + index, number=index)) for index in range(3)]
+    return writer.finish(), images
+
+
+def predict_whole(stream):
+    # a stream that ends inside a sector cannot be what the check expects
+    try:
+        return scarba_model.predict(stream)
+    except ValueError as error:
+        raise AssertionError(f"the model cannot read the stream: {error}") from error
+
+
+def check_false_mark(path_class):
+    with patched(scarba_model, "ReadPath", path_class):
+        # the real mark comes while the false sector waits for an AM, which drops it
+        stream, images = false_mark_stream(30)
+        prediction = predict_whole(stream)
+        sectors = prediction.sectors
+        assert [sector.start for sector in sectors] == [image.start for image in images], \
+            f"real sectors taken at their marks: {[sector.start for sector in sectors]}"
+        assert not any(sector.coasted for sector in sectors), "the sector after the real one is found in its window"
+        assert prediction.registers["SECTORS_READ"] == 4, "the dropped start is counted"
+        assert [result.trailer for result in prediction.results] == [0xE000] * 3, "three clean bursts"
+
+        # the real mark comes after the false sector's data sync window, which streams it
+        stream, images = false_mark_stream(600)
+        prediction = predict_whole(stream)
+        sectors = prediction.sectors
+        assert len(sectors) == 4 and sectors[0].sync_missing and sectors[0].words == [(KIND_START, 0), (KIND_END, 0b010000)], \
+            "the false sector ends with data_sync_missing"
+        assert [sector.start for sector in sectors[1:]] == [image.start for image in images], "real sectors taken"
+        assert not any(sector.coasted for sector in sectors), "no sector coasted"
+        assert prediction.results[0].trailer == 0x1A9F, "false sector streams erased, no ID, no good copy"
+
+        # the real mark falls in the false sector's first AM window, so the next mark is taken in SEARCH
+        stream, images = false_mark_stream(100)
+        sectors = predict_whole(stream).sectors
+        assert [sector.start for sector in sectors[1:]] == [image.start for image in images[1:]], \
+            "the sector after the hidden mark is found"
+        assert len(sectors) == 3 and sectors[0].sync_missing and not any(sector.coasted for sector in sectors), \
+            "false sector, then the two later sectors"
+
+
+def damaged_address_mark_prediction(path_class, damaged):
+    # the first sector loses the AMs listed, and the next mark comes 5 cycles after the prediction
+    writer = layout.ChannelWriter(layout.CYCLE_BITS * cases.IDLE_CYCLES + 3)
+    images = [writer.add(layout.SectorPlan(seed=600, number=0, address_mark_damaged=damaged, drift=30)),
+              writer.add(layout.SectorPlan(seed=601, number=1)),
+              writer.add(layout.SectorPlan(seed=602, number=2))]
+    with patched(scarba_model, "ReadPath", path_class):
+        prediction = predict_whole(writer.finish())
+    return prediction, images
+
+
+def check_later_address_mark(path_class):
+    # AM 2 or AM 3 found after SEARCH moves the flywheel to TRACK, so the late marks are coasted
+    for damaged, copies, trailer in (([0], [False, True, True], 0xC000), ([0, 1], [False, False, True], 0xA000)):
+        prediction, images = damaged_address_mark_prediction(path_class, damaged)
+        sectors = prediction.sectors
+        assert [sector.coasted for sector in sectors] == [False, True, True], \
+            f"AMs {damaged} lost, coasted: {[sector.coasted for sector in sectors]}"
+        assert sectors[0].start == images[0].start and sectors[0].copies_good == copies, \
+            f"AMs {damaged} lost: damaged sector at its mark"
+        assert len(sectors[0].words) == 602 and prediction.results[0].trailer == trailer, \
+            f"AMs {damaged} lost: damaged sector read whole"
+        assert [result.trailer for result in prediction.results[1:]] == [0xE400, 0xE400], \
+            f"AMs {damaged} lost: coasted sectors read through the wide windows"
+        assert prediction.registers["MARKS_MISSED"] == 2
+
+
+def check_no_address_mark(path_class):
+    # all three AMs lost returns the flywheel to SEARCH, so the late mark is found there
+    prediction, images = damaged_address_mark_prediction(path_class, [0, 1, 2])
+    sectors = prediction.sectors
+    assert [sector.coasted for sector in sectors] == [False, False, False], \
+        f"coasted: {[sector.coasted for sector in sectors]}"
+    assert [sector.start for sector in sectors] == [image.start for image in images], "every sector at its mark"
+    assert sectors[0].copies_good == [False, False, False] and len(sectors[0].words) == 602, \
+        "sector without AMs read whole from its data sync"
+    assert [result.trailer for result in prediction.results] == [0x0000, 0xE000, 0xE000], "trailers"
+    assert prediction.registers["MARKS_MISSED"] == 0 and prediction.registers["SECTORS_READ"] == 3
+
+
+class TwoStateReadPath(ReadPath):
+    # the flywheel before CONFIRM: a mark found in SEARCH moves it to TRACK at once
+    def tracks(self, record, cycle):
+        return True
+
+
+class FirstAddressMarkReadPath(ReadPath):
+    # CONFIRM judged on the first AM alone
+    def tracks(self, record, cycle):
+        return bool(record.address_marks) and record.address_marks[0] is not None and \
+            cycle + FOUND_DELAY > record.address_mark_events[0]
+
+
+def check_trailer_copies(result_class):
+    # sectors with 3, 2, 1 and 0 good ID copies
+    writer = layout.ChannelWriter(layout.CYCLE_BITS * cases.IDLE_CYCLES + 4)
+    for index, damaged in enumerate(([], [0], [0, 2], [0, 1, 2])):
+        writer.add(layout.SectorPlan(seed=700 + index, number=index, crc_damaged=damaged))
+    with patched(core, "SectorResult", result_class):
+        prediction = scarba_model.predict(writer.finish())
+    trailers = [result.trailer for result in prediction.results]
+    assert [trailer >> 13 for trailer in trailers] == [0b111, 0b110, 0b101, 0b000], \
+        f"id_valid and good copies: {[f'{trailer:04x}' for trailer in trailers]}"
+    assert prediction.registers["LAST_TRAILER"] == trailers[-1] and trailers[-1] & 0x7FFF == 0, "LAST_TRAILER"
+    assert prediction.registers["SECTORS_BAD"] == 0 and prediction.registers["IRQ_PENDING"] == 0b001, \
+        "no uncorrectable sector counted"
+
+
+class FlagTrailerResult(core.SectorResult):
+    # the trailer before the good-copy count: uncorrectable flag in bit 14, erasure overflow in bit 13
+    @property
+    def trailer(self):
+        value = super().trailer & ~0x6000
+        value |= int(bool(self.uncorrectable)) << 14
+        value |= int(self.erased_blocks > core.ERASURE_LIMIT) << 13
+        return value
 
 
 def check_receive_writer(writer_class):
@@ -274,6 +399,7 @@ def check_receive_writer(writer_class):
     assert len(writer.results) == 2, "two sectors closed, words outside a sector discarded"
     first, second = writer.results
     assert first.filled_at_start and first.trailer & 0x1000, "a new start closes the open sector as cut short"
+    assert first.trailer & 0xE000 == 0, "a sector without an end word has no ID and no good copies"
     assert first.erased_blocks == 118 and first.trailer & 0x1F == 31, "filled words are erased, f saturates"
     assert second.erased_blocks == 40 and second.header == 0x0608, "header: track low and sector number"
     assert second.words[0] == 0x11223344 and second.words[10] == 0, "lanes and erased words"
@@ -346,6 +472,11 @@ CHECKS = [
      functools.partial(one_sector_stream, reverse_bits=True)),
     ("impairments", check_impairments, False, True),
     ("flywheel window and coast limit", check_flywheel, ReadConfig(), ReadConfig(coast_limit=3)),
+    ("flywheel CONFIRM, false mark before the real one", check_false_mark, ReadPath, TwoStateReadPath),
+    ("flywheel CONFIRM, first AM lost, a later one found", check_later_address_mark, ReadPath,
+     FirstAddressMarkReadPath),
+    ("flywheel CONFIRM, all three AMs lost", check_no_address_mark, ReadPath, TwoStateReadPath),
+    ("trailer good-copy count", check_trailer_copies, core.SectorResult, FlagTrailerResult),
     ("receive writer", check_receive_writer, core.Core, UnfilledCore),
     ("case expectations", check_case_expectations, cases.CASES, None),
     ("case files current", check_case_files, os.path.join(ROOT, "tests", "cases"), None),

@@ -18,6 +18,8 @@ mutants=(
   "busy_not_held|corrector.sv|tb_core|s/correct_busy <= busy_now \| close_list;/correct_busy <= busy_now;/"
   "map_select_stuck|decode_ctl.sv|tb_core|s/map_select\[s\] <= \{map_select\[s\]\[1:0\], map_select\[s\]\[2\]\};/map_select[s] <= map_select[s];/"
   "fifo_output_stale|rd_fifo.sv|tb_rd_fifo|s/assign load_select = read_advance \? \{read_select\[6:0\], read_select\[7\]\} : read_select;/assign load_select = read_select;/"
+  "trailer_copies_dropped|sector_status.sv|tb_core|s/good_copies <= fifo_data\[2:1\];/good_copies <= 2'd0;/"
+  "bad_sector_from_bit_14|sector_status.sv|tb_core|s/assign sector_bad = stream_trailer\[9:5\] != 5'd0;/assign sector_bad = stream_trailer[14];/"
   "bus_bytes_swapped|ob_streamer.sv|tb_core|s/next_word = \{stream_read_data\[7:0\], stream_read_data\[15:8\]\};/next_word = {stream_read_data[15:8], stream_read_data[7:0]};/"
 )
 

@@ -106,8 +106,7 @@ module tb_core;
         end
       end
       trailer[15] = ends ? status[0] : 1'b0;
-      trailer[14] = (bad_codewords != 0);
-      trailer[13] = (erasures > 16);
+      trailer[14:13] = ends ? status[2:1] : 2'd0;
       trailer[12] = closed_at_start | (ends & (status[5] | status[4]));
       trailer[11] = ends & status[4];
       trailer[10] = ends & status[3];
@@ -784,7 +783,7 @@ module tb_core;
                s.latency);
     end
     streamed_expected++;
-    bad_expected += s.trailer[14] ? 1 : 0;
+    bad_expected += (s.trailer[9:5] != 5'd0) ? 1 : 0;
     corrected_expected += s.corrected;
     $display("bus: sector %0d streamed, trailer 0x%04x, f %0d, %0d bad codewords, %0d bytes corrected",
              s.number, s.trailer, s.erasures, s.bad_codewords, s.corrected);
@@ -996,6 +995,28 @@ module tb_core;
     send_sector(s);
     wait_quiet();
     check_counters("fill");
+
+    // Good ID copies 3, 2, 1 and 0 from the end status, and 0 for a sector closed by the next start
+    $display("core: good ID copies in the trailer");
+    for (int copies = 3; copies >= 0; copies--) begin
+      s = new(number++);
+      s.status = {3'b000, 2'(copies), copies != 0};
+      send_sector(s);
+    end
+    s = new(number++);
+    s.words = 300;
+    s.ends = 1'b0;
+    send_sector(s);
+    s = new(number++);
+    s.status = 6'b000101;
+    s.add_error(3, 17);
+    s.uncorrectable[3] = 1'b1;
+    send_sector(s);
+    wait_quiet();
+    if (last_trailer[14:13] != 2'd2 || last_trailer != s.trailer) begin
+      fail($sformatf("LAST_TRAILER 0x%04x, expected 0x%04x with two good copies", last_trailer, s.trailer));
+    end
+    check_counters("good copies");
 
     // Overrun: four short sectors at once, the fourth finds no free buffer
     $display("core: overrun");

@@ -62,6 +62,9 @@ module read_path_tb;
   int          plan_resync_errors [MAX_SECTORS][BLOCKS];
   int          plan_slip [MAX_SECTORS][BLOCKS];
   int          plan_last_block [MAX_SECTORS];
+  int          plan_false_gap [MAX_SECTORS];
+  int          plan_vfo1_cut [MAX_SECTORS];
+  bit          plan_inner_false [MAX_SECTORS];
 
   typedef struct {
     int sector;
@@ -75,6 +78,7 @@ module read_path_tb;
 
   // Positions of the fields as built, in channel bits
   int          sm_last [MAX_SECTORS];
+  int          false_last [MAX_SECTORS];
   int          am_last [MAX_SECTORS][3];
   int          ds_last [MAX_SECTORS];
   int          block_first [MAX_SECTORS][BLOCKS];
@@ -116,6 +120,8 @@ module read_path_tb;
   int          received_erased;
   int          front_end;
   int          front_end_worst;
+  int          track_check_cycle [$];
+  bit          track_check_value [$];
 
   // Report a failed check
   function automatic void fail(input string message);
@@ -253,11 +259,26 @@ module read_path_tb;
     logic [7:0] block_bytes [$];
     int block_origin;
     push_vfo(plan_gap[sector]);
+
+    // Put a whole mark pattern ahead of the sector, as random data can
+    if (plan_false_gap[sector] >= 0) begin
+      push_bits(SM_PATTERN, 48, 0);
+      false_last[sector] = stream.size() - 1;
+      push_vfo(plan_false_gap[sector]);
+    end
     push_bits(plan_sm[sector], 48, plan_sm_errors[sector]);
     sm_last[sector] = stream.size() - 1;
-    push_vfo(120);
+    push_vfo(120 - plan_vfo1_cut[sector]);
     for (int copy = 0; copy < 3; copy++) begin
       push_id_copy(sector, copy);
+    end
+
+    // Overlay a mark pattern whose last 12 bits stand on the first AM, which still matches it within 1 bit
+    if (plan_inner_false[sector]) begin
+      false_last[sector] = am_last[sector][0] - 12;
+      for (int i = 0; i < 48; i++) begin
+        stream[false_last[sector] - 47 + i] = SM_PATTERN[47 - i];
+      end
     end
     push_vfo(96);
     push_bits(DS_PATTERN, 48, plan_ds_errors[sector]);
@@ -300,6 +321,9 @@ module read_path_tb;
     events = {};
     for (int s = 0; s < MAX_SECTORS; s++) begin
       plan_gap[s] = 0;
+      plan_false_gap[s] = -1;
+      plan_vfo1_cut[s] = 0;
+      plan_inner_false[s] = 1'b0;
       plan_sm_errors[s] = 0;
       plan_sm[s] = SM_PATTERN;
       plan_last_block[s] = BLOCKS - 1;
@@ -365,16 +389,21 @@ module read_path_tb;
   endfunction
 
   // Mark the pad intervals of a started sector
-  function automatic void expect_pads(input int mark_last, input int decision, input int gate_stop);
+  function automatic void expect_pads(input int mark_last, input int decision, input int gate_stop, input int cutoff = -1);
     int start;
     int gate_last;
     start = decision + 1;
     gate_last = cycle_of(mark_last + 32208);
+
+    // Stop where a later start takes over the pads
+    if (cutoff >= 0 && gate_last >= cutoff) begin
+      gate_last = cutoff - 1;
+    end
     expect_sector[start] = 1'b1;
-    for (int c = start; c <= cycle_of(mark_last + 120); c++) begin
+    for (int c = start; c <= cycle_of(mark_last + 120) && c <= gate_last; c++) begin
       expect_vfo[c] = 1'b1;
     end
-    for (int c = cycle_of(mark_last + 409); c <= cycle_of(mark_last + 504); c++) begin
+    for (int c = cycle_of(mark_last + 409); c <= cycle_of(mark_last + 504) && c <= gate_last; c++) begin
       expect_vfo[c] = 1'b1;
     end
     for (int c = start; c <= gate_last && c < cycle_count; c++) begin
@@ -464,6 +493,65 @@ module read_path_tb;
     last_gate_stop = gate_stop;
   endfunction
 
+  // Tell whether a cycle falls in a window of a false sector, whose AMs and DS are all missing. Sync
+  // detection holds the correlator from the cycle of a window's first bit to the cycle of its result.
+  function automatic bit in_false_windows(input int mark_last, input int cycle);
+    int expected;
+    for (int k = 0; k < 4; k++) begin
+      expected = mark_last + 144 + 96 * k + (k == 3 ? 120 : 0);
+      if (cycle >= cycle_of(expected - 12) && cycle <= cycle_of(expected + 12) + 1) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Fail on any mark-like window that SEARCH could take between two planned marks
+  function automatic void scan_for_marks(input int first_cycle, input int last_cycle);
+    logic [47:0] window;
+    bit planned;
+    for (int c = first_cycle; c <= last_cycle; c++) begin
+      for (int x = 0; x < 6; x++) begin
+        planned = 1'b0;
+        for (int t = 0; t < plan_count; t++) begin
+          planned |= sm_last[t] == 6 * c + x;
+        end
+        if (planned) begin
+          continue;
+        end
+        for (int i = 0; i < 48; i++) begin
+          window[47 - i] = stream[6 * c + x - 47 + i];
+        end
+        if ($countones(window ^ SM_PATTERN) <= int'(cfg_mark_threshold)) begin
+          fail($sformatf("plan: the stream holds a mark at bit %0d, which SEARCH would take; change the test", 6 * c + x));
+        end
+      end
+    end
+  endfunction
+
+  function automatic void check_track(input int cycle, input bit value);
+    track_check_cycle.push_back(cycle);
+    track_check_value.push_back(value);
+  endfunction
+
+  // Find the first AM of a sector that sync detection will find, or -1
+  function automatic int first_found_copy(input int s);
+    for (int c = 0; c < 3; c++) begin
+      if (plan_am_errors[s][c] <= 1 && all_locked(am_last[s][c] - 23, am_last[s][c])) begin
+        return c;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Check the flywheel after each AM window of a sector started in SEARCH, which stays out of TRACK
+  // until the first found AM
+  function automatic void check_confirm(input int mark_last, input int found_copy);
+    for (int c = 0; c < 3; c++) begin
+      check_track(cycle_of(mark_last + 156 + 96 * c) + 6, found_copy >= 0 && c >= found_copy);
+    end
+  endfunction
+
   // Follow the flywheel rules to know which sectors start and where
   function automatic void plan_expectations();
     bit track;
@@ -471,7 +559,9 @@ module read_path_tb;
     int first_last;
     int period;
     int window;
+    int search_from;
     track = 1'b0;
+    search_from = -1;
     miss = 0;
     first_last = 0;
     period = int'(cfg_sector_period);
@@ -494,8 +584,71 @@ module read_path_tb;
       if (disable_first >= 0 && mark_cycle > disable_last && s > 0 && cycle_of(sm_last[s - 1]) < disable_first) begin
         track = 1'b0;
       end
+
+      // A false mark found in SEARCH starts a sector without AMs, so the flywheel stays out of TRACK
+      if (plan_false_gap[s] >= 0 && !track) begin
+        int false_cycle;
+        int sync_result;
+        false_cycle = cycle_of(false_last[s]);
+        sync_result = cycle_of(false_last[s] + 564) + 1;
+        started_count++;
+        found_mark_cycle.push_back(false_cycle);
+        check_track(false_cycle + 8, 1'b0);
+        if (mark_ok && in_false_windows(false_last[s], mark_cycle)) begin
+          mark_ok = 1'b0;
+          $display("plan: sector %0d has its mark in a window of the false sector before it", s);
+        end
+        if (mark_ok && mark_cycle + 3 <= sync_result) begin
+          expect_pads(false_last[s], false_cycle, -1, mark_cycle + 1);
+          $display("plan: false mark before sector %0d, dropped by the real mark", s);
+        end else begin
+          expect_word(KIND_START, 32'd0, 1'b1, s, -1);
+          expect_word(KIND_END, 32'b010000, 1'b1, s, 600);
+          expect_pads(false_last[s], false_cycle, cycle_of(false_last[s] + 564));
+          check_confirm(false_last[s], -1);
+          $display("plan: false mark before sector %0d, streamed with data_sync_missing", s);
+        end
+        search_from = false_cycle + 1;
+      end
+
       if (mark_ok && (!track || (first_cycle - first_last - period <= window && first_last + period - first_cycle <= window))) begin
-        track = 1'b1;
+        int found_copy;
+        if (search_from >= 0) begin
+          scan_for_marks(search_from, mark_cycle - 1);
+          search_from = -1;
+        end
+        found_copy = first_found_copy(s);
+        check_track(mark_cycle + 8, track);
+
+        // A mark found just before the first AM drops the sector, and the first AM result of the dropped
+        // sector, which comes in the new start's cycle, must not move the flywheel
+        if (plan_inner_false[s] && !track) begin
+          int false_cycle;
+          false_cycle = cycle_of(false_last[s]);
+          if (false_cycle + 3 != cycle_of(am_last[s][0]) + 1) begin
+            fail("plan: the false start pulse does not meet the first AM result");
+          end
+          started_count += 2;
+          found_mark_cycle.push_back(mark_cycle);
+          found_mark_cycle.push_back(false_cycle);
+          expect_pads(sm_last[s], mark_cycle, -1, false_cycle + 1);
+          expect_word(KIND_START, 32'd0, 1'b1, s, -1);
+          expect_word(KIND_END, 32'b010000, 1'b1, s, 600);
+          expect_pads(false_last[s], false_cycle, cycle_of(false_last[s] + 564));
+          check_confirm(false_last[s], -1);
+          search_from = false_cycle + 1;
+          $display("plan: sector %0d found and dropped by a mark ending in cycle %0d, which streams with data_sync_missing", s, false_cycle);
+          continue;
+        end
+        if (!track) begin
+          check_confirm(sm_last[s], found_copy);
+        end
+
+        // Out of TRACK the flywheel waits in CONFIRM for any of the three AMs
+        track = track || found_copy >= 0;
+        if (!track) begin
+          search_from = mark_cycle + 1;
+        end
         miss = 0;
         first_last = first_cycle;
         started_count++;
@@ -503,6 +656,11 @@ module read_path_tb;
         expect_sector_words(s, 1'b0);
         expect_pads(sm_last[s], mark_cycle, last_gate_stop);
         $display("plan: sector %0d found, mark ends in cycle %0d at bit %0d of the cycle", s, mark_cycle, sm_last[s] % 6);
+        if (!track) begin
+          $display("plan: sector %0d has no AM, so the flywheel returns to SEARCH", s);
+        end else if (found_copy > 0) begin
+          $display("plan: sector %0d moves the flywheel to TRACK at AM %0d", s, found_copy + 1);
+        end
       end else if (track && miss < int'(cfg_coast_limit)) begin
         int predicted;
         predicted = first_last + period;
@@ -535,6 +693,8 @@ module read_path_tb;
     stream = {};
     expected_words = {};
     found_mark_cycle = {};
+    track_check_cycle = {};
+    track_check_value = {};
     push_vfo(240);
     for (int s = 0; s < plan_count; s++) begin
       build_sector(s);
@@ -701,6 +861,59 @@ module read_path_tb;
         disable_first = 6000;
         disable_last = 6010;
       end
+      "confirm": begin
+        // A mark pattern 30 bits before the real mark, which drops its sector
+        add_sector(3);
+        add_sector(0);
+        add_sector(0);
+        plan_false_gap[0] = 30;
+      end
+      "confirm_late": begin
+        // The false sector ends with data_sync_missing before the real mark comes
+        add_sector(3);
+        add_sector(0);
+        add_sector(0);
+        plan_false_gap[0] = 600;
+      end
+      "confirm_blocked": begin
+        // The real mark falls in the false sector's first AM window, so the next mark is taken in SEARCH
+        add_sector(3);
+        add_sector(0);
+        add_sector(0);
+        plan_false_gap[0] = 100;
+      end
+      "confirm_race": begin
+        // The first AM comes 6 bits early, right behind a mark pattern whose start drops the sector
+        add_sector(2);
+        add_sector(0);
+        add_sector(0);
+        plan_vfo1_cut[0] = 6;
+        plan_inner_false[0] = 1'b1;
+      end
+      "damaged": begin
+        // First AM lost after SEARCH, so TRACK starts at AM 2 and coasts over the marks 5 cycles late
+        add_sector(2);
+        add_sector(30);
+        add_sector(0);
+        plan_am_errors[0][0] = 3;
+      end
+      "damaged_two": begin
+        // AM 1 and AM 2 lost after SEARCH, so TRACK starts at AM 3
+        add_sector(2);
+        add_sector(30);
+        add_sector(0);
+        plan_am_errors[0][0] = 3;
+        plan_am_errors[0][1] = 2;
+      end
+      "damaged_all": begin
+        // All three AMs lost after SEARCH, so the flywheel returns to SEARCH and finds the late mark
+        add_sector(2);
+        add_sector(30);
+        add_sector(0);
+        plan_am_errors[0][0] = 3;
+        plan_am_errors[0][1] = 2;
+        plan_am_errors[0][2] = 4;
+      end
       "reset": begin
         add_sector(2);
         add_sector(0);
@@ -816,6 +1029,13 @@ module read_path_tb;
             $display("sector start at cycle %0d: coasted", n);
           end
           next_mark++;
+        end
+      end
+
+      // Check READ_STATUS bit 0 where the plan knows the flywheel state
+      foreach (track_check_cycle[i]) begin
+        if (track_check_cycle[i] == n && rst_n && status_track !== track_check_value[i]) begin
+          fail($sformatf("status_track %b, expected %b, stream cycle %0d", status_track, track_check_value[i], n));
         end
       end
 

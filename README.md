@@ -53,9 +53,17 @@ the slow, typical and fast corners.
 
 ## Status
 
-The RTL is frozen: rtl/ is unchanged since commit a47e146, and from now on an
-RTL change needs a reason from a report, a review finding or a failing
-test. The chip has been taken through every stage to a merged GDS with pad
+The RTL is frozen at commit a47e146, and an RTL change needs a reason from
+a report, a review finding or a failing test. Two review findings of the
+routed chip changed it since (doc/design_review.rst, C4 and C5):
+- C4: the trailer's bits 14:13 now carry the good ID copy count, which the
+  sector end status held but the core dropped, so that a fault in the ID
+  check shows outside the chip. The uncorrectable and erasure-overflow flags
+  that those bits held follow from bits 9:5 and 4:0.
+- C5: a mark found in SEARCH moves the flywheel to CONFIRM, and only an
+  address mark found at its place moves it on to TRACK, because a false mark
+  in data used to lock the flywheel onto the wrong position and lose up to
+  three real sectors. The chip has been taken through every stage to a merged GDS with pad
 ring, bond pads, seal ring and fill, and judged by four whole sign-off runs
 (runs/07). The fourth run reads SIGNOFF OPEN.
 
