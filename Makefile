@@ -2,8 +2,6 @@
 # Every result lands in build/. 'make ci' is the test command that continuous integration runs.
 
 SIGNOFF_CONFIG := signoff/scarba.toml
-FLOW_THREADS ?= 8
-export FLOW_THREADS
 
 include model/model.mk
 
@@ -14,6 +12,7 @@ all: ci
 
 include scripts/sim.mk
 include scripts/checks.mk
+include scripts/docs.mk
 
 # Unit benches of each part of the design
 unit:

@@ -3,8 +3,10 @@
 # root, and every output lands in build/flow.
 
 ROOT := ..
-BUILD_DIR := build/flow
-FLOW_THREADS ?= 8
+BUILD_DIR ?= build/flow
+
+# Every stage runs on the same thread count, so that a run repeats exactly
+override FLOW_THREADS := 8
 
 # RTL files from design.json, or every file in rtl/ until it exists
 RTL_FILES ?= $(shell cd $(ROOT) && if [ -f design.json ]; then \
@@ -45,7 +47,48 @@ route: $(OUT)/route.odb
 eco: $(OUT)/eco.odb
 finish: $(OUT)/final.odb
 
-$(OUT)/synth.v: synth.tcl $(addprefix $(ROOT)/,$(RTL_FILES))
+# Stage inputs by content
+# A kept build folder outlives the checkout, whose files all get new dates, so a stage depends on a
+# stamp of its inputs' hashes instead of their dates. Each stamp holds the hashes of the stage's own
+# files and the stamp of the stage before it, and is rewritten only when that text changes. The
+# stage before is an order-only prerequisite: it is built when missing, but its date is not read.
+STAMPS := $(OUT)/stamps
+COMMON := setup.tcl scarba_func.sdc
+stamp_inputs_synth := synth.tcl $(addprefix $(ROOT)/,$(RTL_FILES))
+stamp_inputs_floorplan := floorplan.tcl $(COMMON) $(STAMPS)/synth.stamp
+stamp_inputs_scan := scan.tcl $(COMMON) $(STAMPS)/floorplan.stamp
+stamp_inputs_pdn := pdn.tcl checks.tcl $(COMMON) $(STAMPS)/scan.stamp
+stamp_inputs_place := place.tcl scan_stitch.tcl report.tcl checks.tcl $(COMMON) $(STAMPS)/pdn.stamp
+stamp_inputs_cts := cts.tcl clock_slew.tcl report.tcl checks.tcl repair.tcl $(COMMON) $(STAMPS)/place.stamp
+stamp_inputs_shift_hold := shift_hold.tcl repair.tcl checks.tcl scarba_shift.sdc $(COMMON) $(STAMPS)/cts.stamp
+stamp_inputs_groute := groute.tcl report.tcl repair.tcl checks.tcl $(COMMON) $(STAMPS)/shift_hold.stamp
+stamp_inputs_route := route.tcl $(COMMON) $(STAMPS)/groute.stamp
+stamp_inputs_extract := extract.tcl $(COMMON) $(STAMPS)/route.stamp
+stamp_inputs_eco := eco.tcl repair.tcl checks.tcl $(COMMON) $(STAMPS)/extract.stamp
+stamp_inputs_finish := finish.tcl report.tcl checks.tcl $(COMMON) $(STAMPS)/eco.stamp
+
+.PHONY: FORCE
+FORCE:
+
+$(STAMPS)/floorplan.stamp: $(STAMPS)/synth.stamp
+$(STAMPS)/scan.stamp: $(STAMPS)/floorplan.stamp
+$(STAMPS)/pdn.stamp: $(STAMPS)/scan.stamp
+$(STAMPS)/place.stamp: $(STAMPS)/pdn.stamp
+$(STAMPS)/cts.stamp: $(STAMPS)/place.stamp
+$(STAMPS)/shift_hold.stamp: $(STAMPS)/cts.stamp
+$(STAMPS)/groute.stamp: $(STAMPS)/shift_hold.stamp
+$(STAMPS)/route.stamp: $(STAMPS)/groute.stamp
+$(STAMPS)/extract.stamp: $(STAMPS)/route.stamp
+$(STAMPS)/eco.stamp: $(STAMPS)/extract.stamp
+$(STAMPS)/finish.stamp: $(STAMPS)/eco.stamp
+
+# Rewrite a stamp only when its inputs' hashes change
+$(STAMPS)/%.stamp: FORCE
+	@mkdir -p $(STAMPS)
+	@sha256sum $(stamp_inputs_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: $* inputs changed"; fi
+
+$(OUT)/synth.v: $(STAMPS)/synth.stamp
 	@mkdir -p $(ROOT)/$(LOGS) $(ROOT)/$(BUILD_DIR)/reports
 	@echo "flow: synth"
 	cd $(ROOT) && /usr/bin/time -f "synth %e s, %M KB" -o $(LOGS)/synth.time \
@@ -53,41 +96,45 @@ $(OUT)/synth.v: synth.tcl $(addprefix $(ROOT)/,$(RTL_FILES))
 	@cat $(OUT)/logs/synth.time
 	@cat $(OUT)/reports/synth_cells.txt
 
-$(OUT)/floorplan.odb: floorplan.tcl setup.tcl scarba_func.sdc $(OUT)/synth.v
+$(OUT)/floorplan.odb: $(STAMPS)/floorplan.stamp | $(OUT)/synth.v
 	$(call stage,floorplan)
 
-$(OUT)/scan.odb: scan.tcl $(OUT)/floorplan.odb
+$(OUT)/scan.odb: $(STAMPS)/scan.stamp | $(OUT)/floorplan.odb
 	$(call stage,scan)
 
-$(OUT)/pdn.odb: pdn.tcl checks.tcl $(OUT)/scan.odb
+$(OUT)/pdn.odb: $(STAMPS)/pdn.stamp | $(OUT)/scan.odb
 	$(call stage,pdn)
 
-$(OUT)/place.odb: place.tcl scan_stitch.tcl report.tcl checks.tcl $(OUT)/pdn.odb
+$(OUT)/place.odb: $(STAMPS)/place.stamp | $(OUT)/pdn.odb
 	$(call stage,place)
 	@cat $(OUT)/reports/place_summary.txt
 
-$(OUT)/cts.odb: cts.tcl report.tcl checks.tcl repair.tcl $(OUT)/place.odb
+$(OUT)/cts.odb: $(STAMPS)/cts.stamp | $(OUT)/place.odb
 	$(call stage,cts)
 	@cat $(OUT)/reports/cts_summary.txt
+	cd $(ROOT) && TIMING_STAGE=cts SDC_FILE=flow/scarba_func.sdc \
+	  $(OPENROAD) -log $(LOGS)/clock_slew_cts.log flow/clock_slew.tcl > /dev/null \
+	  || (grep -E "Error|ERROR" $(LOGS)/clock_slew_cts.log; exit 1)
+	@cat $(OUT)/reports/cts_clock_slew_typ.txt
 
-$(OUT)/shift_hold.odb: shift_hold.tcl repair.tcl scarba_shift.sdc $(OUT)/cts.odb
+$(OUT)/shift_hold.odb: $(STAMPS)/shift_hold.stamp | $(OUT)/cts.odb
 	$(call stage,shift_hold)
 
-$(OUT)/groute.odb: groute.tcl report.tcl repair.tcl $(OUT)/shift_hold.odb
+$(OUT)/groute.odb: $(STAMPS)/groute.stamp | $(OUT)/shift_hold.odb
 	$(call stage,groute)
 	@grep -A9 "GRT-0096" $(OUT)/logs/groute.log
 	@cat $(OUT)/reports/groute_summary.txt
 
-$(OUT)/route.odb: route.tcl $(OUT)/groute.odb
+$(OUT)/route.odb: $(STAMPS)/route.stamp | $(OUT)/groute.odb
 	$(call stage,route)
 
-$(OUT)/route_slow.spef: extract.tcl $(OUT)/route.odb
+$(OUT)/route_slow.spef: $(STAMPS)/extract.stamp | $(OUT)/route.odb
 	$(call stage,extract)
 
-$(OUT)/eco.odb: eco.tcl repair.tcl $(OUT)/route.odb $(OUT)/route_slow.spef
+$(OUT)/eco.odb: $(STAMPS)/eco.stamp | $(OUT)/route.odb $(OUT)/route_slow.spef
 	$(call stage,eco)
 
-$(OUT)/final.odb: finish.tcl report.tcl checks.tcl $(OUT)/eco.odb
+$(OUT)/final.odb: $(STAMPS)/finish.stamp | $(OUT)/eco.odb
 	$(call stage,finish)
 	@cat $(OUT)/reports/final_summary.txt
 

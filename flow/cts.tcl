@@ -138,6 +138,7 @@ report_clock_skew > $build/reports/cts_skew.txt
 # scan_en is freed for the hold repair, so that scan shift paths between the registers of one domain
 # get their hold buffers too. The 0.05 ns hold margin covers the fast corner's minimum wire RC,
 # which the placement estimate does not model.
+hide_bus_outputs
 repair_timing -setup -setup_margin 0.2 -skip_last_gasp
 repair_hold 0.05 20
 detailed_placement

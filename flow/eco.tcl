@@ -13,8 +13,8 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
 # Find what is left to repair
-# Timing is read at slow on the extracted wires, and the ECO routes only when timing, with the
-# setup margin below, or antennas need it.
+# Timing, slew and capacitance are read at slow on the extracted wires, at sign-off's maximum RC,
+# and the ECO routes only when they, with the margins below, or antennas need it.
 # The wires were extracted in a session of their own, because extraction drops the router's
 # patches from the database that this stage writes.
 read_spef $build/route_slow.spef
@@ -23,7 +23,10 @@ set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set antenna_nets [check_antennas]
 puts [format "eco: setup slack %.3f ns, hold slack %.3f ns at slow, %d nets with antenna violations" \
   $setup_slack $hold_slack $antenna_nets]
-if {$setup_slack >= 0.6 && $hold_slack >= 0.0 && $antenna_nets == 0} {
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+# The output pads' pins into the 10 pF board load always count here, above their Liberty limits.
+puts "eco: $electrical slew and capacitance violations at slow, the output pads' own included"
+if {$setup_slack >= 0.2 && $hold_slack >= 0.0 && $antenna_nets == 0 && $electrical == 0} {
   puts "eco: nothing to repair"
   write_db $build/eco.odb
   exit
@@ -41,16 +44,13 @@ foreach inst [$block getInsts] {
 
 # Repair slew, setup and hold at slow
 # On extracted wires the reset's fanout tree and a few long nets driven by the smallest buffers
-# missed setup and recovery by up to 0.62 ns, which the placement estimate had not shown. The
-# repair runs with the slow corner alone, because with both corners loaded the bus clocks' mixed
-# latencies stopped the hold repair after three buffers. The setup margin of 0.6 ns covers the
-# maximum RC of sign-off's slow corner, about 11% over the nominal extraction read here, which
-# read setup and recovery up to 0.55 ns worse there.
-# Slew and capacitance keep a 30% margin for the same corner, where the first routed run broke
-# them on 25 and 36 pins, most by under 20%.
+# missed setup and recovery, which the placement estimate had not shown. The repair runs with the
+# slow corner alone, because with both corners loaded the bus clocks' mixed latencies stopped the
+# hold repair after three buffers. The setup margin of 0.2 ns and the 20% slew and capacitance
+# margins cover the nets that this stage routes again, which repair sees only as estimates.
 global_route -start_incremental
-repair_design -slew_margin 30 -cap_margin 30
-repair_timing -setup -setup_margin 0.6 -skip_last_gasp
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.2 -skip_last_gasp
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
 set_case_analysis 0 [get_ports scan_en]

@@ -21,9 +21,7 @@ write_verilog $build/final.v
 write_verilog -include_pwr_gnd $build/final_power.v
 
 # Report timing on the extracted wires at slow
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-# Read the extracted wires back, since the timer is not annotated by the extraction alone
-write_spef $build/final_slow.spef
-read_spef $build/final_slow.spef
+# The wires are read back from the SPEF, since the timer is not annotated by the extraction alone.
+extract_corner slow $build/final_slow.spef
 set stage final
 source flow/report.tcl

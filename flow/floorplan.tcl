@@ -12,28 +12,27 @@ link_design scarba_chip
 read_constraints
 
 # Size the core
-# Standard-cell area after the clock tree and repair, from the synthesis of the full RTL: 619,400 um2
-# of cells, of which 6,460 flops grow from 49.1 to 63.5 um2 with scan (713,100 um2), and 20% for
-# the clock tree and repair.
-set cell_area_plan 856000.0
+# The routed chip at RTL freeze had 833,500 um2 of standard cells, spare cells included and decap
+# and fill left out, and the core is sized for that area at 52%.
+set cell_area_plan 833500.0
 set utilization 0.52
 set macro_width 416.64
 set macro_height 118.78
 
-# Widen the channels through the macro rows
-# Every net between the decoder band and the south band crosses the middle row on Metal2 or
-# Metal4, the only vertical layers, and the macros block both. About 500 nets cross after the
-# units are moved into their bands (463 to 587 on the netlists so far), and the middle row must
-# give twice that, about 1,000 tracks, or 240 um of gap at a 0.48 um pitch on both layers. The
-# short sides carry no pins, so their halo is widened: it blocks placement but not routing, and
-# it is left out of the utilization area.
-# Each row stands flush with the west and east core edges, so its outer halos lie outside the
-# core, and its two gaps each hold two halos and 40.32 um of rows for spare cells:
+# Size the channels through the macro rows
+# Every net between the decoder band and the south band crosses the middle row on Metal2 or Metal4,
+# the only vertical layers, through its two gaps. On the global routes of the freeze's floorplan
+# (gaps of 128.3 um) 536 nets crossed, at most 293 through one gap. A gap of G um holds 2 G / 0.48
+# tracks on the two layers, of which the global router offers 0.5 on Metal2 and 0.85 on Metal4, so
+# a gap of about 119.8 um offers 336 tracks for 293 nets, a reserve of 15%, and 498 in all.
+# Each row stands flush with the west and east core edges, so its outer halos lie outside the core,
+# and its two gaps each hold two short-side halos and 40.32 um of rows for spare cells:
 #   row        = 3 x 416.64 + 2 x (2 H + 40.32)       = 1,330.56 + 4 H
 #   keep-out   = (3 x 416.64 + 4 H) x (138.78 + 158.78 + 138.78)
 #   cells      = 0.52 x (side^2 - keep-out)
-# H = 44 um gives a row and a core side of 1,506.56 um, 1,647,500 um2 left for cells, 52.0% with
-# the planned area, and gaps of 128.32 um with 1,068 vertical tracks through the middle row.
+# The halo H is chosen so that the row just fits the side that the cells need: H = 39.6 um gives a
+# row of 1,488.96 um, the cells need 1,489.1 um, and whole sites and rows make the core 1,489.44 x
+# 1,489.32 um and the die 2,216 um square.
 set channel_rows 40.32
 set macro_gap [expr {2 * $halo_side + $channel_rows}]
 set row_width [expr {3 * $macro_width + 2 * $macro_gap}]

@@ -11,7 +11,13 @@ gds: $(OUT)/final.gds
 
 # Stream the routed DEF with the kit's cell layouts
 # finish.tcl writes final.def right after final.odb, so a DEF older than the database is stale.
-$(OUT)/stream.gds: stream.py $(OUT)/final.odb
+stamp_inputs_stream := stream.py $(STAMPS)/finish.stamp
+stamp_inputs_sealring := seal_ring.sh $(STAMPS)/finish.stamp
+stamp_inputs_fill := fill.py $(STAMPS)/stream.stamp $(STAMPS)/sealring.stamp
+$(STAMPS)/stream.stamp $(STAMPS)/sealring.stamp: $(STAMPS)/finish.stamp
+$(STAMPS)/fill.stamp: $(STAMPS)/stream.stamp $(STAMPS)/sealring.stamp
+
+$(OUT)/stream.gds: $(STAMPS)/stream.stamp | $(OUT)/final.odb
 	@mkdir -p $(ROOT)/$(LOGS)
 	@echo "flow: stream"
 	@cd $(ROOT) && test ! $(BUILD_DIR)/final.def -ot $(BUILD_DIR)/final.odb \
@@ -24,7 +30,7 @@ $(OUT)/stream.gds: stream.py $(OUT)/final.odb
 	@cat $(OUT)/logs/stream.time
 
 # Draw the kit's seal ring around the die
-$(OUT)/sealring.gds: seal_ring.sh $(OUT)/final.odb
+$(OUT)/sealring.gds: $(STAMPS)/sealring.stamp | $(OUT)/final.odb
 	@mkdir -p $(ROOT)/$(LOGS)
 	@echo "flow: seal ring"
 	cd $(ROOT) && DEF_FILE=$(BUILD_DIR)/final.def SEAL_GDS=$(BUILD_DIR)/sealring.gds \
@@ -33,7 +39,7 @@ $(OUT)/sealring.gds: seal_ring.sh $(OUT)/final.odb
 	@cat $(OUT)/logs/seal_ring.log
 
 # Merge the seal ring and fill every layer that the density rules judge
-$(OUT)/final.gds: fill.py $(OUT)/stream.gds $(OUT)/sealring.gds
+$(OUT)/final.gds: $(STAMPS)/fill.stamp | $(OUT)/stream.gds $(OUT)/sealring.gds
 	@echo "flow: fill"
 	cd $(ROOT) && STREAM_GDS=$(BUILD_DIR)/stream.gds SEAL_GDS=$(BUILD_DIR)/sealring.gds \
 	  FINAL_GDS=$(BUILD_DIR)/final.gds /usr/bin/time -f "fill %e s, %M KB" -o $(LOGS)/fill.time \

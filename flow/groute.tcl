@@ -23,12 +23,16 @@ set_global_routing_layer_adjustment Metal5 0.15
 global_route -allow_congestion -verbose -congestion_report_file $build/reports/groute_congestion.rpt
 
 # Repair on the routed wires
-# Setup is repaired at slow and hold at fast, on the global routes, and the changed nets are routed
-# again incrementally.
+# Setup is repaired at slow on the global routes, and the changed nets are routed again
+# incrementally. Hold is repaired at fast on the placement estimate: on the global routes every hold
+# buffer reroutes its nets at once, and one such repair had not ended after 30 minutes. The ECO
+# repairs hold again on the extracted wires.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
+hide_bus_outputs
 repair_timing -setup -setup_margin 0.05 -skip_last_gasp
+estimate_parasitics -placement
 repair_hold 0.05 10
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/groute_congestion_repair.rpt

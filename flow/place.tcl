@@ -180,6 +180,46 @@ if {[llength $bus_flops] != 17} {
   error "place: found [llength $bus_flops] of 17 bus registers"
 }
 
+# Place the read-data registers at their macro pins
+# The specification puts each macro's read-data register at its pin edge. The placer left some up
+# to 370 um from their pins, which overloads the macro outputs (64 fF at slow) and takes a buffer
+# on the wire, so each register moves to just outside the halo facing its pin, and the legalizer
+# spreads them along the edge. The port registers that drive the macro inputs stay where the placer
+# put them, between the macro and the units that use it: forced to the pin edge they added up to
+# 1.6 ns to the paths from the far band.
+set macro_flops 0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  set box [$macro getBBox]
+  if {[$macro getOrient] eq "R0"} {
+    set edge_y [expr {[$box yMin] - round(($halo_edge + 4.0) * $dbu)}]
+  } else {
+    set edge_y [expr {[$box yMax] + round(($halo_edge + 0.5) * $dbu)}]
+  }
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    foreach other [$net getITerms] {
+      set inst [$other getInst]
+      if {![string match sg13g2_sdf* [[$inst getMaster] getName]] || [[$other getMTerm] getName] ne "D"} {
+        continue
+      }
+      set width [[$inst getMaster] getWidth]
+      $inst setLocation [expr {round($pin_x - $width / 2)}] $edge_y
+      incr macro_flops
+    }
+  }
+}
+puts "place: $macro_flops read-data registers at their macro pins"
+if {$macro_flops != 9 * 32} {
+  error "place: found $macro_flops of [expr {9 * 32}] read-data registers"
+}
+
 # Stitch the scan chains
 source flow/scan_stitch.tcl
 

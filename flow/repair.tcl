@@ -47,3 +47,13 @@ proc add_sram_hold_margin {} {
   set_clock_uncertainty -hold 0.35 $sram_clocks
   return $sram_clocks
 }
+
+# Keep the bus outputs from repair in a session of two corners
+# There the bus clocks take the slow corner's latency at the fast corner too, and the bus outputs
+# read about 4 ns short for setup and for hold, which repair cannot mend and spends its passes on:
+# one global-route repair had not left its first setup pass after 40 minutes, and another spent 20
+# minutes adding hold buffers on the global routes. The exception lives in the session only. The
+# bus window is judged by flow/timing.tcl with one corner loaded, and by sign-off.
+proc hide_bus_outputs {} {
+  set_false_path -to [get_ports {ob_data[*] ob_clk}]
+}

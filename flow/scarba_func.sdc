@@ -109,15 +109,21 @@ set_output_delay -clock core_clk -min 0.0 [get_ports {scan_out[*]}]
 set_false_path -to [get_ports {scan_out[*]}]
 
 # Crossings between the asynchronous clocks
-# Every crossing goes through a two-stage synchronizer (Gray pointers, toggles) or reads a snapshot
-# held still while the other side reads it. Bound each path by one period of the destination so that
-# Gray codes and snapshots stay coherent, and drop the meaningless hold check between unrelated clocks.
+# A multi-bit value that changes while the other side samples it, such as a Gray pointer, must reach
+# the synchronizer within one period of its source clock, so that the sampling edge never sees bits
+# of two separate steps. Each pair below is bounded by the shorter of the two periods, which is the
+# source period for both rd_fifo pointers: the write pointer steps at most once in 25 ns and its
+# bound is the core period, and the read pointer steps once every 7.299 ns and its bound is that
+# period. The bounds to spi_clk are the exception: the status snapshot that crosses there is frozen
+# in its source domain while spi_csn is low and is read only after the command byte, at least
+# 320 ns later, so one SPI period bounds it. The hold check between unrelated clocks means nothing
+# and is dropped.
 set core_clocks [get_clocks {core_clk ob_clk_div}]
 set_max_delay -ignore_clock_latency 7.299 -from [get_clocks rd_clk] -to $core_clocks
 set_false_path -hold -from [get_clocks rd_clk] -to $core_clocks
 set_max_delay -ignore_clock_latency 7.299 -from [get_clocks spi_clk] -to $core_clocks
 set_false_path -hold -from [get_clocks spi_clk] -to $core_clocks
-set_max_delay -ignore_clock_latency 25.0 -from $core_clocks -to [get_clocks rd_clk]
+set_max_delay -ignore_clock_latency 7.299 -from $core_clocks -to [get_clocks rd_clk]
 set_false_path -hold -from $core_clocks -to [get_clocks rd_clk]
 set_max_delay -ignore_clock_latency 25.0 -from [get_clocks spi_clk] -to [get_clocks rd_clk]
 set_false_path -hold -from [get_clocks spi_clk] -to [get_clocks rd_clk]

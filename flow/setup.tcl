@@ -9,7 +9,7 @@ set_thread_count $::env(FLOW_THREADS)
 # Each macro keeps 20 um on its pin edge and its back, and a wider halo on its pinless short sides
 # that opens routing channels through the macro rows (derived in the floorplan stage).
 set halo_edge 20.0
-set halo_side 44.0
+set halo_side 39.6
 
 # Read the slow corner, and the fast one where a stage repairs hold
 # A stage that sets corners to {slow fast} before this file gets both; setup is then judged at slow
@@ -20,6 +20,7 @@ if {![info exists corners]} {
 set corner_views {
   slow {sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C slow_1p08V_125C}
   fast {sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C fast_1p32V_m55C}
+  typ {sg13g2_stdcell_typ_1p20V_25C sg13g2_io_typ_1p2V_3p3V_25C typ_1p20V_25C}
 }
 if {[llength $corners] > 1} {
   define_corners {*}$corners
@@ -55,4 +56,22 @@ proc read_constraints {} {
   foreach cell $::dont_use_cells {
     set_dont_use [get_lib_cells $cell]
   }
+}
+
+# Extract the routed wires at a corner
+# Sign-off extracts with the platform's rules and the kit's via resistances, and takes the slow
+# corner at maximum RC and the fast one at minimum RC, about 11% either side of nominal. The
+# flow's own extractions use the same, so that repair and reports see sign-off's wires.
+set rc_scale {slow 1.11 typ 1.0 fast 0.89}
+proc extract_corner {corner spef} {
+  set tech [ord::get_db_tech]
+  foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+    [$tech findLayer $layer] setResistance $ohms
+  }
+  set scale [dict get $::rc_scale $corner]
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::platform/IHP_rcx_patterns.rules
+  adjust_rc -res_factor $scale -cc_factor $scale -gndc_factor $scale
+  write_spef $spef
+  read_spef $spef
 }

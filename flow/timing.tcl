@@ -10,10 +10,8 @@ read_constraints
 
 # Estimate or extract the wires
 if {$stage in {route eco final}} {
-  extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-  # Read the extracted wires back, since the timer is not annotated by the extraction alone
-  write_spef $build/${stage}_${corners}.spef
-  read_spef $build/${stage}_${corners}.spef
+  # The wires are read back from the SPEF, since the timer is not annotated by the extraction alone.
+  extract_corner $corners $build/${stage}_${corners}.spef
 } else {
   estimate_parasitics -placement
 }
