@@ -1,0 +1,204 @@
+Scarba-ODC integration notes
+============================
+
+Scarba-ODC sits between a magneto-optical drive's read channel and its buffer
+controller. It takes the channel's bits and forwarded clock on its west side,
+streams each corrected sector on a 16-bit bus with a forwarded clock on its
+east side, and is configured over SPI on its north side. The core clock and
+the chip reset enter on the south side. The ports and registers are given in
+the Scarba-ODC interface description, and the sector format, the decoding
+and the reset rules in the Scarba-ODC specification.
+
+Supplies and pads
+-----------------
+
+The die is 2,234 um square with 66 pads. The core runs from VDD and the pad
+ring from IOVDD. The specification's section Pads gives the pad order on each
+side.
+
+====== ======= ===================== ===================================
+supply nominal pads                  sides
+====== ======= ===================== ===================================
+VDD    1.2 V   5 (sg13g2_IOPadVdd)   west 1, north 1, south 3
+VSS    0 V     5 (sg13g2_IOPadVss)   west 1, north 1, south 3
+IOVDD  3.3 V   5 (sg13g2_IOPadIOVdd) west 1, south 4
+IOVSS  0 V     5 (sg13g2_IOPadIOVss) west 1, south 4
+====== ======= ===================== ===================================
+
+The chip is timed from 1.08 V, 3.0 V and 125 C (slow) to 1.32 V, 3.6 V
+and -40 C (fast), so keep VDD within 1.08 V to 1.32 V and IOVDD within
+3.0 V to 3.6 V.
+Every input uses sg13g2_IOPadIn. ob_data, ob_clk, rd_gate, rd_acq and
+rd_sector use sg13g2_IOPadOut16mA, and spi_miso, irq and scan_out use
+sg13g2_IOPadOut4mA.
+
+Power-up and reset
+------------------
+
+The specification sets no order between the core and I/O supplies. Bring the
+chip up in this order:
+
+#. Hold rst_n low, spi_csn high and test_mode, scan_en and scan_in[3:0] low
+   while VDD and IOVDD ramp. In operation test_mode, scan_en and scan_in
+   must stay low, so tie them low on the board unless a tester drives them.
+#. Start core_clk and rd_clk. The read domain and the read FIFO are cleared
+   only while rd_clk runs.
+#. Keep rst_n low for its minimum length (table below), then raise it while
+   spi_csn is high. The core and read domains release through their own
+   two-stage reset synchronizers. The SPI domain releases at once.
+#. Wait at least 100 ns after rst_n rises before the first spi_csn fall.
+
+After rst_n the chip reads with its reset configuration: read_enable is set,
+MARK_THRESHOLD is 4, SECTOR_PERIOD 5,400, WINDOW 4 and COAST_LIMIT 2, and
+every interrupt is disabled. It starts searching for sector marks as soon as
+rd_clk runs.
+
+============================= =================================================
+reset                         minimum length
+============================= =================================================
+rst_n low                     100 ns and 4 rd_clk cycles, with rd_clk running
+                              (this also covers 4 core_clk cycles)
+CONTROL.soft_reset_read       4 rd_clk cycles
+CONTROL.soft_reset_core       4 core_clk cycles
+============================= =================================================
+
+A soft reset is held for as long as its CONTROL bit is 1, and the SPI protocol
+leaves at least one transfer (1 us) between the write that sets the bit and
+the one that clears it. While a domain is in reset its outputs are low from
+its next clock edge and its ports accept nothing. The specification's section
+Resets gives what a reset of one domain does to the others.
+
+Clocks
+------
+
+========== ============================ ======================= =================
+clock      source                       frequency               setup uncertainty
+========== ============================ ======================= =================
+core_clk   a board oscillator, south    137 MHz (7.299 ns)      0.219 ns
+           pad
+rd_clk     the read channel, west pad   40 MHz (25 ns)          0.75 ns
+spi_sck    the SPI host, north pad      25 MHz at most (40 ns)  1.2 ns
+ob_clk     forwarded by the chip, east  core_clk / 2, 68.5 MHz  0.438 ns
+           pad                          during a burst only
+========== ============================ ======================= =================
+
+core_clk, rd_clk and spi_sck are asynchronous to each other. rd_clk may stop
+while the read channel is idle, and spi_sck runs only while spi_csn is low.
+The setup uncertainty, 3% of each period, must cover your clock's jitter, and
+the hold uncertainty is 50 ps on every clock. ob_clk leaves a toggle
+register, so during a burst it is high for one core_clk period and low for
+the next. It stays low between bursts.
+
+Board drivers and loads
+-----------------------
+
+The timing at the pads assumes that your board drives every input as an
+sg13g2_buf_4 would and loads every output with 10 pF. A larger load slows
+the output pads, and the bus window in particular leaves little margin
+(see Estimates below), so keep each output's trace and receiver within
+10 pF.
+
+Timing at the pads
+------------------
+
+All figures are at the pads and against the rising edge of the named clock at
+its pad.
+
+=============================== ======== =================================================
+ports                           clock    timing
+=============================== ======== =================================================
+rd_data[5:0], rd_lock,          rd_clk   valid from 12 ns before to 2 ns after the edge
+rd_defect                                (input delay max 13.0 ns, min 2.0 ns)
+rd_gate, rd_acq, rd_sector      rd_clk   valid within 12 ns after the edge, changing only
+                                         after it (output delay max 13.0 ns, min 0.0 ns)
+ob_data[15:0]                   ob_clk   changes within +/-1 ns of the edge (output delay
+                                         max -1.0 ns, min 1.0 ns, on the launching edge)
+spi_csn, spi_mosi               spi_sck  valid 16 ns after the edge before the sampling
+                                         edge (input delay max 16.0 ns, min 0.0 ns)
+spi_miso                        spi_sck  valid within 20 ns after the launching edge
+                                         (output delay max 20.0 ns, min 0.0 ns)
+irq                             core_clk valid within two periods (14.6 ns) of the edge
+                                         that sets or clears it
+rst_n                           none     asynchronous, see Power-up and reset
+=============================== ======== =================================================
+
+Sample ob_data on the falling edge of ob_clk. With the data within +/-1 ns
+of the rising edge, your receiver has about 6.3 ns of setup and 6.3 ns of hold
+at the falling edge, less its own input delays. Each sector arrives as one
+burst of 1,042 words (2,084 core_clk cycles), with at least 8 idle ob_clk
+periods between bursts. The bus has no flow control, so your receiver must
+take every burst whole. Sample irq through a synchronizer, since it comes
+from the core_clk domain.
+
+Test mode and scan
+------------------
+
+Four scan chains run from scan_in[3:0] to scan_out[3:0] through every
+flip-flop. The chains are stitched by the flow, so their lengths follow the
+database and are read again from each routed one. In the last routed
+database they held 1,589, 1,589, 1,588 and 1,588 flip-flops.
+
+=========== ===================================================================
+signal      use
+=========== ===================================================================
+test_mode   held high for the whole test: both test clock muxes take core_clk,
+            the reset synchronizers are bypassed so rst_n drives every reset
+            directly, and the soft resets are blocked
+scan_en     high to shift: every scan flip-flop takes its scan input and every
+            clock gate opens; low for a capture cycle
+core_clk    the scan clock, 25 MHz (40 ns) at most in shift
+scan_in     change between 2 ns and 10 ns after the rising edge of core_clk
+scan_out    strobe at least 10 ns before the next rising edge of core_clk
+rst_n       held high and still while the chains shift
+=========== ===================================================================
+
+Only shift is timed as a mode with test_mode high. Give capture pulses at
+the shift rate as well, because in test mode the read and SPI registers run
+on core_clk too. The nine SRAMs are not on the chains, so registers that load
+an SRAM output capture data that your patterns have not set, and you must
+mask them.
+
+Known weaknesses
+----------------
+
+* In SEARCH, random data comes within the mark threshold of the sector mark
+  about once in 40 sectors, so a false sector can start there. It ends with
+  data_sync_missing and streams as a burst of erased words, which its trailer
+  flags (bits 12 and 11). Discard bursts whose trailer flags them.
+* While a false sector of SEARCH is looking for its address marks or its
+  data sync, a real sector mark whose last bit falls in one of those windows
+  (about 24 rd_clk cycles in all) is missed. The flywheel then stays in
+  SEARCH and locks on the next sector's mark, so that sector is lost (see the
+  specification's section Sector format).
+* A core soft reset during a burst cuts it off, and its sector is lost.
+  Discard a burst that ends before 1,042 words.
+* A sector that starts when no buffer is free is dropped and counted in
+  OVERRUNS.
+* In test mode spi_csn does not clear the SPI transfer state, so only one
+  SPI transfer works after each rst_n while test_mode is high.
+* The bus window keeps only about 0.1 ns each way at the slow corner,
+  because 5% variation on the pads' 4.3 ns into the 10 pF load takes most of
+  it.
+* The chip is not signed off. The open sign-off items are listed in the
+  README.
+
+Estimates
+---------
+
+These figures rest on an abstract or typical-only model, so treat them as
+estimates.
+
+============================== =================================== ==================================
+figure                         value                               rests on
+============================== =================================== ==================================
+core power of the sustained    24.7 mW                             typical corner only, from the
+workload                                                           workload's activity
+static IR drop at that power   0.18% (2.2 mV)                      the power figure above
+SRAM access and setup times,   clock-to-output about 5.2 ns at     the kit's Liberty views of the
+and the SRAM share of power    slow                                macro, placed and routed as an
+                                                                   abstract
+pad delays into the board      about 4.3 ns for the 16 mA outputs  the kit's Liberty of the I/O
+load, and every port budget    into 10 pF at slow; the bus window  cells (revision 0.0.1)
+                               margin of +0.121 / +0.106 ns at
+                               slow
+============================== =================================== ==================================
