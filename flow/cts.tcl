@@ -122,8 +122,59 @@ foreach net [$block getNets] {
     incr split
   }
 }
-global_connect
 puts "cts: $split buffers split the clock nets of more than 8 loads"
+
+# Give far registers on trunk nets a buffer of their own
+# The tree builder leaves some registers on nets that also drive tree buffers, up to 330 um from the
+# driver, and one of them read 180 ps of clock slew at typical against sign-off's 150 ps. A register
+# on such a net, more than 100 um from its driver, gets an sg13g2_buf_4 beside it. The bus clock
+# tree is left as built, because the window at the bus pads rests on matched arrivals there, and so
+# are the macros, whose clock-to-output sets the read-data paths.
+set far {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [string match *bus_clk* [$net getName]]} {
+    continue
+  }
+  set driver ""
+  set tree_buffers 0
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
+      incr tree_buffers
+    } elseif {[$master isSequential] && ![string match *lgcp* [$master getName]] && ![$master isBlock]} {
+      lappend sinks $iterm
+    }
+  }
+  if {$driver eq "" || $tree_buffers == 0} {
+    continue
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > round(100.0 * $dbu)} {
+      lappend far [list $iterm $net $x $y]
+    }
+  }
+}
+set sink_buffers 0
+foreach entry $far {
+  lassign $entry iterm net x y
+  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] clkbuf_sink_$sink_buffers]
+  set branch [odb::dbNet_create $block clknet_sink_$sink_buffers]
+  $branch setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $branch
+  $iterm disconnect
+  $iterm connect $branch
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr sink_buffers
+}
+global_connect
+puts "cts: $sink_buffers far registers on trunk nets given a buffer of their own"
 detailed_placement
 
 # Read the constraints again with the tree built
