@@ -65,7 +65,7 @@ stamp_inputs_groute := groute.tcl report.tcl repair.tcl checks.tcl $(COMMON) $(S
 stamp_inputs_route := route.tcl $(COMMON) $(STAMPS)/groute.stamp
 stamp_inputs_extract := extract.tcl $(COMMON) $(STAMPS)/route.stamp
 stamp_inputs_eco := eco.tcl repair.tcl checks.tcl $(COMMON) $(STAMPS)/extract.stamp
-stamp_inputs_finish := finish.tcl report.tcl checks.tcl $(COMMON) $(STAMPS)/eco.stamp
+stamp_inputs_finish := finish.tcl report.tcl checks.tcl repair.tcl $(COMMON) $(STAMPS)/eco.stamp
 
 .PHONY: FORCE
 FORCE:

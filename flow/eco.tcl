@@ -1,6 +1,7 @@
 # Repairs on the routed database of scarba_chip
 source flow/setup.tcl
 source flow/checks.tcl
+source flow/repair.tcl
 
 read_db $build/route.odb
 set ::clock_tree_built 1
@@ -18,6 +19,8 @@ set_global_routing_layer_adjustment Metal5 0.15
 # The wires were extracted in a session of their own, because extraction drops the router's
 # patches from the database that this stage writes.
 read_spef $build/route_slow.spef
+set split_nets [partly_annotated_nets]
+puts "eco: [llength $split_nets] nets extracted only in part: $split_nets"
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set antenna_nets [check_antennas]
@@ -26,7 +29,8 @@ puts [format "eco: setup slack %.3f ns, hold slack %.3f ns at slow, %d nets with
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 # The output pads' pins into the 10 pF board load always count here, above their Liberty limits.
 puts "eco: $electrical slew and capacitance violations at slow, the output pads' own included"
-if {$setup_slack >= 0.2 && $hold_slack >= 0.0 && $antenna_nets == 0 && $electrical == 0} {
+if {$setup_slack >= 0.2 && $hold_slack >= 0.0 && $antenna_nets == 0 && $electrical == 0 \
+    && [llength $split_nets] == 0} {
   puts "eco: nothing to repair"
   write_db $build/eco.odb
   exit
@@ -87,6 +91,11 @@ foreach inst [$block getInsts] {
       dict set touched [$net getName] $net
     }
   }
+}
+# Route again the nets that the extraction split, so that their paths start where earlier ones end
+set block [ord::get_db_block]
+foreach name $split_nets {
+  dict set touched $name [$block findNet $name]
 }
 dict for {name net} $touched {
   set wire [$net getWire]

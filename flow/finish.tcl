@@ -1,6 +1,7 @@
 # Fill cells and hand-off views of scarba_chip
 source flow/setup.tcl
 source flow/checks.tcl
+source flow/repair.tcl
 
 read_db $build/eco.odb
 set ::clock_tree_built 1
@@ -23,5 +24,7 @@ write_verilog -include_pwr_gnd $build/final_power.v
 # Report timing on the extracted wires at slow
 # The wires are read back from the SPEF, since the timer is not annotated by the extraction alone.
 extract_corner slow $build/final_slow.spef
+set split_nets [partly_annotated_nets]
+puts "finish: [llength $split_nets] nets extracted only in part: $split_nets"
 set stage final
 source flow/report.tcl
