@@ -2,6 +2,7 @@
 source flow/setup.tcl
 source flow/checks.tcl
 source flow/repair.tcl
+source flow/annotation.tcl
 
 read_db $build/route.odb
 set ::clock_tree_built 1

@@ -1,7 +1,7 @@
 # Fill cells and hand-off views of scarba_chip
 source flow/setup.tcl
 source flow/checks.tcl
-source flow/repair.tcl
+source flow/annotation.tcl
 
 read_db $build/eco.odb
 set ::clock_tree_built 1
