@@ -6,13 +6,15 @@ SIGNOFF_CONFIG := signoff/scarba.toml
 include model/model.mk
 
 .PHONY: all ci unit bench function early flow synth floorplan place groute finish gds timing \
-  check-floorplan check-negative constraints signoff project-signoff clean
+  check-floorplan check-negative constraints signoff project-signoff clean views pinout pinout-check \
+  pinout-check-negative
 
 all: ci
 
 include scripts/sim.mk
 include scripts/checks.mk
 include scripts/docs.mk
+include scripts/views.mk
 
 # Unit benches of each part of the design
 unit:
@@ -51,7 +53,7 @@ signoff: flow
 	mkdir -p build; status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff > build/signoff.log 2>&1 || status=1; \
 	grep -E "^(PASS|FAIL|OPEN|N/A|SIGNOFF)" build/signoff.log; \
-	make project-signoff || status=1; exit $$status
+	make project-signoff || status=1; make views || status=1; exit $$status
 
 project-signoff:
 	status=0; \
