@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work, by
 working concrete cases through it. Every finding below was shown with a
 failing case, and the plan and this specification carry its fix. No
 requirement was eased. R14 to R16 come from a second reading of the plan;
-their fixes are in the specification as well. The last column names the
+their fixes are in the specification as well. C1 to C6 come from a review
+of the first routed chip (runs/07) and its records. The last column names the
 bench run (``+test=NAME``) or the sign-off or flow run that covers the row.
 
 .. list-table::
@@ -201,3 +202,90 @@ bench run (``+test=NAME``) or the sign-off or flow run that covers the row.
        rd_lock is low within rd_gate.
      - bench ``coast`` and ``workload``: FIGURE mark_acq_cycles over the
        six phases, against 5
+   * - C1
+     - serious
+     - flow/scarba_func.sdc bounded every core_clk to rd_clk path by 25 ns,
+       one destination period. rd_fifo's read pointer leaves the core
+       domain as a Gray code that can step every 7.299 ns, so with up to
+       25 ns of skew between its bits the rd side could sample bits of
+       three different steps, which is not an adjacent code, and read a
+       wrong full flag.
+     - Every crossing is bounded by the shorter of the two periods, which
+       is the source period for both Gray pointers (core_clk to rd_clk
+       now 7.299 ns). The bounds into spi_clk keep one SPI period, because
+       the snapshot that crosses there is frozen while spi_csn is low and
+       is read at least 320 ns later. Both directions of every pair were
+       read for the same mistake.
+     - sign-off ``sdc``, ``constrained``, ``exceptions`` and ``slack``
+       (path delay group) in the closing run (runs/08)
+   * - C2
+     - serious
+     - The short-side halo of 44 um was sized from an estimate of about
+       1,000 vertical tracks through the middle macro row. The macro row
+       then needed 1,506.6 um while the cells needed a core of about
+       1,491.7 um at 52%, so utilization was 50.8% and the die 2,234 um.
+     - The global routes of the freeze's floorplan were read: 536 nets
+       cross the middle row, at most 293 through one gap. The halo is now
+       39.6 um, so the gaps are about 119.8 um and offer 336 tracks to
+       the global router for 293 nets (15% reserve). The macro row just
+       fits the 1,489.1 um core that the cells need at 52%, and the die
+       is 2,216 um (doc/spec.rst, Outline).
+     - global route of the new floorplan with no overflow (runs/08);
+       ``make project-checks`` utilization; sign-off ``goals``
+       (die_area_um2)
+   * - C3
+     - serious
+     - An SRAM data output drove 71 fF against its 64 fF limit at slow,
+       though the specification puts each read-data register at the pin
+       edge. The placer had left read-data registers up to 370 um from
+       their pins, some behind a buffer. A buffer that repair added drove
+       326 fF against 300 fF, because the ECO judged capacitance on
+       nominal wires while sign-off's slow corner takes maximum RC.
+     - The placement stage moves each read-data register to just outside
+       the halo facing its pin (at most 43 um from the pin after
+       legalization). The flow's extractions take sign-off's via
+       resistances and the slow corner's maximum RC, and the ECO repairs
+       slew and capacitance on them with a 20% margin.
+     - sign-off ``electrical`` in the closing run (runs/08)
+   * - C4
+     - serious
+     - Five mutants survived and were called equivalent without a proof.
+       One of them, in id_check's good-copy count, survived because the
+       count reached the sector end word and was then dropped, so nothing
+       outside the chip showed it.
+     - The trailer carries the good-copy count in bits 14:13, and
+       LAST_TRAILER with it. The two flags it replaces (uncorrectable and
+       erasure overflow) follow from bits 9:5 and 4:0. The specification
+       states the macro pin rules (A_REN the inverse of A_WEN, A_MEN only
+       in a cycle that reads or writes, macro 2 never above address 87),
+       and the bench's SRAM model checks them at every edge.
+     - bench ``id_copies``: sectors with 3, 2, 1 and 0 good copies, broken
+       by CRC and by AM, on the bus and in LAST_TRAILER; sign-off
+       ``mutants`` in the closing run (runs/08)
+   * - C5
+     - serious
+     - In SEARCH a data window matches SM within MARK_THRESHOLD about once
+       in 40 sectors. The flywheel moved to TRACK on that false mark,
+       ignored the real mark outside its window and coasted COAST_LIMIT
+       times, so after a seek up to three real sectors were lost. The
+       bench on the old RTL lost 9 of 21 real sectors.
+     - A mark found in SEARCH moves the flywheel to CONFIRM, where any
+       found mark still starts a sector. It moves to TRACK when one of the
+       sector's three AMs is found in its window, and back to SEARCH when
+       the third window closes without one. A real mark that falls in one
+       of the false sector's AM or DS windows (about 24 cycles) is still
+       missed, and the next sector is then taken.
+     - bench ``false_mark``: a false mark 2 to 4 bits from SM, then the
+       real mark at 12 spacings and all six phases, 0 of 21 real sectors
+       lost, mark_acq_cycles 4; sectors with their first, or all three,
+       AMs damaged; read path unit bench ``confirm`` and ``damaged``
+   * - C6
+     - moderate
+     - The database that sign-off judged was built by stages run one by
+       one, with the ECO on 6 threads and the rest on 10, so no single
+       command rebuilt it.
+     - flow/Makefile pins 8 threads for every stage, each stage reruns
+       when the content of its inputs changes, and the closing run is one
+       ``make signoff`` on a clean checkout.
+     - the closing ``make signoff`` (runs/08)
+
