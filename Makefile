@@ -7,7 +7,7 @@ include model/model.mk
 
 .PHONY: all ci unit bench function early flow synth floorplan place groute finish gds timing \
   check-floorplan check-negative constraints signoff project-signoff clean views pinout pinout-check \
-  pinout-check-negative
+  pinout-check-negative extra-drc
 
 all: ci
 
@@ -47,13 +47,21 @@ early: place
 ci: model-test function place constraints early check-floorplan check-negative
 
 # Whole sign-off of the finished layout, then the project's own checks
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run's figures.
 # Every project check runs even when the command or an earlier check fails, and the target fails
 # if any of them fails. The command's own lines are kept in build/signoff.log.
 signoff: flow
 	mkdir -p build; status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff > build/signoff.log 2>&1 || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff > build/signoff.log 2>&1 || status=1; \
 	grep -E "^(PASS|FAIL|OPEN|N/A|SIGNOFF)" build/signoff.log; \
 	make project-signoff || status=1; make views || status=1; exit $$status
+
+# The kit's extra DRC rules, with the main ones, on the GDS of the last flow run; over an hour on
+# this die, so not part of make signoff (signoff/scarba_extra_rules.toml)
+extra-drc: gds
+	mkdir -p build; signoff run signoff/scarba_extra_rules.toml --only drc --out build/extra_drc \
+	  > build/extra_drc.log 2>&1; status=$$?; \
+	grep -E "^(PASS|FAIL|OPEN|N/A|SIGNOFF)" build/extra_drc.log; exit $$status
 
 project-signoff:
 	status=0; \

@@ -12,7 +12,7 @@ and the reset rules in the Scarba-ODC specification.
 Supplies and pads
 -----------------
 
-The die is 2,234 um square with 66 pads. The core runs from VDD and the pad
+The die is 2,216 um square with 66 pads. The core runs from VDD and the pad
 ring from IOVDD. The specification's section Pads gives the pad order on each
 side.
 

@@ -617,41 +617,36 @@ tree and repair, the planned cell area is 856,000 um2, which at 52%
 utilization needs 1.65 mm2 of rows.
 
 Each macro (416.64 x 118.78 um) keeps a halo of 20 um on its pin edge and its
-back. Its short sides have no pins and keep a halo of 44 um, which blocks
+back. Its short sides have no pins and keep a halo H of 39.6 um, which blocks
 placement but not routing, so the gaps between the macros of a row serve as
 routing channels. Neighbouring halos are 40.32 um apart, which leaves rows
-for spare cells in each gap. The middle row is a wall for vertical wires on
-Metal2 and Metal4, and about 511 nets must cross it. Each gap of 128.64 um
-gives 1,068 vertical tracks on the two layers together, against 1,022 for
-twice the crossing nets. Each row stands flush with the west and east core
-edges, so its outer halos fall outside the core.
+for spare cells in each gap. Each row stands flush with the west and east
+core edges, so its outer halos fall outside the core.
 
-The row width is 3 x 416.64 + 2 x (2H + 40.32) = 1,330.56 + 4H with a halo H,
-and the keep-out of the macros with their halos is (3 x 416.64 + 4H) x 436.34
-um2 for the three rows. The cells then get 0.52 x (side^2 - keep-out). With
-H = 44 um the core side is 1,506.72 x 1,508.22 um, which leaves 1,647,500 um2
-for cells at 52% of the planned area. The die adds, on each side, 40 um of
-core ring and gap, 180 um of pad, 70 um of bond pad and a seal-ring offset of
-70 um, and is 2,234 um square.
+The middle row is a wall for vertical wires, which run on Metal2 and Metal4
+only. On the global routes of the freeze's floorplan (gaps of 128.3 um) 536
+nets crossed the middle row, at most 293 of them through one gap. A gap of
+G um holds 2G / 0.48 tracks on the two layers, of which the global router
+offers 0.5 on Metal2 and 0.85 on Metal4. A gap of 2H + 40.32 = 119.52 um
+then offers 336 tracks for the 293 nets, a reserve of 15%. On the new
+floorplan 502 nets cross, at most 270 through one gap, and global routing
+ends with no overflow (runs/08).
 
-The flow places the core 362.88 um in from the die edge, which is the 360 um
-above rounded up to whole rows, and rounds the die side up to a whole
-micrometre, so the die is 2,234 um square.
+The row width is 3 x 416.64 + 2 x (2H + 40.32) = 1,330.56 + 4H, and the
+keep-out of the macros with their halos is (1,249.92 + 4H) x 436.34 um2 for
+the three rows, 614,506 um2 at H = 39.6 um. The routed chip at RTL freeze
+has 833,500 um2 of standard cells, spare cells included and decap and fill
+left out (runs/07). At 52% these need 1,602,885 um2 of rows, so the core side
+from the area is the square root of 1,602,885 + 614,506 um2, which is
+1,489.1 um. H = 39.6 um is the halo at which the macro row (1,488.96 um) just
+fits that side, so neither the row nor spare area sets the core. Whole sites
+(0.48 um) and rows (3.78 um) make the core 1,489.44 x 1,489.32 um.
 
-Outline at RTL freeze
-~~~~~~~~~~~~~~~~~~~~~
-
-The routed chip has 833,501 um2 of standard cells, spare cells included and
-decap and fill left out (flow ``finish`` and ``make project-checks`` on the
-final database of runs/07). Utilization is taken over the core less the
-macros with their halos and the strips beside them that hold no rows, which
-leaves 1,641,555 um2, so the utilization is 50.8%. At 52% the cells need
-833,501 / 0.52 = 1,602,887 um2 of rows, and with the keep-out of 622,186 um2
-the core side from the area alone is 1,491.7 um. The macro row needs
-1,330.56 + 4 x 44 = 1,506.6 um, which governs, so the outline stays at a core
-of 1,506.72 x 1,508.22 um and a die of 2,234 um. Utilization reaches 52% on
-this outline only with about 20,000 um2 more cells, so it stays below the
-target until the halos or the macro row change.
+The flow places the core 362.88 um in from the die edge: 70 um of seal-ring
+offset, 70 um of bond pad, 180 um of pad and 40 um of core ring and gap,
+rounded up to whole rows. The die side is rounded up to a whole micrometre,
+so the die is 2,216 um square (4,910,656 um2, within the specification's
+4,941,729 um2).
 
 Floorplan
 ---------
@@ -727,7 +722,7 @@ stream       KLayout reads the DEF with the technology, standard-cell, I/O,
              cell's layout from its GDS library. Each pin label is written on
              datatype 25 for the kit's LVS and on datatype 2, where Magic
              takes it as a port.
-seal ring    The kit's sealring.py draws a ring for the 2,234 um die. Its
+seal ring    The kit's sealring.py draws a ring for the 2,216 um die. Its
              metal lies 32 to 36 um inside the die edge, 34 um from the
              bond pads.
 fill         Activ and GatPoly fill goes only outside the cell outlines,

@@ -58,14 +58,14 @@ stamp_inputs_synth := synth.tcl $(addprefix $(ROOT)/,$(RTL_FILES))
 stamp_inputs_floorplan := floorplan.tcl $(COMMON) $(STAMPS)/synth.stamp
 stamp_inputs_scan := scan.tcl $(COMMON) $(STAMPS)/floorplan.stamp
 stamp_inputs_pdn := pdn.tcl checks.tcl $(COMMON) $(STAMPS)/scan.stamp
-stamp_inputs_place := place.tcl scan_stitch.tcl report.tcl checks.tcl $(COMMON) $(STAMPS)/pdn.stamp
+stamp_inputs_place := place.tcl reset_tree.tcl scan_stitch.tcl report.tcl checks.tcl $(COMMON) $(STAMPS)/pdn.stamp
 stamp_inputs_cts := cts.tcl clock_slew.tcl report.tcl checks.tcl repair.tcl $(COMMON) $(STAMPS)/place.stamp
 stamp_inputs_shift_hold := shift_hold.tcl repair.tcl checks.tcl scarba_shift.sdc $(COMMON) $(STAMPS)/cts.stamp
 stamp_inputs_groute := groute.tcl report.tcl repair.tcl checks.tcl $(COMMON) $(STAMPS)/shift_hold.stamp
 stamp_inputs_route := route.tcl $(COMMON) $(STAMPS)/groute.stamp
 stamp_inputs_extract := extract.tcl $(COMMON) $(STAMPS)/route.stamp
 stamp_inputs_eco := eco.tcl repair.tcl annotation.tcl checks.tcl $(COMMON) $(STAMPS)/extract.stamp
-stamp_inputs_finish := finish.tcl report.tcl checks.tcl annotation.tcl $(COMMON) $(STAMPS)/eco.stamp
+stamp_inputs_finish := finish.tcl rejoin.tcl wire_order.tcl report.tcl checks.tcl annotation.tcl $(COMMON) $(STAMPS)/eco.stamp
 
 .PHONY: FORCE
 FORCE:
@@ -136,6 +136,7 @@ $(OUT)/eco.odb: $(STAMPS)/eco.stamp | $(OUT)/route.odb $(OUT)/route_slow.spef
 
 $(OUT)/final.odb: $(STAMPS)/finish.stamp | $(OUT)/eco.odb
 	$(call stage,finish)
+	$(call stage,rejoin)
 	@cat $(OUT)/reports/final_summary.txt
 
 # Report a stage at each corner and mode in sessions of one corner

@@ -48,12 +48,20 @@ foreach inst [$block getInsts] {
 }
 
 # Repair slew, setup and hold at slow
-# On extracted wires the reset's fanout tree and a few long nets driven by the smallest buffers
-# missed setup and recovery, which the placement estimate had not shown. The repair runs with the
-# slow corner alone, because with both corners loaded the bus clocks' mixed latencies stopped the
-# hold repair after three buffers. The setup margin of 0.2 ns and the 20% slew and capacitance
-# margins cover the nets that this stage routes again, which repair sees only as estimates.
+# The repair runs with the slow corner alone, because with both corners loaded the bus clocks' mixed
+# latencies stopped the hold repair after three buffers. The setup margin of 0.2 ns and the 20% slew
+# and capacitance margins cover the nets that this stage routes again, which repair sees only as
+# estimates.
 global_route -start_incremental
+
+# Estimate the nets that repair changes from their placement
+# Without a parasitics source the resizer times a new or split net with no wire at all (EST-0027),
+# so an earlier ECO put sg13g2_buf_1 on reset and data nets that then drove up to 270 fF with
+# 1.7 ns slews once routed, and recovery missed by 1.36 ns at sign-off. The source is set after the
+# SPEF is read, so that every net left alone keeps its extracted wire. The smallest buffer is kept
+# out for the same reason.
+est::set_parasitics_src placement
+set_dont_use [get_lib_cells sg13g2_buf_1]
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.2 -skip_last_gasp
 unset_case_analysis [get_ports scan_en]

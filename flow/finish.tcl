@@ -26,5 +26,8 @@ write_verilog -include_pwr_gnd $build/final_power.v
 extract_corner slow $build/final_slow.spef
 set split_nets [partly_annotated_nets]
 puts "finish: [llength $split_nets] nets extracted only in part: $split_nets"
+set split_file [open $build/split_nets.txt w]
+puts $split_file $split_nets
+close $split_file
 set stage final
 source flow/report.tcl

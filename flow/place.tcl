@@ -300,6 +300,11 @@ global_connect
 $clock_delay setDoNotTouch 1
 puts "place: [llength $bus_pad_buffers] bus pads driven by sg13g2_buf_8"
 
+# Buffer the core and read resets as balanced trees
+source flow/reset_tree.tcl
+build_reset_tree u_core.core_rst_n
+build_reset_tree u_core.read_rst_n
+
 # Repair slew, capacitance and fanout
 # repair_design leaves a net under case analysis alone, so scan_en is freed while it runs and its
 # scan enable pins get a buffer tree. Buffers stop at sg13g2_buf_8.
