@@ -151,6 +151,25 @@ count = fill_passes("feol", feol_area, feol_patterns)
 print(f"fill: Activ and GatPoly, {count} patterns in {feol_area.area() * 1e-6:.0f} um2, "
       f"{time.time() - start:.0f} s")
 
+# Take out squares that stand too close to another
+# Each pass fills every polygon of its region with an origin of its own, so squares in two
+# neighbouring polygons can end up 0.26 um apart, under the 0.42 um of MxFil.b, which only the
+# kit's extra rules check. One square of each such pair is removed.
+def remove_close_fill(layer):
+    shapes = top.shapes(layout.layer(layer, 22))
+    fill = db.Region(shapes)
+    pairs = fill.space_check(um(0.42))
+    if pairs.is_empty():
+        return 0
+    close = fill.interacting(pairs.first_edges())
+    kept = fill - close
+    shapes.clear()
+    shapes.insert(kept)
+    if not db.Region(shapes).space_check(um(0.42)).is_empty():
+        fail(f"layer {layer} fill still has squares under 0.42 um apart")
+    return close.count()
+
+
 # Make the metal fill
 # The smallest squares reach the gaps between the Metal1 rails of runs of core fill cells, where
 # most of the core's Metal1 fill goes. Squares keep 0.5 um from the layer's own shapes (MFil.c,
@@ -178,7 +197,8 @@ for name, layer, direction in metal_layers:
     if layer != 67:
         area -= srams.sized(um(1.0))
     count = fill_passes(name, area, patterns)
-    print(f"fill: {name}, {count} squares, {time.time() - start:.0f} s")
+    removed = remove_close_fill(layer)
+    print(f"fill: {name}, {count} squares, {removed} removed as too close, {time.time() - start:.0f} s")
 
 # Check the merged top cell
 if len(layout.top_cells()) != 1 or layout.top_cell().name != top.name:

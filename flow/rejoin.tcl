@@ -25,6 +25,7 @@ foreach name $split_nets {
   }
 }
 write_db $build/final.odb
+write_def $build/final.def
 
 # Extract again and check
 extract_corner slow $build/final_slow.spef
