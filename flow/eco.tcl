@@ -63,6 +63,61 @@ global_route -start_incremental
 est::set_parasitics_src placement
 set_dont_use [get_lib_cells sg13g2_buf_1]
 repair_design -slew_margin 20 -cap_margin 20
+
+# Read which cells have the smallest load limit, 0.3 pF
+set small_drives {}
+set cell ""
+set direction ""
+set liberty [open $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+foreach line [split [read $liberty] \n] {
+  if {[regexp {^\s*cell\s*\(\s*"?(\w+)"?\s*\)} $line -> cell]} {
+    dict set small_drives $cell 1
+  } elseif {[regexp {^\s*direction\s*:\s*"?(\w+)"?} $line -> direction]} {
+  } elseif {$direction eq "output" && [regexp {^\s*max_capacitance\s*:\s*([\d.]+)} $line -> limit]} {
+    dict set small_drives $cell [expr {$limit <= 0.3}]
+  }
+}
+close $liberty
+
+# Buffer the drivers that repair leaves within 10% of their limits
+# repair_design judges each net on its placement estimate, which misses nets that route around a
+# macro row at twice their Manhattan length: a 540 um net from syndrome to bm_solver extracted at
+# 196 fF with a 2.53 ns slew at slow, over the 2.507 ns limit, and read-data registers drove up to
+# 303 fF against 300 fF. On the extracted wires, each driver whose slew, or whose load at the
+# 0.3 pF limit, is within 10% of the limit gets a sg13g2_buf_4 beside it that drives the loads.
+set scene [sta::cmd_scene]
+set near_limit {}
+foreach pin [get_pins -hierarchical -filter "direction == output" *] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || $iterm eq ""} {
+    continue
+  }
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  set net [$iterm getNet]
+  if {[$master isPad] || [$master isBlock] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"
+      || [$net isDoNotTouch]} {
+    continue
+  }
+  set sta_net [get_nets -of_objects $pin]
+  set slew [get_property $pin slew_max]
+  set load [$sta_net capacitance $scene max]
+  set small [expr {[dict exists $small_drives [$master getName]] && [dict get $small_drives [$master getName]]}]
+  if {$slew > 2.256 || ($small && $load > 0.27e-12)} {
+    lappend near_limit [list $sta_net $inst $slew $load]
+  }
+}
+set index 0
+foreach entry $near_limit {
+  lassign $entry sta_net inst slew load
+  lassign [$inst getLocation] x y
+  puts [format "eco: buffer %s (%.2f ns, %.0f fF) beside %s" [get_full_name $sta_net] $slew \
+    [expr {$load * 1e15}] [$inst getName]]
+  insert_buffer -buffer_cell sg13g2_buf_4 -net $sta_net -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+    -buffer_name eco_load_$index -net_name eco_load_net_$index
+  incr index
+}
+puts "eco: $index drivers near their slew or load limit buffered"
 repair_timing -setup -setup_margin 0.2 -skip_last_gasp
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
