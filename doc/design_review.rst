@@ -245,8 +245,13 @@ bench run (``+test=NAME``) or the sign-off or flow run that covers the row.
        the halo facing its pin (at most 43 um from the pin after
        legalization). The flow's extractions take sign-off's via
        resistances and the slow corner's maximum RC, and the ECO repairs
-       slew and capacitance on them with a 20% margin.
-     - sign-off ``electrical`` in the closing run (runs/08)
+       slew and capacitance on them with a 20% margin. The ECO times the
+       nets it changes on placement estimates instead of no wire at all,
+       keeps sg13g2_buf_1 out, and puts a sg13g2_buf_4 beside every driver
+       within 10% of its slew or 0.3 pF load limit on the extracted
+       wires, which repair's estimates missed for nets that route round a
+       macro row.
+     - sign-off ``electrical`` in the release run (runs/09)
    * - C4
      - serious
      - Five mutants survived and were called equivalent without a proof.
@@ -287,5 +292,5 @@ bench run (``+test=NAME``) or the sign-off or flow run that covers the row.
      - flow/Makefile pins 8 threads for every stage, each stage reruns
        when the content of its inputs changes, and the closing run is one
        ``make signoff`` on a clean checkout.
-     - the closing ``make signoff`` (runs/08)
+     - the release ``make signoff`` (runs/09)
 

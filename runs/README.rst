@@ -112,6 +112,36 @@ there. Each run that decided something has a record beside this file.
      - -0.106
      - 833,501, 50.8%
      - 0
+   * - closing run, new floorplan, commit ce07ae3 (record 08)
+     - GDS
+     - 34,750
+     - -0.494 / -2.268
+     - met (in slack)
+     - -0.028
+     - 0
+     - +0.031
+     - 825,948, 51.78%
+     - 0; extra rules: 105 fill spacing markers
+   * - release run 1, commit c8254cb (record 09)
+     - GDS
+     - 34,750
+     - +0.112 / 0
+     - met (in slack)
+     - +0.018
+     - 0
+     - +0.053
+     - 832,670, 52.21%
+     - 0
+   * - release run 2, commit dec090d (record 09)
+     - GDS
+     - 34,750
+     - +0.113 / 0
+     - +0.130
+     - +0.021
+     - 0
+     - +0.053
+     - 833,013, 52.23%
+     - 0
 
 Hold is read with ideal clocks before the clock tree; its worst paths are
 SRAM write data, which hold repair after the tree takes up.

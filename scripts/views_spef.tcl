@@ -6,8 +6,10 @@ file delete $spef_file
 
 # Extract the routed wires
 # The kit's rules hold one nominal corner, so slow and fast are that extraction scaled to maximum
-# and minimum RC, as the flow's own extractions are (extract_corner in flow/setup.tcl).
+# and minimum RC, as the flow's own extractions are (extract_corner in flow/setup.tcl). The corner's
+# libraries are read first, since extract_corner reads its SPEF back into the timer.
 if {$::env(VIEWS_PARASITICS) eq "extract"} {
+  read_corner_libraries $corner
   read_db $db_file
   puts "views: extracting $db_file at $corner, RC scale [dict get $rc_scale $corner]"
   extract_corner $corner $spef_file
