@@ -104,6 +104,15 @@ Flow times on 8 threads: route 49 minutes (with KLayout runs beside it), ECO
 19 minutes, finish and rejoin 1 minute, GDS 4 minutes; the sign-off command
 took 25 minutes.
 
+The kit's extra rules
+---------------------
+
+``signoff run signoff/scarba_extra_rules.toml --only drc`` ran the main and
+extra rules once on the release GDS (runs/09-extra-drc.txt) in 8,250 s and
+passed with no marker. The 838 Pad.fR markers (478 on Metal2, 66 each on
+Metal3 to TopMetal1, 96 on TopMetal2) lie where the kit's bondpad_70x70 meets
+its sg13g2_IOPad* cells, inside the kit's own cells, and are not counted.
+
 Not run or not met
 ------------------
 

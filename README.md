@@ -46,7 +46,7 @@ are from the second run of runs/09 unless the row names another.
 | parasitics | every net annotated | every net, at every corner | sign-off `parasitics` |
 | static IR drop at the workload's power | 1.6% (2% at 1.25 times) | 0.21% (2.5 mV at 24.6 mW) | sign-off `ir`, `power` |
 | DRC on the merged GDS with pads, seal ring and fill, main rules with density | no marker | 0 (838 Pad.fR markers where the kit's bond pad meets its I/O cell are noted by the command and not counted) | sign-off `drc` |
-| DRC, the kit's extra rules | no marker | running on the release GDS at this commit | `make extra-drc` |
+| DRC, the kit's extra rules with the main ones, on the release GDS | no marker | 0 (the same 838 Pad.fR markers of the kit's bond pad and I/O cells, not counted); 2 h 18 min | `make extra-drc` (runs/09-extra-drc.txt) |
 | fill in every density window | the kit's density rules | pass | sign-off `drc` (density) |
 | LVS on the merged GDS | pass | pass, 23 of 23 items | sign-off `lvs` |
 | antenna | clean | clean | sign-off `antenna` |
