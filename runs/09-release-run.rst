@@ -16,6 +16,15 @@ The second run reads **SIGNOFF OPEN**: 28 checks pass, and the only open item
 is the TopMetal2 count of port nets in ``routing``, a fault of the command's
 reading of a pad-ring chip that stays in signoff/pending.
 
+A third ``make signoff``, from an empty build folder in a clean checkout of
+commit 1f4f0dc, whose flow, RTL and constraints are those of v1.0, reads
+**SIGNOFF OPEN** as well, with 29 checks passed (record included, against the
+renewed runs/signoff.csv) and the same routing item open
+(runs/09-signoff-fresh.txt). Its netlist and DEF are byte for byte those of
+the second run, and its project checks of utilization, insertion delay, spare
+cells and decap read the same figures. Its GDS differs only in the bytes of
+the stream's time stamps.
+
 Causes and fixes
 ----------------
 

@@ -12,7 +12,9 @@ level, `scarba`, with 66 pads, timed at 137 MHz at the slow corner.
 
 Release 1.0 is tag `v1.0`. Its figures come from two `make signoff` runs in
 one clean checkout; the second ran at commit dec090d, whose flow, RTL and
-constraints are those of v1.0 (runs/09-release-run.rst). The chip is **not
+constraints are those of v1.0 (runs/09-release-run.rst). A third run, from
+an empty build folder at commit 1f4f0dc, repeats it with the same netlist and
+DEF and the same verdict (runs/09-signoff-fresh.txt). The chip is **not
 signed off**: that run reads **SIGNOFF OPEN**, with 28 checks passed and one
 item open, the command's count of port nets on TopMetal2, which it cannot
 judge on a pad-ring chip (see Open items). Every other check, target and
