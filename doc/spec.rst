@@ -675,6 +675,13 @@ must stay under 2% per rail at 1.25 times the workload's power, which is 1.6%
 at the workload's own power. The decoder runs about 1,400 of every 18,500
 core cycles, so its registers sit behind clock gates.
 
+Signals and clocks are routed on Metal1 to Metal5 only. The rule is measured
+on the routed database as signal wire per layer: the sign-off command's
+figures wire_length_TopMetal1_um and wire_length_TopMetal2_um must both be
+0 um. Each port net still ends on its bond pad's TopMetal2 pin, by design of
+the pad ring, and that pin is part of the pad cell, not routed wire. The top
+supply layer is TopMetal2.
+
 Clock trees
 -----------
 

@@ -11,9 +11,8 @@ cells = 64000
 [limits]
 ir_drop_pct = 1.6
 
-# signals on Metal1 to Metal5; ring and grid on TopMetal1 and TopMetal2
+# ring and grid on TopMetal1 and TopMetal2
 [routing]
-top_layer = "Metal5"
 top_supply_layer = "TopMetal2"
 
 # a filled chip: every density window
@@ -139,3 +138,13 @@ max = 5
 [[goal]]
 figure = "die_area_um2"
 max = 4941729
+
+# signals routed on Metal1 to Metal5: no signal or clock wire on the top
+# metals, whose only signal shapes are the bond pads' pins
+[[goal]]
+figure = "wire_length_TopMetal1_um"
+max = 0
+
+[[goal]]
+figure = "wire_length_TopMetal2_um"
+max = 0
