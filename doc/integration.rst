@@ -21,9 +21,16 @@ supply nominal pads                  sides
 ====== ======= ===================== ===================================
 VDD    1.2 V   5 (sg13g2_IOPadVdd)   west 1, north 1, south 3
 VSS    0 V     5 (sg13g2_IOPadVss)   west 1, north 1, south 3
-IOVDD  3.3 V   5 (sg13g2_IOPadIOVdd) west 1, south 4
-IOVSS  0 V     5 (sg13g2_IOPadIOVss) west 1, south 4
+IOVDD  3.3 V   5 (sg13g2_IOPadIOVdd) west 1, north 1, east 1, south 2
+IOVSS  0 V     5 (sg13g2_IOPadIOVss) west 1, north 1, east 1, south 2
 ====== ======= ===================== ===================================
+
+The I/O supply pads stand where the output bus's switching current returns:
+one pair round ob_clk in the middle of the east side, one pair at the
+north-east corner, two pairs at the south-east corner, and one pair beside
+the read channel's outputs. Bond every IOVDD and IOVSS pad, and give each a
+low-inductance path to the board's planes, because the bus's noise and the
+edge shift within its window follow that inductance.
 
 The chip is timed from 1.08 V, 3.0 V and 125 C (slow) to 1.32 V, 3.6 V
 and -40 C (fast), so keep VDD within 1.08 V to 1.32 V and IOVDD within
@@ -97,6 +104,22 @@ sg13g2_buf_4 would and loads every output with 10 pF. A larger load slows
 the output pads, and the bus window in particular leaves little margin
 (see Estimates below), so keep each output's trace and receiver within
 10 pF.
+
+Supply bounce on the bus
+------------------------
+
+A bus word that switches all 16 data pads with ob_clk draws a current step
+that returns through the I/O supply pads near the east side. The
+specification's bus switching budget estimates it from the kit's Liberty,
+since no package is fixed yet. The budget needs at most 2.5 nH of bond wire
+and package lead for each I/O supply pad, so double bond every IOVDD and
+IOVSS pad to two leads of a package of 5 nH or less. With that, the worst
+word bounces the I/O ground by about 291 mV at the fast corner, against an
+allowance of 300 mV, and shifts a data edge against ob_clk by up to
+0.063 ns at slow and 0.131 ns at fast. The bus window's static slack must
+cover 0.065 ns and 0.135 ns on each side, which the layout's checks hold.
+With single bonding to 5 nH the bounce is about 517 mV and the shift
+0.235 ns at fast, which breaks both allowances.
 
 Timing at the pads
 ------------------

@@ -203,13 +203,15 @@ moves the flywheel to CONFIRM. In CONFIRM a found mark also starts a sector,
 which drops the sector before it (its start word is not yet out), and the
 flywheel waits for sync detection to judge the sector's address marks: when
 one of the three AMs is found in its window, the flywheel moves to TRACK at
-once; when the window of the third closes and none was found, it returns to
-SEARCH. A mark found in SEARCH therefore leads to TRACK only when an address
+once. When the window of the third closes and none was found, CONFIRM acts
+as SEARCH, because no AM can come before the next found mark, and that mark
+starts a sector and enters CONFIRM as it would from SEARCH. A mark found in
+SEARCH therefore leads to TRACK only when an address
 mark after it stands where the sector format puts it. The prediction counts
 from the sector start in CONFIRM as in TRACK, so the first predicted mark is
 the same as if the flywheel had moved to TRACK at the mark. A real sector
 whose first AM is damaged moves the flywheel to TRACK at its second or third
-AM. Only a sector that loses all three returns to SEARCH, and its data
+AM. Only a sector that loses all three stays out of TRACK, and its data
 field is then searched for SM, so a data window within MARK_THRESHOLD of SM
 (about once in 40 sectors) can start a false sector and drop it. In TRACK it predicts the next mark exactly
 SECTOR_PERIOD cycles (5,400 after reset) after the last sector's first bit,
@@ -446,8 +448,15 @@ burst starts. A burst lasts 2,084 core_clk cycles, against a sector period of
 about 18,500. The bus has no flow control: the receiver must take the whole
 burst.
 
-The bus registers and the ob_clk toggle register sit beside the east pads
-on one leaf of a clock gate (ob_clk_div), which is enabled during a burst.
+Each bus register and the ob_clk toggle register sit beside their own pads
+on the branch of a clock gate (ob_clk_div), which is enabled during a burst.
+The clock's arrival at the 17 registers must spread by at most 0.065 ns at
+slow and at fast, a third of the 0.199 ns of window margin that release 1.0
+reached.
+The window at the pads is +/-1 ns. Of it, the setup uncertainty takes
+0.438 ns, and the edge shift from supply bounce takes 0.065 ns at slow and
+0.135 ns at fast on each side (section Pads), which the static slack must
+cover.
 The toggle register rises on the same core_clk edge on which the data
 registers load, so the forwarded clock and the data leave matched
 flip-flops, and the SDC times only those loading edges (multicycle 0 for
@@ -594,19 +603,96 @@ Pads
 side   pads in order (west and east from north to south, north and
        south from west to east)
 ====== ==============================================================
-west   rd_gate, rd_acq, rd_sector, IOVDD, VDD, rd_data[5], rd_data[4],
-       rd_data[3], rd_clk, rd_data[2], rd_data[1], rd_data[0], rd_lock,
-       rd_defect, VSS, IOVSS
+west   rd_gate, rd_acq, rd_sector, IOVDD, IOVSS, VDD, rd_data[5],
+       rd_data[4], rd_data[3], rd_clk, rd_data[2], rd_data[1],
+       rd_data[0], rd_lock, rd_defect, VSS
 north  spi_sck, spi_csn, spi_mosi, spi_miso, irq, VDD, VSS, test_mode,
-       scan_en, scan_in[0] to scan_in[3], scan_out[0] to scan_out[3]
-east   ob_data[15] to ob_data[8], ob_clk, ob_data[7] to ob_data[0]
-south  IOVDD, IOVSS, IOVDD, IOVSS, VDD, VSS, VDD, rst_n, core_clk, VSS,
-       VDD, VSS, IOVDD, IOVSS, IOVDD, IOVSS
+       scan_en, scan_in[0] to scan_in[3], scan_out[0] to scan_out[3],
+       IOVSS, IOVDD
+east   ob_data[15] to ob_data[8], IOVDD, ob_clk, IOVSS, ob_data[7] to
+       ob_data[0]
+south  VDD, VSS, VDD, VSS, VDD, rst_n, core_clk, VSS, IOVDD, IOVSS,
+       IOVDD, IOVSS
 ====== ==============================================================
 
 Inputs use sg13g2_IOPadIn. ob_data, ob_clk, rd_gate, rd_acq and rd_sector
 use sg13g2_IOPadOut16mA, and spi_miso, irq and scan_out use
-sg13g2_IOPadOut4mA. Five VDD and five VSS pads feed the core ring.
+sg13g2_IOPadOut4mA. Five VDD and five VSS pads feed the core ring, and five
+IOVDD and five IOVSS pads feed the pad ring. Each side spreads its pads
+between its corner cells on the 1 um I/O site. A side holds at most 19 pads
+of 80 um there, which leaves 2 um between pads, 12 um between bond pads
+against the kit's 8.4 um, and 18 um at one end.
+
+The I/O supply pads stand where the output bus's switching current
+returns. One pair stands among the bus pads with ob_clk between its IOVDD
+and its IOVSS, so that the forwarded clock sees the same supply as the data
+pads on both sides of it. One pair takes the two north slots at the
+north-east corner, and two pairs take the four south slots at the
+south-east corner. The fifth pair stands beside the read channel's three
+16 mA outputs at the north end of the west side. ``make check-floorplan``
+holds the placed ring to these rules.
+
+Bus switching budget
+~~~~~~~~~~~~~~~~~~~~
+
+A bus word can switch all 16 data pads together with ob_clk, and the read
+channel's three 16 mA outputs, which rise together at a sector start and
+fall together at a reset, can switch in the same instant because rd_clk is
+asynchronous to the bus. The figures below are estimates from
+``scripts/bus_bounce.py``, which models each supply rail of the pad ring as a
+ring of inductance, each I/O supply pad as its bond wires and package leads
+to an ideal board plane, and each switching output as a current ramp into
+its own pad. No package is fixed, so its inductance is an assumption.
+
+=============================== ======================================
+assumption                      value
+=============================== ======================================
+board load of each output       10 pF
+bond wire and package lead      2.5 nH for each I/O supply pad, which
+                                needs each I/O supply pad double bonded
+                                to two leads of a 5 nH package
+supply rail of the pad cells    0.8 nH/mm (partial self-inductance)
+current ramp of one output      1.6 x C x V / t^2, the peak slope of a
+                                smooth current pulse, with t the Liberty
+                                transition at 10 pF (3.55 ns at slow,
+                                1.61 ns at fast)
+edge shift of a pad             delay x bounce / IOVDD (4.27 ns and
+                                3.0 V at slow, 1.84 ns and 3.6 V at fast)
+=============================== ======================================
+
+One output then ramps at 3.8 mA/ns at slow and 22.2 mA/ns at fast, so the 17
+bus pads draw 65 mA/ns and 378 mA/ns. Two cases move one edge against
+another. In the first every data pad and read output falls while ob_clk
+rises, so the data pads see the bounce of 19 outputs on IOVSS and ob_clk
+only its own on IOVDD, which delays the data against the clock. In the
+second ob_clk, the read outputs and 15 data pads rise while the sixteenth
+falls alone, which delays the clock against that data pad.
+
+==================================== ========== ========== ========== ==========
+figure                               1.0 ring,  1.0 ring,  this ring, this ring,
+                                     5 nH       2.5 nH     5 nH       2.5 nH
+==================================== ========== ========== ========== ==========
+bounce, all 20 on one rail, fast     720 mV     494 mV     517 mV     291 mV
+bounce, all 20 on one rail, slow     123 mV     85 mV      89 mV      50 mV
+data late against ob_clk, slow       0.157 ns   0.107 ns   0.112 ns   0.063 ns
+ob_clk late against data, slow       0.151 ns   0.101 ns   0.111 ns   0.061 ns
+data late against ob_clk, fast       0.329 ns   0.225 ns   0.235 ns   0.131 ns
+ob_clk late against data, fast       0.315 ns   0.212 ns   0.232 ns   0.128 ns
+spread when all 17 bus pads rise     94 mV      96 mV      29 mV      24 mV
+(fast)
+==================================== ========== ========== ========== ==========
+
+The noise allowance is 300 mV of bounce at the fast corner, which keeps a
+quiet low output at 0.4 V plus the bounce under the 0.8 V that a 3.3 V CMOS
+receiver reads as low, with 100 mV left for the board. Only this ring with
+double-bonded I/O supply pads meets it, so the package must give each I/O
+supply pad at most 2.5 nH, and the integration notes say so. The window
+allowance is 0.065 ns at slow and 0.135 ns at fast on each side, so the bus
+window of section Output bus must show at least that much slack at the pads
+in static timing, on both its setup and its hold side, which ``make
+project-checks`` checks. The figures grow in proportion to the inductance.
+The model spreads each side's pads evenly and leaves out the 18 um at one
+end, which changes the bounce by under 1%.
 
 Area, core and die
 ------------------
@@ -660,8 +746,8 @@ holds the read path at its west end beside the read pads, buffer_ctl and the
 receive writer in the middle and ob_streamer at its east end. spi_regs sits
 at the top of the north band under the SPI pads. core_clk enters through the
 middle channel of the south row. Each macro's port multiplexer and read-data
-register sit at its pin edge. The bus registers and the forwarded-clock
-register sit beside the east pads on one clock leaf. The input and output
+register sit at its pin edge. Each bus register and the forwarded-clock
+register sit beside their own east pads on the bus clock's branch. The input and output
 registers of the read channel sit beside their pads, with delay cells on the
 inputs where the rd_clk tree needs them for the 2 ns input hold.
 

@@ -81,6 +81,24 @@ damaged_copy broken_chain {
 expect_failure "scan chain" "does not reach scan_out" \
   env CHECK_ODB=$work/broken_chain.odb {*}$openroad scripts/check_floorplan.tcl
 
+# Swap the IOVSS pad beside ob_clk with the next bus pad
+damaged_copy supply_order {
+  set supply [$block findInst u_pad_iovss_east_1]
+  set data [$block findInst u_pad_ob_data_7]
+  set supply_location [$supply getLocation]
+  set data_location [$data getLocation]
+  foreach inst [list $supply $data] {
+    $inst setPlacementStatus PLACED
+  }
+  $supply setLocation {*}$data_location
+  $data setLocation {*}$supply_location
+  foreach inst [list $supply $data] {
+    $inst setPlacementStatus FIRM
+  }
+}
+expect_failure "I/O supply order" "ob_clk does not stand between an IOVDD and an IOVSS pad" \
+  env CHECK_ODB=$work/supply_order.odb {*}$openroad scripts/check_floorplan.tcl
+
 # Move a macro into the halo of its neighbour
 damaged_copy macro_overlap {
   foreach inst [$block getInsts] {

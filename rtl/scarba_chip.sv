@@ -48,6 +48,7 @@ module scarba_chip (
   sg13g2_IOPadOut16mA u_pad_rd_acq (.pad(rd_acq), .c2p(rd_acq_core));
   sg13g2_IOPadOut16mA u_pad_rd_sector (.pad(rd_sector), .c2p(rd_sector_core));
   (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd_west_1 ();
+  (* keep *) sg13g2_IOPadIOVss u_pad_iovss_west_1 ();
   (* keep *) sg13g2_IOPadVdd u_pad_vdd_west_1 ();
   sg13g2_IOPadIn u_pad_rd_data_5 (.pad(rd_data[5]), .p2c(rd_data_core[5]));
   sg13g2_IOPadIn u_pad_rd_data_4 (.pad(rd_data[4]), .p2c(rd_data_core[4]));
@@ -59,7 +60,6 @@ module scarba_chip (
   sg13g2_IOPadIn u_pad_rd_lock (.pad(rd_lock), .p2c(rd_lock_core));
   sg13g2_IOPadIn u_pad_rd_defect (.pad(rd_defect), .p2c(rd_defect_core));
   (* keep *) sg13g2_IOPadVss u_pad_vss_west_1 ();
-  (* keep *) sg13g2_IOPadIOVss u_pad_iovss_west_1 ();
 
   // North side pads
   sg13g2_IOPadIn u_pad_spi_sck (.pad(spi_sck), .p2c(spi_sck_core));
@@ -79,6 +79,8 @@ module scarba_chip (
   sg13g2_IOPadOut4mA u_pad_scan_out_1 (.pad(scan_out[1]), .c2p(scan_out_core[1]));
   sg13g2_IOPadOut4mA u_pad_scan_out_2 (.pad(scan_out[2]), .c2p(scan_out_core[2]));
   sg13g2_IOPadOut4mA u_pad_scan_out_3 (.pad(scan_out[3]), .c2p(scan_out_core[3]));
+  (* keep *) sg13g2_IOPadIOVss u_pad_iovss_north_1 ();
+  (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd_north_1 ();
 
   // East side pads
   sg13g2_IOPadOut16mA u_pad_ob_data_15 (.pad(ob_data[15]), .c2p(ob_data_core[15]));
@@ -89,7 +91,9 @@ module scarba_chip (
   sg13g2_IOPadOut16mA u_pad_ob_data_10 (.pad(ob_data[10]), .c2p(ob_data_core[10]));
   sg13g2_IOPadOut16mA u_pad_ob_data_9 (.pad(ob_data[9]), .c2p(ob_data_core[9]));
   sg13g2_IOPadOut16mA u_pad_ob_data_8 (.pad(ob_data[8]), .c2p(ob_data_core[8]));
+  (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd_east_1 ();
   sg13g2_IOPadOut16mA u_pad_ob_clk (.pad(ob_clk), .c2p(ob_clk_core));
+  (* keep *) sg13g2_IOPadIOVss u_pad_iovss_east_1 ();
   sg13g2_IOPadOut16mA u_pad_ob_data_7 (.pad(ob_data[7]), .c2p(ob_data_core[7]));
   sg13g2_IOPadOut16mA u_pad_ob_data_6 (.pad(ob_data[6]), .c2p(ob_data_core[6]));
   sg13g2_IOPadOut16mA u_pad_ob_data_5 (.pad(ob_data[5]), .c2p(ob_data_core[5]));
@@ -100,22 +104,18 @@ module scarba_chip (
   sg13g2_IOPadOut16mA u_pad_ob_data_0 (.pad(ob_data[0]), .c2p(ob_data_core[0]));
 
   // South side pads
+  (* keep *) sg13g2_IOPadVdd u_pad_vdd_south_1 ();
+  (* keep *) sg13g2_IOPadVss u_pad_vss_south_1 ();
+  (* keep *) sg13g2_IOPadVdd u_pad_vdd_south_2 ();
+  (* keep *) sg13g2_IOPadVss u_pad_vss_south_2 ();
+  (* keep *) sg13g2_IOPadVdd u_pad_vdd_south_3 ();
+  sg13g2_IOPadIn u_pad_rst_n (.pad(rst_n), .p2c(rst_n_core));
+  sg13g2_IOPadIn u_pad_core_clk (.pad(core_clk), .p2c(core_clk_core));
+  (* keep *) sg13g2_IOPadVss u_pad_vss_south_3 ();
   (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd_south_1 ();
   (* keep *) sg13g2_IOPadIOVss u_pad_iovss_south_1 ();
   (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd_south_2 ();
   (* keep *) sg13g2_IOPadIOVss u_pad_iovss_south_2 ();
-  (* keep *) sg13g2_IOPadVdd u_pad_vdd_south_1 ();
-  (* keep *) sg13g2_IOPadVss u_pad_vss_south_1 ();
-  (* keep *) sg13g2_IOPadVdd u_pad_vdd_south_2 ();
-  sg13g2_IOPadIn u_pad_rst_n (.pad(rst_n), .p2c(rst_n_core));
-  sg13g2_IOPadIn u_pad_core_clk (.pad(core_clk), .p2c(core_clk_core));
-  (* keep *) sg13g2_IOPadVss u_pad_vss_south_2 ();
-  (* keep *) sg13g2_IOPadVdd u_pad_vdd_south_3 ();
-  (* keep *) sg13g2_IOPadVss u_pad_vss_south_3 ();
-  (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd_south_3 ();
-  (* keep *) sg13g2_IOPadIOVss u_pad_iovss_south_3 ();
-  (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd_south_4 ();
-  (* keep *) sg13g2_IOPadIOVss u_pad_iovss_south_4 ();
 
 
   // Decoder core

@@ -191,6 +191,15 @@ while {[gets $file line] >= 0} {
 }
 close $file
 set die [$block getDieArea]
+
+# Name the die edge nearest a pad's centre
+# The pads next to a corner cell stand beyond the core's edge, so the core box cannot tell sides.
+proc pad_side {x y} {
+  set die [$::block getDieArea]
+  set distances [list [expr {$x - [$die xMin]}] west [expr {[$die xMax] - $x}] east \
+    [expr {[$die yMax] - $y}] north [expr {$y - [$die yMin]}] south]
+  return [lindex [lsort -integer -stride 2 -index 0 $distances] 1]
+}
 foreach side {west north east south} {
   set previous ""
   set wrong 0
@@ -203,7 +212,7 @@ foreach side {west north east south} {
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set found [expr {$x < [$core xMin] ? "west" : ($x > [$core xMax] ? "east" : ($y > [$core yMax] ? "north" : "south"))}]
+    set found [pad_side $x $y]
     if {$found ne $side} {
       miss "pad $pad stands on the $found side, not the $side side"
       incr wrong
@@ -217,6 +226,88 @@ foreach side {west north east south} {
   }
   puts "check: $side side, [llength $side_pads($side)] pads, $wrong misplaced"
 }
+
+# Check the pad ring against the pad rule
+# Every signal keeps its specification side, the ring holds 66 pads with five pads of each supply,
+# and the I/O supply pairs stand where the output bus's switching current returns: one pair round
+# ob_clk, one pair in the two north slots at the north-east corner, two pairs in the four south
+# slots at the south-east corner, and one pair among the five northern west slots beside the read
+# channel's outputs.
+array set ring {west {} north {} east {} south {}}
+array set supply_count {sg13g2_IOPadVdd 0 sg13g2_IOPadVss 0 sg13g2_IOPadIOVdd 0 sg13g2_IOPadIOVss 0}
+set pad_count 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match sg13g2_IOPad* $master]} {
+    continue
+  }
+  incr pad_count
+  if {[info exists supply_count($master)]} {
+    incr supply_count($master)
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set found [pad_side $x $y]
+  # Order each side from its north or east end
+  set along [expr {$found in {west east} ? -$y : -$x}]
+  lappend ring($found) [list $along [$inst getName] $master]
+}
+puts "check: $pad_count pads, [array get supply_count]"
+if {$pad_count != 66} {
+  miss "the ring holds $pad_count pads, not 66"
+}
+foreach master [array names supply_count] {
+  if {$supply_count($master) != 5} {
+    miss "the ring holds $supply_count($master) $master pads, not 5"
+  }
+}
+set signal_sides {
+  west {^u_pad_rd_} north {^u_pad_(spi_|irq|test_mode|scan_)} east {^u_pad_ob_} south {^u_pad_(core_clk|rst_n)$}
+}
+foreach side {west north east south} {
+  set ring($side) [lsort -real -index 0 $ring($side)]
+  if {[llength $ring($side)] > 19} {
+    miss "the $side side holds [llength $ring($side)] pads, more than 19"
+  }
+  foreach entry $ring($side) {
+    set name [lindex $entry 1]
+    foreach {home pattern} $signal_sides {
+      if {[regexp $pattern $name] && $home ne $side} {
+        miss "pad $name stands on the $side side, not the $home side"
+      }
+    }
+  }
+}
+
+proc supply_pairs {entries} {
+  set vdd 0
+  set vss 0
+  foreach entry $entries {
+    switch [lindex $entry 2] {
+      sg13g2_IOPadIOVdd {incr vdd}
+      sg13g2_IOPadIOVss {incr vss}
+    }
+  }
+  return [expr {min($vdd, $vss)}]
+}
+set east_names [lmap entry $ring(east) {lindex $entry 1}]
+set clock_index [lsearch $east_names u_pad_ob_clk]
+set around [lrange $ring(east) [expr {$clock_index - 1}] [expr {$clock_index + 1}]]
+if {$clock_index < 1 || [supply_pairs $around] != 1} {
+  miss "ob_clk does not stand between an IOVDD and an IOVSS pad"
+}
+if {[supply_pairs [lrange $ring(north) 0 1]] != 1} {
+  miss "the two north slots at the north-east corner are not an I/O supply pair"
+}
+if {[supply_pairs [lrange $ring(south) 0 3]] != 2} {
+  miss "the four south slots at the south-east corner are not two I/O supply pairs"
+}
+set west_north [lrange $ring(west) 0 4]
+if {[supply_pairs $west_north] != 1 || [lsearch -index 1 $west_north u_pad_rd_sector] < 0} {
+  miss "no I/O supply pair stands beside the read channel's outputs"
+}
+puts "check: I/O supply pairs checked against the pad rule"
 
 # Follow a net through buffers to the pins that it feeds
 proc loads_through_buffers {net} {
