@@ -9,7 +9,6 @@ module flywheel (
   input  logic [3:0]  cfg_window,
   input  logic [3:0]  cfg_coast_limit,
   input  logic        am_found,
-  input  logic        am_last_missing,
   output logic        start_now,
   output logic        start_now_coasted,
   output logic        start_now_late,
@@ -83,12 +82,11 @@ module flywheel (
         count_sectors_read <= count_sectors_read + 16'd1;
         count_marks_missed <= count_marks_missed + 16'd1;
       end else begin
-        // Judge the sector by its AMs, which the start above outranks in the same cycle. The third window
-        // closing with no find means that none of the three was found, because a found one ends CONFIRM.
+        // Judge the sector by its AMs, which the start above outranks in the same cycle. CONFIRM needs no
+        // exit when the third window closes with no find, because no AM comes after it before the next
+        // found mark, and that mark loads CONFIRM and the prediction again.
         if (confirm && am_found) begin
           status_track <= 1'b1;
-          confirm <= 1'b0;
-        end else if (confirm && am_last_missing) begin
           confirm <= 1'b0;
         end
 

@@ -52,7 +52,6 @@ module read_path (
   logic            end_data_sync_missing;
   logic            end_cut_short;
   logic            am_found;
-  logic            am_last_missing;
 
   logic            nibble_valid;
   logic [3:0]      nibble;
@@ -93,7 +92,6 @@ module read_path (
     .cfg_window         (cfg_window),
     .cfg_coast_limit    (cfg_coast_limit),
     .am_found           (am_found),
-    .am_last_missing    (am_last_missing),
     .start_now          (start_now),
     .start_now_coasted  (start_now_coasted),
     .start_now_late     (start_now_late),
@@ -145,8 +143,7 @@ module read_path (
     .end_coasted           (end_coasted),
     .end_data_sync_missing (end_data_sync_missing),
     .end_cut_short         (end_cut_short),
-    .am_found              (am_found),
-    .am_last_missing       (am_last_missing)
+    .am_found              (am_found)
   );
 
   rll_decode u_rll_decode (

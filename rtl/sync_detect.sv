@@ -23,8 +23,7 @@ module sync_detect (
   output logic            end_coasted,
   output logic            end_data_sync_missing,
   output logic            end_cut_short,
-  output logic            am_found,
-  output logic            am_last_missing
+  output logic            am_found
 );
 
   localparam logic [1:0] MODE_SM = 2'd0;
@@ -153,10 +152,9 @@ module sync_detect (
   assign mark_position = start_coasted ? -11'sd10 - $signed({4'd0, wide_window}) + 11'sd12 : 11'(start_align) - 11'sd12;
   assign start_expected = mark_position + SM_TO_AM - 11'sd6;
 
-  // Report each found AM and the close of the third AM window to the flywheel. A start pulse hides the
-  // result, because it belongs to the sector that this start drops.
+  // Report each found AM to the flywheel. A start pulse hides the result, because it belongs to the
+  // sector that this start drops.
   assign am_found = !start_pulse && state == STATE_AM && found;
-  assign am_last_missing = !start_pulse && state == STATE_AM && copy == 2'd2 && missing;
 
   // End the sector at once when its data sync or too many resyncs are missing
   assign stop_gate = !start_pulse && missing && (state == STATE_DS || (state == STATE_RESYNC && last_fail));
