@@ -60,18 +60,19 @@ proc read_constraints {} {
 
 # Extract the routed wires at a corner
 # Sign-off extracts with the platform's rules and the kit's via resistances, and takes the slow
-# corner at maximum RC and the fast one at minimum RC, about 11% either side of nominal. The
-# flow's own extractions use the same, so that repair and reports see sign-off's wires.
-set rc_scale {slow 1.11 typ 1.0 fast 0.89}
+# corner at the nominal capacitance times 1.12 and the fast one times 0.88, with resistance left at
+# nominal. The flow's own extractions scale the same way, so that repair and reports see sign-off's
+# wires. Scaling resistance as well would count the corner twice in every wire delay.
+set cap_scale {slow 1.12 typ 1.0 fast 0.88}
 proc extract_corner {corner spef} {
   set tech [ord::get_db_tech]
   foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
     [$tech findLayer $layer] setResistance $ohms
   }
-  set scale [dict get $::rc_scale $corner]
+  set scale [dict get $::cap_scale $corner]
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::platform/IHP_rcx_patterns.rules
-  adjust_rc -res_factor $scale -cc_factor $scale -gndc_factor $scale
+  adjust_rc -res_factor 1.0 -cc_factor $scale -gndc_factor $scale
   write_spef $spef
   read_spef $spef
 }

@@ -5,13 +5,14 @@ set spef_file $views_dir/${design}_$corner.spef
 file delete $spef_file
 
 # Extract the routed wires
-# The kit's rules hold one nominal corner, so slow and fast are that extraction scaled to maximum
-# and minimum RC, as the flow's own extractions are (extract_corner in flow/setup.tcl). The corner's
+# The kit's rules hold one nominal corner, so slow and fast are that extraction with its
+# capacitance scaled by 1.12 and 0.88, as the flow's own extractions are (extract_corner in
+# flow/setup.tcl). The corner's
 # libraries are read first, since extract_corner reads its SPEF back into the timer.
 if {$::env(VIEWS_PARASITICS) eq "extract"} {
   read_corner_libraries $corner
   read_db $db_file
-  puts "views: extracting $db_file at $corner, RC scale [dict get $rc_scale $corner]"
+  puts "views: extracting $db_file at $corner, capacitance scale [dict get $cap_scale $corner]"
   extract_corner $corner $spef_file
 }
 
