@@ -4,8 +4,11 @@
 # With two corners loaded, ob_clk_div takes the slow corner's latency up to its gate at the fast
 # corner too, so hold into the bus registers reads about 1 ns worse than in a session of one
 # corner. Buffers added for that broke setup at slow by 0.75 ns, so the nets into their data and
-# scan inputs are kept from this repair. The shift mode's own repair, with no generated clock,
-# still covers the scan inputs.
+# scan inputs are kept from this repair, and their hold checks are cut for its length, because
+# keeping the nets alone let the repair put delay cells further up (on ob_streamer's beat count,
+# which also feeds the SRAM write gates). In a session of the fast corner alone these inputs keep
+# about 1 ns of hold slack. The shift mode's own repair, with no generated clock, still covers the
+# scan inputs.
 proc repair_hold {margin max_percent} {
   set block [ord::get_db_block]
   set kept {}
@@ -24,11 +27,18 @@ proc repair_hold {margin max_percent} {
   if {[llength $kept] < 17} {
     error "repair_hold: found only [llength $kept] bus register input nets"
   }
+  set bus_inputs [get_pins {u_core.u_ob_streamer.ob_data*/D u_core.u_ob_streamer.ob_data*/SCD
+    u_core.u_ob_streamer.ob_clk*/D u_core.u_ob_streamer.ob_clk*/SCD}]
+  if {[llength $bus_inputs] != 34} {
+    error "repair_hold: found [llength $bus_inputs] of 34 bus register inputs"
+  }
+  set_false_path -hold -to $bus_inputs
   unset_case_analysis [get_ports scan_en]
   set sram_clocks [add_sram_hold_margin]
   repair_timing -hold -hold_margin $margin -max_buffer_percent $max_percent
   unset_clock_uncertainty -hold $sram_clocks
   set_case_analysis 0 [get_ports scan_en]
+  unset_path_exceptions -hold -to $bus_inputs
   foreach net $kept {
     $net setDoNotTouch 0
   }
