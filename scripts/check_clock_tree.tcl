@@ -128,8 +128,8 @@ foreach clock [dict keys $pads] {
   }
   set latest [tcl::mathfunc::max {*}$values]
   set earliest [tcl::mathfunc::min {*}$values]
-  puts [format "check: %-10s insertion max %.3f ns, min %.3f ns over %d sinks, from %.3f ns at the pad" \
-    $clock $latest $earliest [llength $values] $origin($clock)]
+  puts [format "check: %-10s insertion max %.3f ns, min %.3f ns over %d sinks, skew %.3f ns, from %.3f ns at the pad" \
+    $clock $latest $earliest [llength $values] [expr {$latest - $earliest}] $origin($clock)]
   if {$latest > $worst} {
     set worst $latest
     set worst_clock $clock

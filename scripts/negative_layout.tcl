@@ -219,6 +219,18 @@ puts [format "negative: removed %d of %d decap cells, %.2f%% of the rows left" $
   [expr {100 * $decap_area / $row_area}]]
 set less_decap [write_copy $db less_decap]
 
+# Delay the forwarded clock by a delay cell in place of its extra buffer
+# The wires are dropped as for the slow clocks above, so the check estimates this copy.
+set db [fresh_copy]
+set block [[$db getChip] getBlock]
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+[$block findInst u_pad_ob_clk_delay] swapMaster [$db findMaster sg13g2_dlygate4sd3_1]
+set late_bus_clock [write_copy $db late_bus_clock]
+
 # Run each check on its damaged copy and on a missing database
 expect_failure utilization $fewer_cells
 expect_failure utilization $more_cells
@@ -226,7 +238,8 @@ expect_failure clock_tree $slow_clocks
 expect_failure spares $untied_spare
 expect_failure spares $far_spares
 expect_failure decap $less_decap
-foreach check {utilization clock_tree spares decap} {
+expect_failure bus_window $late_bus_clock
+foreach check {utilization clock_tree spares decap bus_window} {
   expect_failure $check $work/missing.odb
 }
 
