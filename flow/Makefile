@@ -169,7 +169,7 @@ clean:
 	rm -rf $(OUT)/*.odb $(OUT)/synth.v $(OUT)/reports $(OUT)/logs $(OUT)/negative
 
 # Draw the routed chip for the records
-picture: $(OUT)/final.odb picture.py
-	cd $(ROOT) && $(PYTHON_EXE) flow/picture.py $(BUILD_DIR)/final.def runs/layout.png
+picture: $(OUT)/final.gds picture.py
+	cd $(ROOT) && $(PYTHON_EXE) flow/picture.py $(BUILD_DIR)/final.gds runs/layout.png
 
 include gds.mk
