@@ -6,8 +6,11 @@ working concrete cases through it. Every finding below was shown with a
 failing case, and the plan and this specification carry its fix. No
 requirement was eased. R14 to R16 come from a second reading of the plan;
 their fixes are in the specification as well. C1 to C6 come from a review
-of the first routed chip (runs/07) and its records. The last column names the
-bench run (``+test=NAME``) or the sign-off or flow run that covers the row.
+of the first routed chip (runs/07) and its records. P1 to P3 come from a
+review of release 1.0, Q1 to Q5 from the review of the plan for release 1.1
+that followed, and S1 to S4 from the review of the changed section Pads,
+done before its floorplan was run. The last column names the bench run
+(``+test=NAME``) or the sign-off or flow run that covers the row.
 
 .. list-table::
    :header-rows: 1
@@ -293,4 +296,125 @@ bench run (``+test=NAME``) or the sign-off or flow run that covers the row.
        when the content of its inputs changes, and the closing run is one
        ``make signoff`` on a clean checkout.
      - the release ``make signoff`` (runs/09)
-
+   * - P1
+     - serious
+     - The east side held the 17 sg13g2_IOPadOut16mA pads of the bus and no
+       I/O supply pad. A word that switches every bit with ob_clk returned
+       its current through the pairs at the east end of the south side,
+       about 290 um from ob_data[0] and 1.8 mm from ob_data[15]. The bounce
+       also shifts each pad's edge, and the bus window kept only 0.069 ns
+       of hold slack at slow, which static timing does not weigh against
+       it.
+     - The specification's section Pads derives the bus switching budget
+       (scripts/bus_bounce.py) and places the five I/O supply pairs by it:
+       one round ob_clk among the bus pads, one at the north-east corner,
+       two at the south-east corner and one beside the read outputs. The
+       budget needs 2.5 nH for each I/O supply pad, which the integration
+       notes require as double bonding. The window allowance for the edge
+       shift is 0.065 ns at slow and 0.135 ns at fast on each side.
+     - ``make check-floorplan`` (pad rule, with a swapped pad rejected by
+       ``make check-negative``); ``make project-checks`` (bus_window)
+       on the release database (runs/10)
+   * - P2
+     - serious
+     - The flow scaled resistance, ground and coupling capacitance by 1.11
+       at slow and 0.89 at fast, where sign-off scales capacitance alone by
+       1.12 and 0.88. A wire's delay then read about 1.23 times nominal
+       against sign-off's 1.12 at slow and 0.79 against 0.88 at fast, so the
+       flow's repair and the ECO judged slow wires heavy and fast wires
+       light, and the SPEF views differed from what sign-off timed.
+     - extract_corner in flow/setup.tcl, which the flow stages, the timing
+       reports and make views share, leaves resistance at nominal and
+       scales capacitance by 1.12 and 0.88.
+     - one long net and the worst path compared with sign-off's own
+       reports at slow and fast (runs/10)
+   * - P3
+     - moderate
+     - CONFIRM ended when the third AM window closed empty
+       (am_last_missing), but that exit changed nothing at the pins, so
+       its cells served no function and a fault in them could not be seen.
+     - No input sequence can make the exit visible: confirm is read only
+       with am_found and by the prediction count, no AM can be found after
+       the third window until a found mark starts a sector, that start
+       loads CONFIRM and the prediction again, and coasting needs TRACK.
+       The exit and am_last_missing are removed, and CONFIRM acts as
+       SEARCH after the third window.
+     - tests/formal (read path with and without the exit, every output
+       compared); read path unit bench; sign-off ``bench`` and
+       ``mutants`` (runs/10)
+   * - Q1
+     - serious
+     - A rule of one I/O supply pair beside every 16 mA output cannot be
+       met: a side holds 19 pads between its corner cells, so the east
+       takes one pair among its 17 bus pads, and the next slot past a
+       corner cell is about 266 um of ring away.
+     - The budget is derived first and checked against the slots, with
+       one pair among the bus pads and the others past the north-east and
+       south-east corners. The 66 pads stay.
+     - the specification's bus switching budget; ``make check-floorplan``
+   * - Q2
+     - serious
+     - Bounce also moves each pad's output edge, about 4.3 ns x dV / 3.0 V
+       at slow, so a bounce difference of 0.05 V uses the bus window's
+       hold margin.
+     - The budget adds the edge shift to the window, and ob_clk stands
+       between the IOVDD and IOVSS pads of its pair.
+     - ``make project-checks`` (bus_window) at slow and fast (runs/10)
+   * - Q3
+     - moderate
+     - The 17 bus registers beside their pads spread over about 1,490 um,
+       and a clock leaf drives 8 sinks, so they cannot share one leaf, and
+       clustering them instead makes the pad wires up to 750 um apart.
+     - Each bus register stands beside its own pad on the bus clock's
+       branch, and the clock's arrival at the 17 registers must spread by
+       at most 0.065 ns at slow and fast.
+     - ``make project-checks`` (bus_window) at slow and fast (runs/10)
+   * - Q4
+     - serious
+     - Scaling resistance and capacitance both to sign-off's 1.12 and 0.88
+       would widen the gap of P2, since sign-off scales capacitance only.
+     - As P2.
+     - as P2
+   * - Q5
+     - moderate
+     - Release 1.0's slack from global route (+0.053 ns) to before the ECO
+       (-0.461 ns) mixed two parasitic models, so the drop was not
+       explained, and margin added before the ECO meets only about
+       4,400 um2 of utilization headroom.
+     - The run record compares the stages on one parasitic model after
+       P2, and any added margin is checked against the 52.5% band at
+       global route.
+     - runs/10
+   * - S1
+     - serious
+     - The first budget of P1 took a current ramp of C x V / t^2, which no
+       pulse shape gives. A triangle gives 1.22 times that and a smooth
+       pulse about 1.6, and with 1.22 the bounce of the new ring at 5 nH
+       was 349 mV against the 300 mV allowance.
+     - The ramp is 1.6 x C x V / t^2, and the budget requires 2.5 nH for
+       each I/O supply pad (double bonding), which meets the allowance.
+     - the specification's bus switching budget
+   * - S2
+     - serious
+     - The first budget left out rd_gate, rd_acq and rd_sector, 16 mA
+       outputs on the same I/O ring that rise together at a sector start
+       and can meet a bus word's edge, since rd_clk is asynchronous. With
+       them the first budget's allowances were exceeded.
+     - The budget's noise and edge-shift cases include the three read
+       outputs switching with the bus.
+     - the specification's bus switching budget
+   * - S3
+     - minor
+     - The first budget said that double bonding halves the bounce, but the
+       rail's inductance stays, so it falls by about 42%.
+     - The budget quotes the figures of each case instead.
+     - the specification's bus switching budget
+   * - S4
+     - minor
+     - The first budget gave 2.8 um between pads on a 19-pad side, but the
+       pads stand on the 1 um I/O site, so the gaps are 2 um, 12 um between
+       bond pads and 18 um at one end.
+     - The section Pads gives the placed figures. The model's even spread
+       changes the bounce by under 1%.
+     - ``make check-floorplan``; the kit's extra DRC rules (Pad.bR) on the
+       release GDS
