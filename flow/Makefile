@@ -140,12 +140,13 @@ $(OUT)/final.odb: $(STAMPS)/finish.stamp | $(OUT)/eco.odb
 	@cat $(OUT)/reports/final_summary.txt
 
 # Report a stage at each corner and mode in sessions of one corner
+# TIMING_PARASITICS=global_route reads every stage on the global router's estimate.
 TIMING_STAGE ?= final
 timing: $(OUT)/$(TIMING_STAGE).odb
 	@for mode in func shift; do for corner in slow fast; do \
 	  (cd $(ROOT) && TIMING_STAGE=$(TIMING_STAGE) TIMING_CORNER=$$corner SDC_FILE=flow/scarba_$$mode.sdc \
 	    $(OPENROAD) -log $(LOGS)/timing_$(TIMING_STAGE)_$${corner}_$$mode.log flow/timing.tcl > /dev/null) || exit 1; \
-	  cat $(OUT)/reports/$(TIMING_STAGE)_$${corner}_scarba_$$mode.txt; \
+	  cat $(OUT)/reports/$(TIMING_STAGE)_$${corner}_scarba_$${mode}$(if $(TIMING_PARASITICS),_$(TIMING_PARASITICS)).txt; \
 	done; done
 
 # Read both modes on the placed design and fail on anything check_setup finds

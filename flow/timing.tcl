@@ -9,7 +9,12 @@ set ::clock_tree_built 1
 read_constraints
 
 # Estimate or extract the wires
-if {$stage in {route eco final}} {
+# TIMING_PARASITICS=global_route times any stage on the global router's estimate, so that the
+# stages can be compared on one parasitic model.
+set parasitics [expr {[info exists ::env(TIMING_PARASITICS)] ? $::env(TIMING_PARASITICS) : ""}]
+if {$parasitics eq "global_route"} {
+  estimate_parasitics -global_routing
+} elseif {$stage in {route eco final}} {
   # The wires are read back from the SPEF, since the timer is not annotated by the extraction alone.
   extract_corner $corners $build/${stage}_${corners}.spef
 } else {
@@ -17,8 +22,12 @@ if {$stage in {route eco final}} {
 }
 
 # Report slack by path group
-set report [open $build/reports/${stage}_${corners}_[file rootname [file tail $::env(SDC_FILE)]].txt w]
-puts $report "Timing of $stage at $corners, [file tail $::env(SDC_FILE)], 5% derates"
+set report_name ${stage}_${corners}_[file rootname [file tail $::env(SDC_FILE)]]
+if {$parasitics ne ""} {
+  append report_name _$parasitics
+}
+set report [open $build/reports/$report_name.txt w]
+puts $report "Timing of $stage at $corners, [file tail $::env(SDC_FILE)], 5% derates[expr {$parasitics ne "" ? ", $parasitics estimate" : ""}]"
 puts $report [format "%-16s %10s %10s %10s %10s" group "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
 foreach group [lsort [sta::path_group_names]] {
   set figures {}
@@ -44,6 +53,6 @@ foreach group [lsort [sta::path_group_names]] {
   puts $report [format "%-16s %10s %10s %10s %10s" $group {*}$figures]
 }
 close $report
-set file [open $build/reports/${stage}_${corners}_[file rootname [file tail $::env(SDC_FILE)]].txt]
+set file [open $build/reports/$report_name.txt]
 puts [read $file]
 close $file
