@@ -7,7 +7,7 @@ include model/model.mk
 
 .PHONY: all ci unit bench function early flow synth floorplan place groute finish gds timing \
   check-floorplan check-negative constraints signoff project-signoff clean views pinout pinout-check \
-  pinout-check-negative extra-drc
+  pinout-check-negative extra-drc formal formal-negative
 
 all: ci
 
@@ -30,6 +30,14 @@ bench:
 
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_function
+
+# Equivalence proof of the read path with and without the flywheel's removed CONFIRM exit, and the
+# proof failing on a reference copy that really differs
+formal:
+	tests/formal/run.sh
+
+formal-negative:
+	tests/formal/negative.sh
 
 # Physical flow stages
 synth floorplan place groute finish gds timing constraints picture:

@@ -339,9 +339,10 @@ done before its floorplan was run. The last column names the bench run
        loads CONFIRM and the prediction again, and coasting needs TRACK.
        The exit and am_last_missing are removed, and CONFIRM acts as
        SEARCH after the third window.
-     - tests/formal (read path with and without the exit, every output
-       compared); read path unit bench; sign-off ``bench`` and
-       ``mutants`` (runs/10)
+     - ``make formal``: the read path with and without the exit, every
+       output equal by k-induction with every input free in every cycle;
+       ``make formal-negative`` fails it on a reference that moves to
+       TRACK there; read path unit bench ``confirm`` and ``damaged_all``
    * - Q1
      - serious
      - A rule of one I/O supply pair beside every 16 mA output cannot be

@@ -116,7 +116,8 @@ Release 1.1 changes the RTL twice more (doc/design_review.rst, P1 and P3):
   window closes empty (am_last_missing), because that exit could change
   nothing at the pins: no AM is found after the third window until a found
   mark starts the next sector, and that start loads CONFIRM and the
-  prediction again. Its cells served no function.
+  prediction again. Its cells served no function. `make formal` proves that
+  the read path's outputs are the same with and without it.
 
 The closure of the routed chip (runs/08, runs/09) fixed the review findings C1
 to C6 and the open sign-off items at their causes: balanced reset trees, an
@@ -168,6 +169,7 @@ doc/spares.rst and doc/spares.png.
 
 You need the installed tools `signoff` (the project's sign-off command, which
 judges every result), Verilator, Icarus Verilog, Yosys with read_slang,
+SymbiYosys with Yices (for `make formal` only),
 OpenROAD, KLayout with its Python module in `$PYTHON_EXE`, Python 3 and the
 IHP SG13G2 PDK in `$PDK_ROOT`. Make `build/` a link to a folder under
 /var/cache if you want results to survive a new checkout.
@@ -178,6 +180,7 @@ IHP SG13G2 PDK in `$PDK_ROOT`. Make `build/` a link to a folder under
 | `make bench` | the top-level bench through `signoff` (lock, design, bench) |
 | `tb/run.sh [RUN...]` | the bench runs directly, with logs in build/tb |
 | `make unit` | the unit benches of each part |
+| `make formal`, `make formal-negative` | the equivalence proof of the read path with and without the removed CONFIRM exit (SymbiYosys with Yices, about a minute), and the proof failing on a reference copy that differs |
 | `make cases` | rebuilds tests/cases from the reference model |
 | `make synth floorplan place groute finish gds` | the flow stages, with databases in build/flow |
 | `make timing` | the final database's slack by group, one corner a session |
