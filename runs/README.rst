@@ -142,11 +142,22 @@ there. Each run that decided something has a record beside this file.
      - +0.053
      - 833,013, 52.23%
      - 0
+   * - release 1.0.1, clean checkout of commit 7e28f3d (record 10)
+     - GDS
+     - 34,750
+     - +0.113 / 0
+     - +0.130
+     - +0.021
+     - 0
+     - +0.053
+     - 833,013, 52.23%
+     - 0
 
 Hold is read with ideal clocks before the clock tree; its worst paths are
 SRAM write data, which hold repair after the tree takes up.
 
 Record 01 gives the first synthesis and the choice of CHIEN_LANES = 4.
-runs/layout.png is the routed chip of the last row, drawn by
-``make picture``. runs/signoff.csv holds the main figures of the last whole
+runs/layout.png is drawn by ``make picture`` from the final GDS of the
+last row, with pads, bond pads, seal ring, macros and the bands of placed
+cells, and without wires or fill. runs/signoff.csv holds the main figures of the last whole
 sign-off run, written by ``signoff run --record``.
