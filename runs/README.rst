@@ -152,12 +152,23 @@ there. Each run that decided something has a record beside this file.
      - +0.053
      - 833,013, 52.23%
      - 0
+   * - release 1.1 candidate, clean checkout of commit 0c5fa2b (record 11)
+     - GDS
+     - 34,855
+     - +0.036 / 0
+     - +0.112
+     - -0.074 (shift, fast)
+     - 0
+     - -0.282
+     - 833,642, 52.27%
+     - 0
 
 Hold is read with ideal clocks before the clock tree; its worst paths are
 SRAM write data, which hold repair after the tree takes up.
 
 Record 01 gives the first synthesis and the choice of CHIEN_LANES = 4.
-runs/layout.png is drawn by ``make picture`` from the final GDS of the
-last row, with pads, bond pads, seal ring, macros and the bands of placed
-cells, and without wires or fill. runs/signoff.csv holds the main figures of the last whole
-sign-off run, written by ``signoff run --record``.
+runs/layout.png is drawn by ``make picture`` from the final GDS of release
+1.0.1, with pads, bond pads, seal ring, macros and the bands of placed
+cells, and without wires or fill. runs/signoff.csv holds the main figures of release 1.0.1's sign-off run,
+written by ``signoff run --record``; the 1.1 candidate's failing run did not
+renew it.

@@ -15,6 +15,7 @@ level, `scarba`, with 66 pads, timed at 137 MHz at the slow corner.
 | release | commit | signed by | verdict |
 |---|---|---|---|
 | 1.0.1 | 7e28f3dd441aa721e5fa1d16360cfb4f1bc5b1f4 | `make signoff SIGNOFF_FLAGS=--record` from a clean checkout, then `signoff run signoff/scarba.toml --release` on its database (runs/10-release-1.0.1.rst) | **SIGNOFF PASS** in both: 29 checks passed, then 30 with the record |
+| 1.1 candidate | 0c5fa2b7fe88632f66350fd5f1e8c18d27a5afaa | `make signoff SIGNOFF_FLAGS=--record` from a clean checkout (runs/11-release-1.1-candidate.rst) | **SIGNOFF FAIL**: 28 checks passed, `slack` failed on hold in the shift mode (-0.074 ns at fast, 10 endpoints); not released |
 | 1.0 | 1f727d20794d127b5088b934b3ee8b731ee76905 | `make signoff` from a clean checkout (runs/09-release-run.rst) | SIGNOFF OPEN, one item open (the old count of port nets above Metal5); `--release` read SIGNOFF FAIL |
 
 **Release 1.0.1 is signed off**, at commit
@@ -26,9 +27,16 @@ and TopMetal2. Each port net ends on its bond pad's TopMetal2 pin, which is
 part of the pad cell. Tags such as `v1.0` are a convenience of a local
 checkout; a release is named by its commit.
 
-Release 1.1, with the I/O supply pads placed by the output bus's switching
-current and the flow's corners scaled as sign-off's, is in progress on later
-commits (see Status).
+Release 1.1 is not done. Its candidate, at commit 0c5fa2b, places the I/O
+supply pads by the output bus's switching current (doc/spec.rst, Pads), scales
+the flow's corners as sign-off does, and removes the flywheel's unobservable
+CONFIRM exit. Its clean-checkout `make signoff` read SIGNOFF FAIL on hold in
+the shift mode, and its bus window misses the new edge-shift allowance at
+slow on the hold side (0.056 ns of slack against 0.065 ns). Later commits fix
+the shift-mode hold in the ECO (checked by replaying the ECO on the
+candidate's routed database); the bus window is still open (see Open items).
+The documents on main (specification, integration notes, pinout) describe
+the release 1.1 pad order; those of release 1.0.1 are at its commit.
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the design review is in
@@ -80,19 +88,33 @@ the row names another run.
 ## Open items
 
 Release 1.0.1 has no open sign-off item, and signoff/pending is empty. These
-remain open:
-- The flow and the hand-off views of release 1.0.1 scale resistance and
-  capacitance both by 1.11 and 0.89 at slow and fast, where sign-off scales
-  capacitance alone by 1.12 and 0.88, so the flow's own readings of wire
-  delay were about 10% heavy at slow and light at fast. Sign-off's own timing
-  was not affected. Later commits scale as sign-off does (release 1.1).
-- The clock_skew_ns figure of 1.102 ns is the spread over every register in
-  the shift mode at slow; core_clk alone spreads by 0.839 ns in the functional
-  mode, because gated branches arrive up to 0.4 ns after free ones
-  (runs/10-release-1.0.1.rst). It is not fixed.
+remain open, most of them for release 1.1 (runs/11-release-1.1-candidate.rst):
+- **Shift-mode hold** (1.1 candidate): paths from spi_regs into their
+  read-domain copies, crossings in the functional mode, are one clock in shift
+  across about 1 ns of skew between the SPI and read trees, and missed hold by
+  up to 0.074 ns. The ECO now lists them on extracted wires at slow and fast
+  and puts a delay cell on each; a replay on the candidate's routed database
+  left none below 0.05 ns. No clean-checkout run of that fix was made.
+- **Bus window against the bounce allowance** (1.1 candidate): 0.056 ns of
+  hold-side slack at slow against the 0.065 ns that the switching budget
+  needs, with 0.112 ns on the setup side; the clock's arrival at the 17 bus
+  registers spreads by 0.075 ns at slow against 0.065 ns. `make
+  project-checks` fails on it.
+- **Setup margin** (1.1 candidate): +0.036 ns against release 1.0.1's
+  +0.113 ns. The ECO's repair judges the nets it changes on placement
+  estimates, which read the worst path about 0.1 ns fast; the ECO's setup
+  margin is now 0.35 ns, so far tried only in a replay.
+- **Clock skew**: sign-off's clock_skew_ns of 1.10 ns is the shift mode's
+  spread over every register; core_clk alone spreads by 0.78 to 0.84 ns at
+  slow, because gated branches arrive up to 0.4 ns after free ones. Not fixed.
 - The kit's extra DRC rules were run on release 1.0's GDS
   (runs/09-extra-drc.txt), not again on release 1.0.1, whose layout is the
-  same.
+  same. For the new pad ring they ran on the 1.1 candidate's GDS (runs/11).
+- Release 1.0.1's flow and views scaled resistance and capacitance both by
+  1.11 and 0.89, where sign-off scales capacitance alone by 1.12 and 0.88;
+  sign-off's own timing was not affected. Later commits scale as sign-off
+  does, and the 1.1 candidate's flow and sign-off agree to 0.001 ns on the
+  worst path.
 
 ## Status
 
@@ -138,11 +160,13 @@ the RTL:
 - bm_solver takes sector_begin only while the decoder is idle, which
   decode_ctl guarantees; a start in mid-codeword is not handled.
 - The output bus window keeps only about 0.07 ns of hold and 0.13 ns of
-  setup at slow, because 5% OCV on the pads' 4.3 ns into the 10 pF board load
-  takes most of it.
+  setup at slow in release 1.0.1, because 5% OCV on the pads' 4.3 ns into the
+  10 pF board load takes most of it, and the supply bounce of a full bus word
+  can take up to 0.063 ns more with double-bonded I/O supply pads.
 - The flow repairs hold with both corners loaded, where the bus clocks read
-  wrong latencies, so the bus registers' inputs are kept from that repair
-  and judged in sessions of one corner.
+  wrong latencies, so the bus registers' inputs are kept from that repair,
+  with their hold checks cut while it runs, and judged in sessions of one
+  corner.
 - The scan shift simulation leaves out, after capture, the registers that
   load an SRAM output, since the SRAM holds unknown data.
 
@@ -162,7 +186,9 @@ committed.
 | SDC of each mode as the database reads it | scarba_chip_func.sdc, scarba_chip_shift.sdc | OpenROAD (read and written back) |
 
 `make pinout` writes doc/pinout.rst and doc/pinout.png, and `make
-pinout-check` compares the table with the database. `make spares-doc` writes
+pinout-check` compares the table with the database. The committed pinout
+comes from the 1.1 candidate's database (runs/11), whose pad ring is that of
+the RTL on main; release 1.0.1's is at its commit. `make spares-doc` writes
 doc/spares.rst and doc/spares.png.
 
 ## Running it
@@ -187,7 +213,7 @@ IHP SG13G2 PDK in `$PDK_ROOT`. Make `build/` a link to a folder under
 | `make signoff` | rebuilds the chip to GDS, runs the whole sign-off command into build/signoff, then the project's checks and the views; about two hours on 8 threads (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
 | `make extra-drc` | the kit's extra DRC rules with the main ones on the GDS, into build/extra_drc; over an hour |
 | `make views`, `make pinout`, `make spares-doc` | the hand-off views and the generated documents, from build/flow/final.odb |
-| `make project-checks` | utilization, insertion delay, spare-cell distance and decap share on build/flow/final.odb |
+| `make project-checks` | utilization, insertion delay and skew, spare-cell distance, decap share, and the bus window against the supply-bounce allowance at slow and fast, on build/flow/final.odb |
 | `make scan-sim xprop-sim` | the scan shift simulation of the final netlist and the four-state simulation after reset |
 | `make project-checks-negative scan-sim-negative xprop-sim-negative` | each project check run on a damaged input, which it must reject |
 | `make -C flow gds-density gds-negative` | the kit's density rules on the GDS, and the GDS checks on bad inputs |
