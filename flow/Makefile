@@ -64,7 +64,7 @@ stamp_inputs_shift_hold := shift_hold.tcl repair.tcl checks.tcl scarba_shift.sdc
 stamp_inputs_groute := groute.tcl report.tcl repair.tcl checks.tcl $(COMMON) $(STAMPS)/shift_hold.stamp
 stamp_inputs_route := route.tcl $(COMMON) $(STAMPS)/groute.stamp
 stamp_inputs_extract := extract.tcl $(COMMON) $(STAMPS)/route.stamp
-stamp_inputs_eco := eco.tcl repair.tcl annotation.tcl checks.tcl $(COMMON) $(STAMPS)/extract.stamp
+stamp_inputs_eco := eco.tcl shift_hold_misses.tcl scarba_shift.sdc repair.tcl annotation.tcl checks.tcl $(COMMON) $(STAMPS)/extract.stamp
 stamp_inputs_finish := finish.tcl rejoin.tcl wire_order.tcl report.tcl checks.tcl annotation.tcl $(COMMON) $(STAMPS)/eco.stamp
 
 .PHONY: FORCE

@@ -30,8 +30,27 @@ puts [format "eco: setup slack %.3f ns, hold slack %.3f ns at slow, %d nets with
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 # The output pads' pins into the 10 pF board load always count here, above their Liberty limits.
 puts "eco: $electrical slew and capacitance violations at slow, the output pads' own included"
+
+# List the shift mode's hold misses at slow and fast, one session a corner
+# In shift the read and SPI trees hang off core_clk behind their test clock muxes, so the paths
+# between them, crossings in the functional mode, are timed as one clock across about 1 ns of skew
+# between the trees. The functional repair below cannot see them, and the placement estimate of
+# the shift stage left cfg_sector_period 0.061 ns short at sign-off.
+set shift_misses [dict create]
+foreach corner {slow fast} {
+  exec env MISS_CORNER=$corner MISS_STAGE=route openroad -exit -no_splash flow/shift_hold_misses.tcl >@stdout 2>@stderr
+  set file [open $build/route_shift_hold_misses_$corner.txt]
+  foreach line [split [string trim [read $file]] "\n"] {
+    if {$line ne ""} {
+      dict set shift_misses [lindex $line 0] 1
+    }
+  }
+  close $file
+}
+puts "eco: [dict size $shift_misses] register inputs short of hold in shift"
+
 if {$setup_slack >= 0.2 && $hold_slack >= 0.0 && $antenna_nets == 0 && $electrical == 0 \
-    && [llength $split_nets] == 0} {
+    && [llength $split_nets] == 0 && [dict size $shift_misses] == 0} {
   puts "eco: nothing to repair"
   write_db $build/eco.odb
   exit
@@ -49,9 +68,10 @@ foreach inst [$block getInsts] {
 
 # Repair slew, setup and hold at slow
 # The repair runs with the slow corner alone, because with both corners loaded the bus clocks' mixed
-# latencies stopped the hold repair after three buffers. The setup margin of 0.2 ns and the 20% slew
-# and capacitance margins cover the nets that this stage routes again, which repair sees only as
-# estimates.
+# latencies stopped the hold repair after three buffers. The setup margin of 0.35 ns and the 20%
+# slew and capacitance margins cover the nets that this stage routes again, which repair sees only
+# as estimates: with 0.2 ns the routed result kept only +0.036 ns, and -0.018 ns once the shift-mode
+# delay cells had moved the routes.
 global_route -start_incremental
 
 # Estimate the nets that repair changes from their placement
@@ -118,10 +138,30 @@ foreach entry $near_limit {
   incr index
 }
 puts "eco: $index drivers near their slew or load limit buffered"
-repair_timing -setup -setup_margin 0.2 -skip_last_gasp
+repair_timing -setup -setup_margin 0.35 -skip_last_gasp
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
 set_case_analysis 0 [get_ports scan_en]
+
+# Delay the shift mode's short register inputs
+# Each gets an sg13g2_dlygate4sd3_1 (about 0.6 ns at slow, 0.25 ns at fast) beside it, where the
+# functional setup slack at slow leaves 1 ns for it; the others are reported and left.
+set index 0
+dict for {name unused} $shift_misses {
+  set pin [get_pins $name]
+  set setup [get_property $pin slack_max]
+  if {$setup < 1.0} {
+    puts [format "eco: shift hold at %s left, functional setup slack %.3f ns" $name $setup]
+    continue
+  }
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  lassign [$inst getLocation] x y
+  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin \
+    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name eco_shift_hold_$index \
+    -net_name eco_shift_hold_net_$index
+  incr index
+}
+puts "eco: $index delay cells on shift-mode hold misses"
 repair_antennas -iterations 3
 
 # Free the resized cells and legalize the new ones
