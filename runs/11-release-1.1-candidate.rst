@@ -41,8 +41,28 @@ The fix (commit after this run) lists the shift mode's register inputs below
 0.05 ns of hold slack on the routed database's extracted wires, in one session
 for slow and one for fast (flow/shift_hold_misses.tcl), and the ECO puts an
 sg13g2_dlygate4sd3_1 beside each whose functional setup slack at slow exceeds
-1 ns. Replayed on this run's routed database it placed 18 delay cells; the
-result of the replay is given below.
+1 ns. Commit d448c96 also raises the ECO's setup margin from 0.2 to 0.35 ns
+(see Slack by stage). Both were replayed on this run's routed database, in a
+scratch build folder, with the flow's own timing in one session a corner
+(extracted wires, sign-off's scaling):
+
+=================================== ============ ============ ============
+figure                              this run     replay,      replay,
+                                                 delay cells  and 0.35 ns
+                                                 only         margin
+=================================== ============ ============ ============
+delay cells on shift-mode misses    0            18           18
+shift hold, slow / fast             -0.061 /     +0.140 /     +0.145 /
+                                    -0.074 ns    +0.051 ns    +0.050 ns
+core_clk setup, slow                +0.036 ns    -0.018 ns    +0.341 ns
+bus window, slow (setup / hold)     +0.112 /     +0.112 /     +0.107 /
+                                    +0.056 ns    +0.056 ns    +0.057 ns
+utilization                         52.27%       not read     52.29%
+=================================== ============ ============ ============
+
+The replays are not a sign-off run: the GDS, sign-off and the project's
+checks were not run on them, and no clean-checkout ``make signoff`` of
+commit d448c96 was made.
 
 Bus window and clock spread
 ---------------------------
@@ -99,9 +119,9 @@ from u_corrector.write_valid through four sg13g2_buf_1 fanout buffers
 SRAM port's write gate. The ECO's buffering of near-limit drivers and its
 resizing close most of the gap (+0.008 against +0.036 ns after it), but the
 ECO's repair stops at its estimate of the changed nets (+0.125 ns), so the
-routed result keeps only +0.036 ns, under release 1.0.1's +0.113 ns. Keeping
-sg13g2_buf_1 out of placement's fanout repair is the likely fix; it was not
-tried.
+routed result keeps only +0.036 ns, under release 1.0.1's +0.113 ns. A
+setup margin of 0.35 ns in the ECO gave +0.341 ns in the replay above.
+Keeping sg13g2_buf_1 out of placement's fanout repair was not tried.
 
 The hold repair now cuts the bus registers' hold checks while it runs. Before
 that change, the same pad ring read -0.636 ns of core_clk setup at global

@@ -32,9 +32,10 @@ supply pads by the output bus's switching current (doc/spec.rst, Pads), scales
 the flow's corners as sign-off does, and removes the flywheel's unobservable
 CONFIRM exit. Its clean-checkout `make signoff` read SIGNOFF FAIL on hold in
 the shift mode, and its bus window misses the new edge-shift allowance at
-slow on the hold side (0.056 ns of slack against 0.065 ns). Later commits fix
-the shift-mode hold in the ECO (checked by replaying the ECO on the
-candidate's routed database); the bus window is still open (see Open items).
+slow on the hold side (0.056 ns of slack against 0.065 ns). Commit d448c96
+fixes the shift-mode hold and the setup margin in the ECO, checked by
+replaying the ECO on the candidate's routed database; the bus window is still
+open (see Open items).
 The documents on main (specification, integration notes, pinout) describe
 the release 1.1 pad order; those of release 1.0.1 are at its commit.
 
@@ -94,7 +95,8 @@ remain open, most of them for release 1.1 (runs/11-release-1.1-candidate.rst):
   across about 1 ns of skew between the SPI and read trees, and missed hold by
   up to 0.074 ns. The ECO now lists them on extracted wires at slow and fast
   and puts a delay cell on each; a replay on the candidate's routed database
-  left none below 0.05 ns. No clean-checkout run of that fix was made.
+  gave +0.145 / +0.050 ns at slow / fast. No clean-checkout run of that fix
+  was made.
 - **Bus window against the bounce allowance** (1.1 candidate): 0.056 ns of
   hold-side slack at slow against the 0.065 ns that the switching budget
   needs, with 0.112 ns on the setup side; the clock's arrival at the 17 bus
@@ -103,7 +105,8 @@ remain open, most of them for release 1.1 (runs/11-release-1.1-candidate.rst):
 - **Setup margin** (1.1 candidate): +0.036 ns against release 1.0.1's
   +0.113 ns. The ECO's repair judges the nets it changes on placement
   estimates, which read the worst path about 0.1 ns fast; the ECO's setup
-  margin is now 0.35 ns, so far tried only in a replay.
+  margin is now 0.35 ns, which gave +0.341 ns on core_clk in the replay
+  (the bus window's setup side, +0.107 ns, is then the worst).
 - **Clock skew**: sign-off's clock_skew_ns of 1.10 ns is the shift mode's
   spread over every register; core_clk alone spreads by 0.78 to 0.84 ns at
   slow, because gated branches arrive up to 0.4 ns after free ones. Not fixed.
