@@ -314,7 +314,7 @@ done before its floorplan was run. The last column names the bench run
        shift is 0.065 ns at slow and 0.135 ns at fast on each side.
      - ``make check-floorplan`` (pad rule, with a swapped pad rejected by
        ``make check-negative``); ``make project-checks`` (bus_window)
-       on the release database (runs/10)
+       on the 1.1 candidate (runs/11), where it fails at slow
    * - P2
      - serious
      - The flow scaled resistance, ground and coupling capacitance by 1.11
@@ -327,7 +327,7 @@ done before its floorplan was run. The last column names the bench run
        reports and make views share, leaves resistance at nominal and
        scales capacitance by 1.12 and 0.88.
      - one long net and the worst path compared with sign-off's own
-       reports at slow and fast (runs/10)
+       reports at slow and fast (runs/11)
    * - P3
      - moderate
      - CONFIRM ended when the third AM window closed empty
@@ -360,7 +360,7 @@ done before its floorplan was run. The last column names the bench run
        hold margin.
      - The budget adds the edge shift to the window, and ob_clk stands
        between the IOVDD and IOVSS pads of its pair.
-     - ``make project-checks`` (bus_window) at slow and fast (runs/10)
+     - ``make project-checks`` (bus_window) at slow and fast (runs/11, fails at slow)
    * - Q3
      - moderate
      - The 17 bus registers beside their pads spread over about 1,490 um,
@@ -369,7 +369,7 @@ done before its floorplan was run. The last column names the bench run
      - Each bus register stands beside its own pad on the bus clock's
        branch, and the clock's arrival at the 17 registers must spread by
        at most 0.065 ns at slow and fast.
-     - ``make project-checks`` (bus_window) at slow and fast (runs/10)
+     - ``make project-checks`` (bus_window) at slow and fast (runs/11, fails at slow)
    * - Q4
      - serious
      - Scaling resistance and capacitance both to sign-off's 1.12 and 0.88
@@ -385,7 +385,7 @@ done before its floorplan was run. The last column names the bench run
      - The run record compares the stages on one parasitic model after
        P2, and any added margin is checked against the 52.5% band at
        global route.
-     - runs/10
+     - runs/11
    * - S1
      - serious
      - The first budget of P1 took a current ramp of C x V / t^2, which no
