@@ -418,4 +418,4 @@ done before its floorplan was run. The last column names the bench run
      - The section Pads gives the placed figures. The model's even spread
        changes the bounce by under 1%.
      - ``make check-floorplan``; the kit's extra DRC rules (Pad.bR) on the
-       release GDS
+       1.1 candidate's GDS, no marker (runs/11)

@@ -167,6 +167,17 @@ mutants (all / control)            28 of 30 / 17 of 20    28 of 30 / 17 of 20
 coverage (lines / branches)        99.9% / 99.2%          99.9% / 99.2%
 ================================== ====================== ======================
 
+Extra DRC rules on the new pad ring
+-----------------------------------
+
+The kit's extra DRC rules, with the main ones, ran on this run's GDS
+(``signoff run signoff/scarba_extra_rules.toml --only drc``) and passed with no
+counted marker in 8,845 s (runs/11-extra-drc-candidate.txt). The 19-pad
+sides, with 2 um between pads and 12 um between bond pads, raise no Pad.bR
+marker. As before, 838 Pad.fR markers where the kit's bond pad meets its I/O
+cell lie inside the kit's cells and are noted, not counted. A release GDS
+built from later commits has the same pad ring but was not checked.
+
 Not run or not done
 -------------------
 

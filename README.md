@@ -112,7 +112,8 @@ remain open, most of them for release 1.1 (runs/11-release-1.1-candidate.rst):
   slow, because gated branches arrive up to 0.4 ns after free ones. Not fixed.
 - The kit's extra DRC rules were run on release 1.0's GDS
   (runs/09-extra-drc.txt), not again on release 1.0.1, whose layout is the
-  same. For the new pad ring they ran on the 1.1 candidate's GDS (runs/11).
+  same. For the new pad ring they passed on the 1.1 candidate's GDS with no
+  counted marker (runs/11-extra-drc-candidate.txt).
 - Release 1.0.1's flow and views scaled resistance and capacitance both by
   1.11 and 0.89, where sign-off scales capacitance alone by 1.12 and 0.88;
   sign-off's own timing was not affected. Later commits scale as sign-off
