@@ -78,6 +78,167 @@ clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_
   -macro_clustering_size 4 -macro_clustering_max_diameter 120 \
   -distance_between_buffers 250 -repair_clock_nets
 
+# Rebuild the bus clock tree as a balanced tree along the bus column
+# The 17 bus registers stand in one column beside their pads on the east edge. The tree builder gave
+# them four leaves of up to 300 um, and the ob_clk toggle register, in the middle of the column, sat
+# at the far end of one: at slow on the global route of the release 1.1 candidate its clock came
+# 0.073 ns after the earliest data register's, over the 0.065 ns that the specification's bus
+# switching budget allows, and the window's hold side read 0.056 ns against its 0.065 ns allowance.
+# A tree of midpoints over the registers' own centres was tried and spread 0.088 ns at placement,
+# because a register's clock delay follows the length of wire from the gate, and the registers
+# crowd at the column's ends, where macro halos push them. The tree is therefore an H-tree in one
+# dimension: the column from the lowest to the highest register is halved three times into eight
+# equal regions, each buffer stands at the centre of its region and drives the centres of its two
+# halves, and each of the eight leaf buffers drives the registers in its region. Every register
+# then sees four buffers and nearly the same wire down to its leaf. A region with no register keeps
+# its leaf buffer as a dummy load, so that both branches of a buffer carry the same load. Every
+# buffer is an sg13g2_buf_8: with sg13g2_buf_4 leaves a leaf of four registers gave them a clock
+# slew of 73 ps and 0.02 ns more clock-to-output than a leaf of two. The tree stands 20 um inside
+# the column of registers and pad buffers.
+# A centre inside a macro's keep-out (the macro and its halo, as for the port registers) cannot
+# hold a cell: the legalizer moved two such buffers by 67 and 47 um in a trial, and the spread at
+# global route came back to 0.097 ns. So a leaf whose centre is kept out is left out and its
+# registers join the nearest leaf that is not, and an upper buffer whose centre is kept out
+# stands at the nearer edge of the keep-out. The paths then differ by under 70 um of wire.
+proc bus_keep_out {y} {
+  global block dbu bus_tree_x halo_side halo_edge
+  foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+      continue
+    }
+    set box [$macro getBBox]
+    set low [expr {[$box yMin] - round(($halo_edge + 4.0) * $dbu)}]
+    set high [expr {[$box yMax] + round(($halo_edge + 4.0) * $dbu)}]
+    if {$bus_tree_x + round(10.0 * $dbu) > [$box xMin] - round($halo_side * $dbu) \
+        && $bus_tree_x < [$box xMax] + round($halo_side * $dbu) && $y > $low && $y < $high} {
+      return [list $low $high]
+    }
+  }
+  return {}
+}
+proc bus_tree_node {level leaf low high} {
+  global block db bus_tree_buffers bus_tree_x bus_leaf_loads
+  set centre [expr {round(($low + $high) / 2.0)}]
+  set keep_out [bus_keep_out $centre]
+  if {$level == 3} {
+    if {[llength $keep_out] > 0} {
+      return {}
+    }
+    set children $bus_leaf_loads($leaf)
+  } else {
+    set children {}
+    set half [expr {1 << (2 - $level)}]
+    foreach child [list [bus_tree_node [expr {$level + 1}] $leaf $low $centre] \
+        [bus_tree_node [expr {$level + 1}] [expr {$leaf + $half}] $centre $high]] {
+      if {[llength $child] > 0} {
+        lappend children $child
+      }
+    }
+    if {[llength $children] == 0} {
+      error "cts: no bus clock leaf below level $level at [expr {$centre / 1000.0}] um"
+    }
+    if {[llength $keep_out] > 0} {
+      lassign $keep_out edge_low edge_high
+      set centre [expr {$centre - $edge_low < $edge_high - $centre ? $edge_low : $edge_high}]
+    }
+  }
+  set index [llength $bus_tree_buffers]
+  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] clkbuf_bus_${level}_$index]
+  if {[llength $children] > 0} {
+    set net [odb::dbNet_create $block clknet_bus_${level}_$index.u_core.u_ob_streamer.bus_clk]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+    foreach child $children {
+      [lindex $child 0] connect $net
+    }
+  }
+  $buffer setLocation $bus_tree_x $centre
+  $buffer setPlacementStatus PLACED
+  lappend bus_tree_buffers $buffer
+  return [list [$buffer findITerm A] $bus_tree_x $centre]
+}
+set bus_gate [$block findInst u_core.u_ob_streamer.u_bus_clock_gate.u_cell]
+set bus_root_net [[$bus_gate findITerm GCLK] getNet]
+set bus_loads {}
+set old_buffers {}
+set pending [list $bus_root_net]
+while {[llength $pending] > 0} {
+  set pending [lassign $pending net]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+      # A dummy load that the tree builder added has no output net
+      lappend old_buffers $inst
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    } elseif {[[$inst getMaster] isSequential]} {
+      lassign [$inst getLocation] x y
+      lappend bus_loads [list $iterm $x $y]
+    } else {
+      error "cts: unexpected load [$inst getName] on the bus clock tree"
+    }
+  }
+}
+if {[llength $bus_loads] != 17} {
+  error "cts: found [llength $bus_loads] of 17 bus registers on the bus clock tree"
+}
+foreach load $bus_loads {
+  [lindex $load 0] disconnect
+}
+foreach inst $old_buffers {
+  set nets {}
+  foreach output [$inst getITerms] {
+    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+      lappend nets [$output getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+  foreach net $nets {
+    odb::dbNet_destroy $net
+  }
+}
+set bus_tree_buffers {}
+set bus_heights [lmap load $bus_loads {lindex $load 2}]
+set bus_tree_x [expr {[tcl::mathfunc::min {*}[lmap load $bus_loads {lindex $load 1}]] - round(20.0 * $dbu)}]
+set bus_low [tcl::mathfunc::min {*}$bus_heights]
+set bus_high [tcl::mathfunc::max {*}$bus_heights]
+# The eight leaf regions, and the registers of each, or of the nearest leaf outside the keep-outs
+set leaf_centres {}
+for {set leaf 0} {$leaf < 8} {incr leaf} {
+  set bus_leaf_loads($leaf) {}
+  set centre [expr {round($bus_low + ($bus_high - $bus_low) * ($leaf + 0.5) / 8.0)}]
+  if {[llength [bus_keep_out $centre]] == 0} {
+    lappend leaf_centres [list $leaf $centre]
+  }
+}
+foreach load $bus_loads {
+  set y [lindex $load 2]
+  set own [expr {min(7, int(8.0 * ($y - $bus_low) / ($bus_high - $bus_low)))}]
+  set best ""
+  foreach entry $leaf_centres {
+    lassign $entry leaf centre
+    if {$leaf == $own} {
+      set best $leaf
+      break
+    }
+    if {$best eq "" || abs($centre - $y) < $best_distance} {
+      set best $leaf
+      set best_distance [expr {abs($centre - $y)}]
+    }
+  }
+  lappend bus_leaf_loads($best) $load
+}
+set bus_top [bus_tree_node 0 0 $bus_low $bus_high]
+[lindex $bus_top 0] connect $bus_root_net
+global_connect
+puts "cts: bus clock tree rebuilt, [llength $old_buffers] buffers replaced by [llength $bus_tree_buffers]"
+
 # Split the clock nets that drive more than 8 buffers
 # The tree builder leaves the first buffer of some gated trees with 16 or 32 loads, over
 # Liberty's fanout limit of 8. Each group of up to 8 loads, taken in order across the die, gets

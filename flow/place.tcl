@@ -278,14 +278,19 @@ foreach name $bus_flops pad_name $bus_pads {
   $pad_net setDoNotTouch 1
 }
 
-# Delay the forwarded clock by one sg13g2_buf_2
+# Delay the forwarded clock by one sg13g2_buf_4
 # With matched paths the window at the pads is lopsided at the slow corner: setup against ob_clk
 # read 0.00 ns and hold 0.19 ns after the clock tree, because 5% OCV on the pads' 4.3 ns falls on
-# the setup side. The extra stage moves ob_clk about 0.08 ns later and splits the window (0.07 ns
-# setup, 0.11 ns hold in that trial; the fast corner kept 0.35 ns each way).
+# the setup side. An extra stage after the toggle register moves ob_clk later and splits the
+# window. Release 1.0 used an sg13g2_buf_2. With the balanced bus clock tree of flow/cts.tcl the
+# window at slow on the global route read 0.059 ns setup and 0.092 ns hold with it, and 0.085 and
+# 0.064 ns with an sg13g2_buf_4, whose larger input slows the toggle register's edge (the same
+# database with the cell swapped). From global route to the routed and extracted database the
+# release 1.1 candidate gained 0.020 ns on the setup side and 0.003 ns on the hold side, so the
+# sg13g2_buf_4 is chosen to bring setup to the 0.1 ns margin and hold to its 0.065 ns allowance.
 set clock_buffer [$block findInst u_pad_ob_clk_buffer]
 set clock_launch [[$clock_buffer findITerm A] getNet]
-set clock_delay [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] u_pad_ob_clk_delay]
+set clock_delay [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] u_pad_ob_clk_delay]
 set clock_delayed [odb::dbNet_create $block u_pad_ob_clk_delayed]
 $clock_launch setDoNotTouch 0
 [$clock_buffer findITerm A] disconnect
