@@ -780,10 +780,25 @@ corner, and the registers on port paths must stay within 300 ps of their
 clock's mean arrival.
 
 The forwarded clock and the bus registers hang on one branch behind the bus
-clock gate. The ob_clk path from its toggle register to its pad has one
-sg13g2_buf_2 more than the data paths. Without it the +/-1 ns window at the
-pads falls almost wholly on the hold side at the slow corner, because 5% OCV
-on the pads' 4.3 ns into the board load counts against setup.
+clock gate. That branch is not the tree builder's: the flow rebuilds it as a
+one-dimensional H-tree along the column of the 17 bus registers. The column
+from the lowest to the highest register is halved three times into eight
+equal regions; each buffer stands at the centre of its region and drives the
+centres of its two halves, and each leaf drives the registers of its region,
+so that every bus register sees four sg13g2_buf_8 below the gate and nearly
+the same wire. A region whose centre lies in a macro's keep-out has no leaf,
+and its registers join the nearest leaf; an upper buffer whose centre lies
+there stands at the keep-out's edge. The clock's arrival at the 17 bus
+registers may spread by at most 0.065 ns at each corner, a third of the
+window margin that release 1.0 reached.
+
+The ob_clk path from its toggle register to its pad has one sg13g2_buf_4
+more than the data paths. Without it the +/-1 ns window at the pads falls
+almost wholly on the hold side at the slow corner, because 5% OCV on the
+pads' 4.3 ns into the board load counts against setup. Release 1.0 used an
+sg13g2_buf_2 there; with the balanced bus tree the sg13g2_buf_4 splits the
+window evenly at slow, +0.089 ns on each side in release 1.1, which covers the
+0.065 ns bounce allowance of each side (Pads, Bus switching budget).
 
 Spare cells and decap
 ---------------------
