@@ -25,7 +25,7 @@ the I/O supply pads by the output bus's switching current (doc/spec.rst,
 Pads), scales the flow's corners as sign-off does, removes the flywheel's
 unobservable CONFIRM exit, repairs the shift mode's hold on extracted wires
 in the ECO, and builds the bus clock tree by hand along the column of bus
-registers. It misses one margin that its issue asked for: setup is +0.089 ns
+registers. It misses one margin set for it: setup is +0.089 ns
 on the bus window's setup side against +0.1 ns (see Open items). The 1.1
 candidate at commit 0c5fa2b failed on shift-mode hold and was not released
 (runs/11).
@@ -99,6 +99,9 @@ remain open (runs/12-release-1.1.rst):
   on the routed wires was tried in a replay, and was not committed: the
   ECO's rerouting moved its choice to +0.115 / +0.054 ns, under the hold
   allowance.
+- **Extra DRC rules**: the kit's extra rules on release 1.1's GDS were
+  still running at this commit; on the 1.1 candidate's GDS, with the same
+  pad ring, they found no counted marker (runs/11-extra-drc-candidate.txt).
 - **Bus window against the bounce allowance**: met, with +0.089 ns on each
   side at slow against 0.065 ns, so about 0.024 ns is left on each side.
 - **Clock skew**: sign-off's clock_skew_ns of 1.055 ns is the shift mode's
