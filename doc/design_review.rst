@@ -424,4 +424,5 @@ done before its floorplan was run. The last column names the bench run
      - The section Pads gives the placed figures. The model's even spread
        changes the bounce by under 1%.
      - ``make check-floorplan``; the kit's extra DRC rules (Pad.bR) on the
-       1.1 candidate's GDS, no marker (runs/11)
+       1.1 candidate's GDS, no marker (runs/11), and on release 1.1's GDS,
+       no marker (runs/12)

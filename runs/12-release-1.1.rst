@@ -11,8 +11,12 @@ the four-state simulation and the views passed as well.
 ``signoff run signoff/scarba.toml --release`` on the same database, with
 runs/signoff.csv as the first run's ``--record`` wrote it, reads **SIGNOFF
 PASS** with 30 checks passed and the record 19 of 19
-(runs/12-release-check-1.1.txt). The kit's extra DRC rules on its GDS were
-started at 04:23 UTC and had not finished when this record was written.
+(runs/12-release-check-1.1.txt). The kit's extra DRC rules, with the main ones, ran once on its GDS
+(``signoff run signoff/scarba_extra_rules.toml --only drc``, from 04:23 to
+06:59 UTC, 9,324 s) and passed with no counted marker
+(runs/12-extra-drc-1.1.txt). As on earlier GDS files, 838 Pad.fR markers
+where the kit's bond pad meets its I/O cell lie inside the kit's cells and
+are noted, not counted.
 
 ::
 

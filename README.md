@@ -70,7 +70,7 @@ are those of release 1.1, from the `make signoff` of runs/12 at commit
 | parasitics | every net annotated | every net, at every corner | sign-off `parasitics` |
 | static IR drop at the workload's power | 1.6% (2% at 1.25 times) | 0.18% (2.2 mV on VSS at 24.9 mW) | sign-off `ir`, `power` |
 | DRC on the merged GDS with pads, seal ring and fill, main rules with density | no marker | 0 (838 Pad.fR markers where the kit's bond pad meets its I/O cell are noted by the command and not counted) | sign-off `drc` |
-| DRC, the kit's extra rules with the main ones, on the release GDS | no marker | running on release 1.1's GDS, not finished at this commit; on the 1.1 candidate's GDS, with the same pad ring, 0 counted markers (838 Pad.fR markers of the kit's bond pad and I/O cells not counted) | `make extra-drc` (runs/11-extra-drc-candidate.txt) |
+| DRC, the kit's extra rules with the main ones, on the release GDS | no marker | 0 on release 1.1's GDS (the same 838 Pad.fR markers of the kit's bond pad and I/O cells, not counted); 2 h 35 min | `make extra-drc` (runs/12-extra-drc-1.1.txt) |
 | fill in every density window | the kit's density rules | pass | sign-off `drc` (density) |
 | LVS on the merged GDS | pass | pass, 25 of 25 items | sign-off `lvs` |
 | antenna | clean | clean | sign-off `antenna` |
@@ -99,9 +99,6 @@ remain open (runs/12-release-1.1.rst):
   on the routed wires was tried in a replay, and was not committed: the
   ECO's rerouting moved its choice to +0.115 / +0.054 ns, under the hold
   allowance.
-- **Extra DRC rules**: the kit's extra rules on release 1.1's GDS were
-  still running at this commit; on the 1.1 candidate's GDS, with the same
-  pad ring, they found no counted marker (runs/11-extra-drc-candidate.txt).
 - **Bus window against the bounce allowance**: met, with +0.089 ns on each
   side at slow against 0.065 ns, so about 0.024 ns is left on each side.
 - **Clock skew**: sign-off's clock_skew_ns of 1.055 ns is the shift mode's
