@@ -162,6 +162,36 @@ dict for {name unused} $shift_misses {
   incr index
 }
 puts "eco: $index delay cells on shift-mode hold misses"
+
+# Speed the bus registers short of setup
+# The nets from the bus registers to their pads are kept from repair. A data register whose output
+# setup slack at slow is under 0.13 ns (the 0.1 ns margin and 0.03 ns for the routing below) is
+# tried as an sg13g2_sdfrbpq_2. It keeps the larger master only while its hold slack stays at
+# 0.1 ns or more, the 0.065 ns bounce allowance with room for that routing. In release 1.1 the
+# register of ob_data[0], which the middle SRAM's keep-out holds 141 um from its pad, set the
+# window's setup side at +0.089 ns.
+set faster 0
+foreach port [get_ports {ob_data[*]}] {
+  set setup [get_property [find_timing_paths -to $port -path_delay max] slack]
+  if {$setup >= 0.13} {
+    continue
+  }
+  set register [get_cells -of_objects [get_property [find_timing_paths -to $port -path_delay max] startpoint]]
+  set master [get_property $register ref_name]
+  replace_cell $register sg13g2_sdfrbpq_2
+  set faster_setup [get_property [find_timing_paths -to $port -path_delay max] slack]
+  set faster_hold [get_property [find_timing_paths -to $port -path_delay min] slack]
+  if {$faster_hold < 0.1} {
+    replace_cell $register $master
+    puts [format "eco: %s kept as %s, setup %.3f ns, hold as sg13g2_sdfrbpq_2 %.3f ns" \
+      [get_full_name $port] $master $setup $faster_hold]
+    continue
+  }
+  puts [format "eco: %s register as sg13g2_sdfrbpq_2, setup %.3f to %.3f ns, hold %.3f ns" \
+    [get_full_name $port] $setup $faster_setup $faster_hold]
+  incr faster
+}
+puts "eco: $faster bus registers sped up"
 repair_antennas -iterations 3
 
 # Free the resized cells and legalize the new ones
