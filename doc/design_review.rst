@@ -314,8 +314,8 @@ done before its floorplan was run. The last column names the bench run
        shift is 0.065 ns at slow and 0.135 ns at fast on each side.
      - ``make check-floorplan`` (pad rule, with a swapped pad rejected by
        ``make check-negative``); ``make project-checks`` (bus_window)
-       on release 1.1 (runs/12), which passes at slow and fast; it had
-       failed at slow on the 1.1 candidate (runs/11)
+       on release 1.1 (runs/12) and release 1.1.1 (runs/13), which pass at
+       slow and fast; it had failed at slow on the 1.1 candidate (runs/11)
    * - P2
      - serious
      - The flow scaled resistance, ground and coupling capacitance by 1.11
@@ -329,7 +329,8 @@ done before its floorplan was run. The last column names the bench run
        scales capacitance by 1.12 and 0.88.
      - one long net and the worst path compared with sign-off's own
        reports at slow and fast (runs/11); the final report and sign-off
-       read the same worst setup (+0.089 ns) on release 1.1 (runs/12)
+       read the same worst setup on release 1.1 (+0.089 ns, runs/12) and
+       release 1.1.1 (+0.102 ns, runs/13)
    * - P3
      - moderate
      - CONFIRM ended when the third AM window closed empty
@@ -363,7 +364,8 @@ done before its floorplan was run. The last column names the bench run
      - The budget adds the edge shift to the window, and ob_clk stands
        between the IOVDD and IOVSS pads of its pair.
      - ``make project-checks`` (bus_window) at slow and fast (runs/12,
-       passes: +0.089 / +0.089 ns at slow)
+       passes: +0.089 / +0.089 ns at slow; runs/13, passes: +0.102 /
+       +0.110 ns at slow)
    * - Q3
      - moderate
      - The 17 bus registers beside their pads spread over about 1,490 um,
@@ -374,7 +376,8 @@ done before its floorplan was run. The last column names the bench run
        at most 0.065 ns at slow and fast. The flow builds that branch as
        a one-dimensional H-tree along the column of registers.
      - ``make project-checks`` (bus_window) at slow and fast (runs/12,
-       spread 0.020 / 0.008 ns; 0.075 ns at slow on the candidate, runs/11)
+       spread 0.020 / 0.008 ns; runs/13, 0.018 / 0.004 ns; 0.075 ns at slow
+       on the candidate, runs/11)
    * - Q4
      - serious
      - Scaling resistance and capacitance both to sign-off's 1.12 and 0.88
@@ -390,8 +393,9 @@ done before its floorplan was run. The last column names the bench run
      - The run record compares the stages on one parasitic model after
        P2, and any added margin is checked against the 52.5% band at
        global route.
-     - runs/11 and runs/12 (slack by stage on the global router's
-       estimate and on extracted wires)
+     - runs/11, runs/12 and runs/13 (slack by stage on the global router's
+       estimate and on extracted wires; runs/13 names the nets that the
+       estimate reads too light)
    * - S1
      - serious
      - The first budget of P1 took a current ramp of C x V / t^2, which no

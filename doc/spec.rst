@@ -371,7 +371,7 @@ solver, per codeword: 2(16 - f) iterations,      at most 208 a group
 Chien search and Forney, per codeword: 120 /     at most 188 a group
 CHIEN_LANES, one stall for each extra root in
 a cycle, 4 of pipeline
-corrections: a read and a write each, a write   at most 64 port cycles
+corrections: a read and a write each, a write    at most 64 port cycles
 alone in an erased block
 ================================================ =========================
 
@@ -799,6 +799,12 @@ pads' 4.3 ns into the board load counts against setup. Release 1.0 used an
 sg13g2_buf_2 there; with the balanced bus tree the sg13g2_buf_4 splits the
 window evenly at slow, +0.089 ns on each side in release 1.1, which covers the
 0.065 ns bounce allowance of each side (Pads, Bus switching budget).
+
+The ECO gives a bus data register an sg13g2_sdfrbpq_2 when its output setup
+slack at slow is under 0.13 ns and its hold slack stays at 0.1 ns or more with
+the larger master. The register of ob_data[0], held 141 um from its pad by the
+middle SRAM's keep-out, gains most from it. Release 1.1.1 reads +0.102 ns on
+the setup side and +0.110 ns on the hold side at slow.
 
 Spare cells and decap
 ---------------------

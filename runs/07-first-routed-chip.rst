@@ -93,7 +93,7 @@ electrical  25 slew and 36            4 capacitance pins over   4 capacitance pi
             at slow
 clocks      one clock pin at 181 ps   one clock pin at 175 ps   one clock pin at 175 ps
             at typical (limit 150)    at typical                at typical
-drc         density only: GFil.g,    fill off the 5 nm grid:   pass (main rules,
+drc         density only: GFil.g,     fill off the 5 nm grid:   pass (main rules,
             M2.j, M2Fil.h (8          808,568 markers on the    density included)
             windows), M3Fil.h (4),    metal1, 3, 4 and 5 filler
             M4Fil.h (2)               layers

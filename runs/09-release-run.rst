@@ -88,9 +88,9 @@ Lines from the runs
 Before and after
 ----------------
 
-============== ====================== ====================== ======================
+============== ======================= ====================== ======================
 class          runs/08                 first run (c8254cb)    second run (release)
-============== ====================== ====================== ======================
+============== ======================= ====================== ======================
 setup          -0.494 ns               +0.112 ns              +0.113 ns
 recovery       -1.36 ns                met                    met
 hold           -0.028 ns (shift)       +0.018 ns              +0.021 ns
@@ -102,7 +102,7 @@ utilization    51.78%                  52.21%                 52.23%
 die area       2,216 um square         2,216 um square        2,216 um square
 mutants        28 of 30                28 of 30               28 of 30
 verdict        FAIL, 24 passed         FAIL, 25 passed        OPEN, 28 passed
-============== ====================== ====================== ======================
+============== ======================= ====================== ======================
 
 The first run's FAIL was its stale pending rows (recovery, setup, hold,
 parasitics and record) besides the 3 electrical pins. Setup and hold are the

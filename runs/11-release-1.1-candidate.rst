@@ -157,7 +157,7 @@ slew and capacitance               no pin over            no pin over
 utilization                        52.23%                 52.27%
 spare-cell distance                116.0 um               116.5 um
 decap                              6.00%                  6.00%
-power at the workload              24.6 mW               24.9 mW
+power at the workload              24.6 mW                24.9 mW
 IR drop                            0.21%                  0.19%
 DRC, LVS, antenna                  0, pass, clean         0, pass, clean
 signal wire on TopMetal1 / 2       0 / 0 um               0 / 0 um

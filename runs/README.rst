@@ -172,12 +172,22 @@ there. Each run that decided something has a record beside this file.
      - -0.288
      - 834,575, 52.32%
      - 0
+   * - release 1.1.1, clean checkout of commit ad34312 (record 13)
+     - GDS
+     - 34,855
+     - +0.254 / 0
+     - +0.102
+     - +0.044 (shift, fast)
+     - 0
+     - -0.288
+     - 834,615, 52.33%
+     - 0
 
 Hold is read with ideal clocks before the clock tree; its worst paths are
 SRAM write data, which hold repair after the tree takes up.
 
 Record 01 gives the first synthesis and the choice of CHIEN_LANES = 4.
 runs/layout.png is drawn by ``make picture`` from the final GDS of release
-1.1, with pads, bond pads, seal ring, macros and the bands of placed cells,
+1.1.1, with pads, bond pads, seal ring, macros and the bands of placed cells,
 and without wires or fill. runs/signoff.csv holds the main figures of
-release 1.1's sign-off run, written by ``signoff run --record``.
+release 1.1.1's sign-off run, written by ``signoff run --record``.

@@ -8,27 +8,33 @@ interleaved RS(120,104) codewords in place in nine 256x32 SRAMs, and streams
 the corrected sector on a 16-bit bus with a forwarded clock. It is one flat
 level, `scarba`, with 66 pads, timed at 137 MHz at the slow corner.
 
-![Scarba-ODC: pad ring with bond pads, seal ring, the nine SRAMs and the bands of placed cells, drawn from the final GDS of release 1.1](runs/layout.png)
+![Scarba-ODC: pad ring with bond pads, seal ring, the nine SRAMs and the bands of placed cells, drawn from the final GDS of release 1.1.1](runs/layout.png)
 
 ## Releases
 
 | release | commit | signed by | verdict |
 |---|---|---|---|
+| 1.1.1 | ad343122b0578128ff4e8261266a01d638405611 | `make signoff SIGNOFF_FLAGS=--record` from a clean checkout, then `signoff run signoff/scarba.toml --release` on its database (runs/13-release-1.1.1.rst) | **SIGNOFF PASS**: 29 checks passed; `--release`: RELEASE_VERDICT |
 | 1.1 | 29ad1e7c1860741441f274b44f39c38a26b0e81d | `make signoff SIGNOFF_FLAGS=--record` from a clean checkout, then `signoff run signoff/scarba.toml --release` on its database (runs/12-release-1.1.rst) | **SIGNOFF PASS**: 29 checks passed; `--release`: **SIGNOFF PASS**, 30 checks passed, record 19 of 19 (runs/12-release-check-1.1.txt) |
 | 1.0.1 | 7e28f3dd441aa721e5fa1d16360cfb4f1bc5b1f4 | `make signoff SIGNOFF_FLAGS=--record` from a clean checkout, then `signoff run signoff/scarba.toml --release` on its database (runs/10-release-1.0.1.rst) | **SIGNOFF PASS** in both: 29 checks passed, then 30 with the record |
 | 1.1 candidate | 0c5fa2b7fe88632f66350fd5f1e8c18d27a5afaa | `make signoff SIGNOFF_FLAGS=--record` from a clean checkout (runs/11-release-1.1-candidate.rst) | **SIGNOFF FAIL**: 28 checks passed, `slack` failed on hold in the shift mode (-0.074 ns at fast, 10 endpoints); not released |
 | 1.0 | 1f727d20794d127b5088b934b3ee8b731ee76905 | `make signoff` from a clean checkout (runs/09-release-run.rst) | SIGNOFF OPEN, one item open (the old count of port nets above Metal5); `--release` read SIGNOFF FAIL |
 
-**Release 1.1 is signed off**, at commit
-29ad1e7c1860741441f274b44f39c38a26b0e81d, by the runs of runs/12. It places
-the I/O supply pads by the output bus's switching current (doc/spec.rst,
-Pads), scales the flow's corners as sign-off does, removes the flywheel's
-unobservable CONFIRM exit, repairs the shift mode's hold on extracted wires
-in the ECO, and builds the bus clock tree by hand along the column of bus
-registers. It misses one margin set for it: setup is +0.089 ns
-on the bus window's setup side against +0.1 ns (see Open items). The 1.1
-candidate at commit 0c5fa2b failed on shift-mode hold and was not released
-(runs/11).
+**Release 1.1.1 is signed off**, at commit
+ad343122b0578128ff4e8261266a01d638405611, by the runs of runs/13. It is
+release 1.1 with one more ECO step: a bus register short of the 0.1 ns setup
+margin gets an sg13g2_sdfrbpq_2 where its hold allows, which brings the worst
+setup from +0.089 ns to +0.102 ns. Its layout is that of release 1.1 up to the
+routed and extracted database, which is the same byte for byte.
+
+Release 1.1, at commit 29ad1e7c1860741441f274b44f39c38a26b0e81d, is signed
+off by the runs of runs/12. It places the I/O supply pads by the output bus's
+switching current (doc/spec.rst, Pads), scales the flow's corners as sign-off
+does, removes the flywheel's unobservable CONFIRM exit, repairs the shift
+mode's hold on extracted wires in the ECO, and builds the bus clock tree by
+hand along the column of bus registers. It kept +0.089 ns of setup, short of
+the 0.1 ns margin set for it. The 1.1 candidate at commit 0c5fa2b failed on
+shift-mode hold and was not released (runs/11).
 
 Release 1.0.1, at commit 7e28f3dd441aa721e5fa1d16360cfb4f1bc5b1f4, is signed
 off by the runs of runs/10. It is the layout of release 1.0, with the 1.0 pad
@@ -38,7 +44,8 @@ database: 0 um on TopMetal1 and TopMetal2. Each port net ends on its bond
 pad's TopMetal2 pin, which is part of the pad cell. Tags such as `v1.0` are a
 convenience of a local checkout; a release is named by its commit. The
 documents on main (specification, integration notes, pinout, spare-cell map)
-describe release 1.1; those of release 1.0.1 are at its commit.
+describe release 1.1.1, whose pad order is that of release 1.1; those of
+release 1.0.1 are at its commit.
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the design review is in
@@ -51,68 +58,69 @@ integration is [doc/integration.rst](doc/integration.rst), with the pinout in
 
 Timing is sign-off's, with extracted parasitics, 5% OCV and the locked
 uncertainty, in both modes at the slow, typical and fast corners. Figures
-are those of release 1.1, from the `make signoff` of runs/12 at commit
-29ad1e7, unless the row names another run.
+are those of release 1.1.1, from the `make signoff` of runs/13 at commit
+ad34312, unless the row names another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | decoder rate, worst interval between group starts | 256 core cycles | 205 | sign-off `bench` (`+test=workload`) |
 | latency, last channel bit to first ob_clk edge of the burst | 1,600 core cycles | 1,260 | sign-off `bench` |
 | sector mark to rd_acq at its pad | 5 read cycles | 4 at all six phases | sign-off `bench` |
-| setup, every mode and corner | 0 ns or better (+0.1 ns asked for release 1.1) | +0.089 ns (func, slow, the bus window's setup side at ob_data[0]); core_clk +0.310 ns | sign-off `slack` |
-| hold, every mode and corner | 0 ns or better | +0.044 ns (shift, fast); +0.055 ns (shift, typical), +0.103 ns (shift, slow), +0.055 ns (func, fast) | sign-off `slack` |
+| setup, every mode and corner | 0 ns or better (+0.1 ns asked for release 1.1) | +0.102 ns (func, slow, the bus window's setup side at ob_data[15]); core_clk +0.254 ns | sign-off `slack` |
+| hold, every mode and corner | 0 ns or better | +0.044 ns (shift, fast); +0.055 ns (shift, typical), +0.104 ns (shift, slow), +0.054 ns (func, fast) | sign-off `slack` |
 | recovery and removal | 0 ns or better | met | sign-off `slack` |
-| output bus window at the pads, +/-1 ns of ob_clk | met at slow and fast | slow +0.089 / +0.089 ns, fast +0.363 / +0.358 ns (setup / hold) | sign-off `slack` |
-| bus window against the supply-bounce allowance, and bus clock spread | 0.065 ns each side at slow, 0.135 ns at fast; spread 0.065 ns | met; spread 0.020 ns at slow, 0.008 ns at fast | `make project-checks` (bus_window) |
-| insertion delay, pad to every sink, slow | 3.5 ns | 2.299 ns (core_clk) | `make project-checks` |
-| clock slew at typical | 150 ps | 95.9 ps | sign-off `clocks` |
+| output bus window at the pads, +/-1 ns of ob_clk | met at slow and fast | slow +0.102 / +0.110 ns, fast +0.365 / +0.365 ns (setup / hold) | sign-off `slack` |
+| bus window against the supply-bounce allowance, and bus clock spread | 0.065 ns each side at slow, 0.135 ns at fast; spread 0.065 ns | met; spread 0.018 ns at slow, 0.004 ns at fast | `make project-checks` (bus_window) |
+| insertion delay, pad to every sink, slow | 3.5 ns | 2.303 ns (core_clk) | `make project-checks` |
+| clock slew at typical | 150 ps | 93.7 ps | sign-off `clocks` |
 | slew and capacitance | Liberty's limits | no pin over in either mode | sign-off `electrical` |
 | parasitics | every net annotated | every net, at every corner | sign-off `parasitics` |
-| static IR drop at the workload's power | 1.6% (2% at 1.25 times) | 0.18% (2.2 mV on VSS at 24.9 mW) | sign-off `ir`, `power` |
+| static IR drop at the workload's power | 1.6% (2% at 1.25 times) | 0.18% (2.2 mV at 24.9 mW) | sign-off `ir`, `power` |
 | DRC on the merged GDS with pads, seal ring and fill, main rules with density | no marker | 0 (838 Pad.fR markers where the kit's bond pad meets its I/O cell are noted by the command and not counted) | sign-off `drc` |
-| DRC, the kit's extra rules with the main ones, on the release GDS | no marker | 0 on release 1.1's GDS (the same 838 Pad.fR markers of the kit's bond pad and I/O cells, not counted); 2 h 35 min | `make extra-drc` (runs/12-extra-drc-1.1.txt) |
+| DRC, the kit's extra rules with the main ones, on the release GDS | no marker | 0 on the GDS of the ECO replay that release 1.1.1 reproduces, which differs from the release GDS only in the dates of its library and cell headers; 2 h 18 min. 0 on release 1.1's GDS. The same 838 Pad.fR markers of the kit's bond pad and I/O cells are not counted | `make extra-drc` (runs/13-extra-drc-1.1.1.txt, runs/12-extra-drc-1.1.txt) |
 | fill in every density window | the kit's density rules | pass | sign-off `drc` (density) |
 | LVS on the merged GDS | pass | pass, 25 of 25 items | sign-off `lvs` |
 | antenna | clean | clean | sign-off `antenna` |
 | signals on Metal1 to Metal5 | no signal wire on TopMetal1 or TopMetal2 | 0 um on each (bond pad pins on TopMetal2 are part of the pad cells) | sign-off `routing`, `goals` |
 | spare cells, no row site farther than | 150 um | 116.5 um (Manhattan), 144 groups of 9 cells | `make project-checks` |
 | decap | 5% of row area | 6.00% | `make project-checks` |
-| utilization of the core that macros, halos and pads leave | 52% (51.5% to 52.5%) | 52.32% | `make project-checks` |
+| utilization of the core that macros, halos and pads leave | 52% (51.5% to 52.5%) | 52.33% | `make project-checks` |
 | die area | 4,941,729 um2 | 4,910,656 um2 (2,216 um square) | sign-off `goals` |
 | scan shift through four chains | every chain | 1,590, 1,590, 1,589 and 1,589 flops, 0 wrong bits | `make scan-sim` |
 | no control output unknown after reset | RTL and netlist | pass on both | `make xprop-sim` |
 | coverage | 90% of lines and branches | 99.9% and 99.2% | sign-off `coverage` |
 | mutants over all modules | 26 of 30 | 28 of 30 | sign-off `mutants` |
 | mutants in control logic | 14 of 20 | 17 of 20 | sign-off `mutants` |
-| size | about 32,000 cells (bar 96,000) | 34,855 synthesized, 47,148 placed with trees, repair and spares | sign-off `size`, `placement` |
+| size | about 32,000 cells (bar 96,000) | 34,855 synthesized, 47,153 placed with trees, repair and spares | sign-off `size`, `placement` |
 | power at the workload | none set | 24.9 mW | sign-off `power` |
 
 ## Open items
 
-Release 1.1 has no open sign-off item, and signoff/pending is empty. These
-remain open (runs/12-release-1.1.rst):
-- **Setup margin**: +0.089 ns against the +0.1 ns asked for release 1.1, on
-  the bus window's setup side at ob_data[0]. That register is held 141 um
-  from its pad by the SRAM keep-out at the core's south-east corner, and
-  ob_data[15] likewise at the north-east. core_clk keeps +0.310 ns. An ECO
-  step that chose the delay cell and the ob_clk pad buffer by timing trials
-  on the routed wires was tried in a replay, and was not committed: the
-  ECO's rerouting moved its choice to +0.115 / +0.054 ns, under the hold
-  allowance.
-- **Bus window against the bounce allowance**: met, with +0.089 ns on each
-  side at slow against 0.065 ns, so about 0.024 ns is left on each side.
-- **Clock skew**: sign-off's clock_skew_ns of 1.055 ns is the shift mode's
-  spread over every register. core_clk alone spreads by 1.06 ns at slow,
+Release 1.1.1 has no open sign-off item, and signoff/pending is empty. These
+remain open (runs/13-release-1.1.1.rst):
+- **Setup margin**: met by 0.002 ns (+0.102 ns on the bus window's setup
+  side at ob_data[15]). The ECO's rerouting moves the window by about
+  0.02 ns either way, and the ECO judges its register swaps on the estimate
+  before that rerouting, so a later change to the ECO can lose the margin
+  again. core_clk keeps +0.254 ns.
+- **Bus window against the bounce allowance**: met, with +0.102 / +0.110 ns
+  at slow against 0.065 ns on each side.
+- **Routed database before the ECO**: core_clk reads -0.962 ns at slow on
+  the extracted wires of the detailed route, and -0.289 ns on the global
+  router's estimate of the same database. The estimate reads the long nets
+  of the worst paths 1.3 to 1.7 times too light (159 fF estimated against
+  250 fF extracted on an sg13g2_buf_1 fanout net), and the ECO's 0.35 ns
+  margin makes up for it. Keeping sg13g2_buf_1 out of placement's fanout
+  repair would need about 5,500 um2 where the utilization band leaves
+  2,750 um2, and calibrating the estimate against extraction was not tried.
+- **Clock skew**: sign-off's clock_skew_ns of 1.057 ns is the shift mode's
+  spread over every register. core_clk alone spreads by 1.055 ns at slow,
   because gated branches arrive up to about 1 ns after free ones. Not fixed.
-- Placement's fanout repair still uses sg13g2_buf_1 on long nets. The
-  detailed route reads core_clk 0.67 ns worse on extracted wires than on the
-  global router's estimate, and the ECO's 0.35 ns margin makes up for it.
-  Keeping sg13g2_buf_1 out was not tried.
 - Release 1.0.1's flow and views scaled resistance and capacitance both by
   1.11 and 0.89, where sign-off scales capacitance alone by 1.12 and 0.88;
-  sign-off's own timing was not affected. Release 1.1's flow and views scale
-  as sign-off does, and its final report and sign-off read the same worst
-  setup (+0.089 ns).
+  sign-off's own timing was not affected. Releases 1.1 and 1.1.1 scale as
+  sign-off does, and the final report and sign-off read the same worst
+  setup (+0.102 ns in release 1.1.1).
 
 ## Status
 
@@ -157,16 +165,17 @@ the RTL:
   transfer works after each rst_n.
 - bm_solver takes sector_begin only while the decoder is idle, which
   decode_ctl guarantees; a start in mid-codeword is not handled.
-- The output bus window keeps only 0.089 ns on each side at slow in
-  release 1.1, because 5% OCV on the pads' 4.3 ns into the 10 pF board load
+- The output bus window keeps only +0.102 / +0.110 ns at slow in
+  release 1.1.1, because 5% OCV on the pads' 4.3 ns into the 10 pF board load
   takes most of it, and the supply bounce of a full bus word can take up to
   0.063 ns more with double-bonded I/O supply pads.
 - The window moves by about 0.02 ns between stages that the flow cannot
   judge ahead: the ECO's rerouting moved it toward setup by 0.02 ns in
-  release 1.1 and in a replay, and the global route read the bus clock's
+  release 1.1, and toward hold in release 1.1.1, whose ECO moved the ob_clk
+  register's clock 0.014 ns earlier; the global route read the bus clock's
   branch south of the middle SRAM 0.06 ns late where the routed wires show
   0.017 ns of spread.
-- The Liberty views of releases 1.0.1 and 1.1 carry no timing arc for
+- The Liberty views of releases 1.0.1, 1.1 and 1.1.1 carry no timing arc for
   ob_data[15:0] (the views' read-back lists them among 27 pins without
   arcs): they are timed against ob_clk, a clock generated at an output
   port, so an integrator reads the bus window from the SDC and the figures
@@ -195,8 +204,8 @@ committed.
 
 `make pinout` writes doc/pinout.rst and doc/pinout.png, and `make
 pinout-check` compares the table with the database. The committed pinout
-and spare-cell map come from release 1.1's database (runs/12); the pinout
-read the same as from the 1.1 candidate's. Release 1.0.1's are at its
+and spare-cell map come from release 1.1.1's database (runs/13); the pinout
+read the same as from the databases of release 1.1 and the 1.1 candidate. Release 1.0.1's are at its
 commit. `make spares-doc` writes
 doc/spares.rst and doc/spares.png.
 
