@@ -13,8 +13,9 @@ routing 40 min, the ECO 29 min). The command reads **SIGNOFF PASS** with 29
 checks passed (runs/13-signoff-1.1.1.txt). The project's checks, the scan
 shift simulation, the four-state simulation and the views passed as well.
 ``signoff run signoff/scarba.toml --release`` on the same database, with
-runs/signoff.csv as the first run's ``--record`` wrote it, is recorded in
-runs/13-release-check-1.1.1.txt.
+runs/signoff.csv as the first run's ``--record`` wrote it, reads **SIGNOFF
+PASS** with 30 checks passed and the record 19 of 19
+(runs/13-release-check-1.1.1.txt).
 
 The kit's extra DRC rules, with the main ones, ran on the GDS of the ECO
 replay described below (``make extra-drc`` in the replay's checkout, from
