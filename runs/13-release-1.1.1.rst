@@ -140,10 +140,29 @@ g_buffer[1].g_bank[2].access (cell_2274)   124.9 fF   199.9 fF   0.973 ns
 _11605_ (g_bank[2] port cell_0)            134.3 fF   229.4 fF   1.146 ns
 ========================================== ========== ========== ===========
 
-The estimate reads these long nets 1.3 to 1.7 times too light, so the
+Over all 43,333 routed signal nets of that database, read in a scratch
+session with the flow's extraction at slow, the ratio of
+extracted to estimated capacitance (pins included) grows with the net's
+half-perimeter:
+
+=============== ====== ================ =================
+half-perimeter  nets   ratio of sums    median ratio
+=============== ====== ================ =================
+under 50 um     33,688 0.85             0.84
+50 to 100 um    5,099  0.93             0.92
+100 to 200 um   2,505  0.96             0.95
+200 to 400 um   1,075  1.10             1.03
+400 to 800 um   707    1.10             1.08
+over 800 um     259    1.20             1.18
+=============== ====== ================ =================
+
+So no single scale of the estimate fits: it reads short nets heavy and long
+nets light, and the nets of the worst path lie well above the median of
+their class. The estimate reads these nets 1.3 to 1.7 times too light, so the
 repair at global route does not see the path, and the clock gate's branch
 arrives 0.53 ns before the launching register's, which the path also pays.
-Placement's fanout repair left 3,050 sg13g2_buf_1 in the design. Keeping
+Placement's fanout repair left 3,050 sg13g2_buf_1 in release 1.1's final
+database. Keeping
 sg13g2_buf_1 out of it would add about 5,500 um2 (0.48 um of width each),
 where the 52.5% band leaves 2,750 um2, so that alone does not fit. A
 calibration of the global-route estimate against extraction was not tried.
