@@ -23,7 +23,9 @@ replay described below (``make extra-drc`` in the replay's checkout, from
 (runs/13-extra-drc-1.1.1.txt). That GDS differs from the release's only in
 the dates of its BGNLIB and BGNSTR records. As on earlier GDS files, 838
 Pad.fR markers where the kit's bond pad meets its I/O cell lie inside the
-kit's cells and are noted, not counted.
+kit's cells and are noted, not counted. The same rules then ran on the
+release's own final.gds (from 10:45 to 13:20 UTC, 9,242 s) and passed with no
+counted marker as well.
 
 ::
 

@@ -77,7 +77,7 @@ ad34312, unless the row names another run.
 | parasitics | every net annotated | every net, at every corner | sign-off `parasitics` |
 | static IR drop at the workload's power | 1.6% (2% at 1.25 times) | 0.18% (2.2 mV at 24.9 mW) | sign-off `ir`, `power` |
 | DRC on the merged GDS with pads, seal ring and fill, main rules with density | no marker | 0 (838 Pad.fR markers where the kit's bond pad meets its I/O cell are noted by the command and not counted) | sign-off `drc` |
-| DRC, the kit's extra rules with the main ones, on the release GDS | no marker | 0 on the GDS of the ECO replay that release 1.1.1 reproduces, which differs from the release GDS only in the dates of its library and cell headers; 2 h 18 min. 0 on release 1.1's GDS. The same 838 Pad.fR markers of the kit's bond pad and I/O cells are not counted | `make extra-drc` (runs/13-extra-drc-1.1.1.txt, runs/12-extra-drc-1.1.txt) |
+| DRC, the kit's extra rules with the main ones, on the release GDS | no marker | 0 on release 1.1.1's GDS, 2 h 34 min; 0 also on the ECO replay's GDS, which differs from it only in the dates of its library and cell headers, and on release 1.1's GDS. The same 838 Pad.fR markers of the kit's bond pad and I/O cells are not counted | `make extra-drc` (runs/13-extra-drc-1.1.1.txt, runs/12-extra-drc-1.1.txt) |
 | fill in every density window | the kit's density rules | pass | sign-off `drc` (density) |
 | LVS on the merged GDS | pass | pass, 25 of 25 items | sign-off `lvs` |
 | antenna | clean | clean | sign-off `antenna` |
