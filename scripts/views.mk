@@ -13,7 +13,7 @@ VIEWS_ENV := VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_PARASITICS=$(VIEW
 VIEWS_CORNERS := slow typ fast
 VIEWS_MODES := func shift
 
-.PHONY: views views-all pinout pinout-check pinout-check-negative
+.PHONY: views views-all pinout pinout-check pinout-check-negative views-read-liberty-negative
 
 # Run one openroad session with its log and time, then show its progress lines
 # A failed session shows its own lines and errors and fails the target.
@@ -49,6 +49,27 @@ views-liberty-%: views-spef-%
 
 views-read-liberty-%: views-liberty-%
 	$(call views_session,read_liberty_$*,$(VIEWS_ENV) VIEWS_CORNER=$*,scripts/views_read_liberty.tcl)
+
+# Show that the read-back fails on a copy of the slow model with the arcs of ob_data[3] removed
+# The copy goes to $(VIEWS_DIR)/negative with the port list, and the read-back must name that bit alone.
+VIEWS_NEGATIVE := $(VIEWS_DIR)/negative
+views-read-liberty-negative: views-liberty-slow
+	@rm -rf $(VIEWS_NEGATIVE) && mkdir -p $(VIEWS_NEGATIVE)/check
+	@cp $(VIEWS_DIR)/check/liberty_slow.txt $(VIEWS_NEGATIVE)/check/
+	@awk '/pin\("ob_data\[3\]"\)/ { bit = 1; depth = 0 } \
+	  { if (bit && !arc && $$0 ~ /timing\(\) *\{/) { arc = 1; arc_depth = 0 } \
+	    opens = gsub(/\{/, "{"); closes = gsub(/\}/, "}"); \
+	    if (arc) { arc_depth += opens - closes; if (arc_depth <= 0) { arc = 0; removed++ } next } \
+	    if (bit) { depth += opens - closes; if (depth <= 0) bit = 0 } print } \
+	  END { print "views: removed " removed + 0 " timing groups of ob_data[3]" > "/dev/stderr" }' \
+	  $(VIEWS_DIR)/scarba_chip_slow.lib > $(VIEWS_NEGATIVE)/scarba_chip_slow.lib
+	@echo "views: reading back a copy of the slow model without the arcs of ob_data[3]"
+	@! $(VIEWS_ENV) VIEWS_DIR=$(VIEWS_NEGATIVE) VIEWS_CORNER=slow openroad -exit -no_splash scripts/views_read_liberty.tcl \
+	  > $(VIEWS_NEGATIVE)/read_liberty_slow.log 2>&1 || (echo "views: FAIL the read-back passed the copy"; exit 1)
+	@grep "^views:" $(VIEWS_NEGATIVE)/read_liberty_slow.log
+	@grep -q "^views: FAIL .* lacks the clock-to-output arcs from core_clk of 1 bus pins {ob_data\[3\]}" \
+	  $(VIEWS_NEGATIVE)/read_liberty_slow.log || (echo "views: FAIL the read-back did not name ob_data[3] alone"; exit 1)
+	@echo "views: the read-back rejected the copy without the arcs of ob_data[3]"
 
 # Abstract
 views-lef:

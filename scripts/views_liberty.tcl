@@ -7,6 +7,10 @@ read_corner_libraries $corner
 read_db $db_file
 set ::clock_tree_built 1
 read_sdc flow/scarba_func.sdc
+# The model writer writes arcs only against clocks defined at input ports, so the output bus is timed
+# here against core_clk at its pad instead of the generated bus clocks (see the file).
+read_sdc scripts/views_bus.sdc
+puts "views: read flow/scarba_func.sdc and scripts/views_bus.sdc, clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]"
 
 # Read back the corner's parasitics
 # Ports, pad nets that join by abutment and unloaded outputs have no wires and stay unannotated.
