@@ -779,6 +779,58 @@ delay from each clock pad to every sink must stay within 3.5 ns at the slow
 corner, and the registers on port paths must stay within 300 ps of their
 clock's mean arrival.
 
+Most core registers sit behind one of 37 clock gates. The tree builder puts
+the gates on its macro tree with the SRAMs, three or four stages from the
+root, and each gate then drives a subtree of its own of up to five more
+stages. In release 1.1.1 the gated registers therefore arrived up to 0.5 ns
+after the free ones, and core_clk's registers spread from 1.81 to 2.67 ns at
+slow on the routed wires. Skew on that scale costs setup on the paths into
+a gate's enable and hold cells on the paths the other way: the release
+carried 1,509 sg13g2_dlygate4sd3_1.
+
+The flow therefore balances each clock after the tree builder, on the
+placement estimate at slow. Every register belongs to one branch, either the
+subtree behind a clock gate or the largest subtree of the free tree that
+holds no gate and no macro. The latest branch median of the clock is the
+target. Every other branch gets a chain of sg13g2_buf_2 at its root until
+its median is within half a buffer of the target, and the chain's step is
+measured from the buffers already placed. A gated branch takes its chain
+behind the gate, where it toggles only while the gate is enabled, and a
+free subtree ahead of its first buffer. A leaf whose registers arrive more than
+0.10 ns before the target then gets buffers ahead of its driver in the same
+way. Registers that the tree builder left on trunk nets far from their
+driver move to a leaf of their own branch within 80 um where one has room,
+and otherwise get a buffer halfway to the driver. The targets at slow, read
+by the project's clock tree check on the routed wires, are a register skew
+of at most 0.30 ns on core_clk and 0.20 ns on rd_clk, and a clock slew under
+150 ps at typical.
+
+The SRAMs keep their early place on the macro tree on purpose, and no
+balance buffer ever delays them. Their A_DIN and A_BM pins need 0.91 to
+0.96 ns of hold at slow (0.85 ns on A_ADDR), growing with the clock slew,
+while the write-data, lane and address registers in front of them launch
+about 0.30 ns after their clock edge, 0.285 ns with the 5% early derate. On
+the early edge a register clock that arrives at 2.6 ns late arrives about
+0.25 ns sooner, while the SRAM's late edge stands. With 0.05 ns of hold
+uncertainty the SRAM clock must therefore lead those registers' late arrival
+by 0.96 + 0.05 - 0.285 + 0.25 = 0.975 ns, less the delay of the port
+multiplexer between them (at least 0.08 ns), so 0.90 ns at slow. At fast
+the same sum is 0.40 + 0.05 - 0.12 + 0.12 = 0.45 ns, and the tree's delays
+there are about half of slow's, so the slow floor covers both corners. The
+clock tree check reads each SRAM's offset against the earliest register in
+front of it and fails under 0.90 ns. Whatever the offset leaves is mended by
+hold cells, which the run record counts. The price is setup on the paths
+into the SRAM, whose address has about 5 ns to spare, and it is repaid on
+the read path, which launches that much earlier. No other skew is left on
+purpose.
+
+Shift mode has no core_clk. scan_clk drives every tree through the test
+clock muxes, so the scan links between the core, read and SPI trees are
+timed as one clock across the trees' different insertion delays. The check
+reports scan_clk's insertion and spread over every sink, and shift-mode hold
+must stay at +0.05 ns or better at every corner, with the delay cells that
+the ECO adds for it counted in the run record.
+
 The forwarded clock and the bus registers hang on one branch behind the bus
 clock gate. That branch is not the tree builder's: the flow rebuilds it as a
 one-dimensional H-tree along the column of the 17 bus registers. The column
@@ -805,6 +857,48 @@ slack at slow is under 0.13 ns and its hold slack stays at 0.1 ns or more with
 the larger master. The register of ob_data[0], held 141 um from its pad by the
 middle SRAM's keep-out, gains most from it. Release 1.1.1 reads +0.102 ns on
 the setup side and +0.110 ns on the hold side at slow.
+
+Data net transition
+-------------------
+
+Every core data net must reach its loads within 1.26 ns at slow. The
+standard cells' delay tables are indexed at 0.64, 1.26 and 2.51 ns of input
+transition, so under this limit every gate is timed within the tables'
+characterised points instead of across the 1.26 to 2.51 ns interval, and
+1.26 ns is 17% of the 7.3 ns core clock period. The Liberty limit of 2.51 ns
+lets a slow edge cost a downstream gate 0.5 ns or more. A limit of 1.0 ns
+was tried and added 12,300 um2 of buffers and resized cells at placement,
+against 6,600 um2 for 1.26 ns, where the utilization band leaves about
+2,750 um2. The SRAM inputs keep their own Liberty limit of 0.595 ns at
+slow. The port nets, from each pad to its bond pad, are not core nets: they
+drive or receive the 10 pF board load and keep the constraints' limits and
+the bus switching budget.
+
+The limit binds repair_design at placement and in the ECO, which also
+buffers every driver within 10% of it on the extracted wires. Global route
+keeps the Liberty limit, because there every buffer that repair_design
+places costs an incremental route and a legalization of the whole core.
+Every stage summary gives the slowest core data pin against the limit, and
+the project's transition check fails the finished layout if any core data
+pin exceeds it at slow on the extracted wires.
+
+Wire estimate
+-------------
+
+Placement, global route and the ECO judge timing on an estimate of the
+wires. The platform's per-layer values, fitted on other designs, read this
+design's short nets 15% heavy and its nets over 800 um 20% light at slow,
+and the worst routed path of release 1.1.1 read 0.67 ns better on the
+estimate than on extraction. The flow therefore uses its own per-layer
+resistance and capacitance (flow/wire_rc.tcl), fitted by least squares from
+the routed nets of a detailed route against the flow's own extraction, with
+the extraction's corner scale of the capacitance (1.12 at slow, 0.88 at
+fast) and the kit's via resistances. scripts/check_wire_estimate.tcl reads
+one routed database both ways at slow. Over the endpoints within 0.3 ns of
+setup slack on either reading, no endpoint may differ by more than 0.15 ns,
+and most should differ by less than 0.10 ns. Functional core_clk setup on the
+extracted wires of the detailed route, before the ECO, must be -0.10 ns or
+better at slow.
 
 Spare cells and decap
 ---------------------

@@ -53,18 +53,18 @@ finish: $(OUT)/final.odb
 # files and the stamp of the stage before it, and is rewritten only when that text changes. The
 # stage before is an order-only prerequisite: it is built when missing, but its date is not read.
 STAMPS := $(OUT)/stamps
-COMMON := setup.tcl scarba_func.sdc
+COMMON := setup.tcl wire_rc.tcl scarba_func.sdc
 stamp_inputs_synth := synth.tcl $(addprefix $(ROOT)/,$(RTL_FILES))
 stamp_inputs_floorplan := floorplan.tcl $(COMMON) $(STAMPS)/synth.stamp
 stamp_inputs_scan := scan.tcl $(COMMON) $(STAMPS)/floorplan.stamp
 stamp_inputs_pdn := pdn.tcl checks.tcl $(COMMON) $(STAMPS)/scan.stamp
-stamp_inputs_place := place.tcl reset_tree.tcl scan_stitch.tcl report.tcl checks.tcl $(COMMON) $(STAMPS)/pdn.stamp
-stamp_inputs_cts := cts.tcl clock_slew.tcl report.tcl checks.tcl repair.tcl $(COMMON) $(STAMPS)/place.stamp
+stamp_inputs_place := place.tcl reset_tree.tcl scan_stitch.tcl report.tcl checks.tcl repair.tcl $(COMMON) $(STAMPS)/pdn.stamp
+stamp_inputs_cts := cts.tcl clock_balance.tcl clock_slew.tcl report.tcl checks.tcl repair.tcl $(COMMON) $(STAMPS)/place.stamp
 stamp_inputs_shift_hold := shift_hold.tcl repair.tcl checks.tcl scarba_shift.sdc $(COMMON) $(STAMPS)/cts.stamp
 stamp_inputs_groute := groute.tcl report.tcl repair.tcl checks.tcl $(COMMON) $(STAMPS)/shift_hold.stamp
 stamp_inputs_route := route.tcl $(COMMON) $(STAMPS)/groute.stamp
 stamp_inputs_extract := extract.tcl $(COMMON) $(STAMPS)/route.stamp
-stamp_inputs_eco := eco.tcl shift_hold_misses.tcl scarba_shift.sdc repair.tcl annotation.tcl checks.tcl $(COMMON) $(STAMPS)/extract.stamp
+stamp_inputs_eco := eco.tcl $(ROOT)/scripts/check_bus_window.tcl shift_hold_misses.tcl scarba_shift.sdc repair.tcl annotation.tcl checks.tcl $(COMMON) $(STAMPS)/extract.stamp
 stamp_inputs_finish := finish.tcl rejoin.tcl wire_order.tcl report.tcl checks.tcl annotation.tcl $(COMMON) $(STAMPS)/eco.stamp
 
 .PHONY: FORCE

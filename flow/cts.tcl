@@ -320,9 +320,85 @@ foreach net [$block getNets] {
     }
   }
 }
+# Move a far register to a leaf of its own branch where one stands near it
+# A buffer of its own puts the register one stage later than the leaves around it, which was the
+# latest arrival of its branch, so a leaf of the same gate or free tree with room for a load and a
+# driver within 80 um of the register takes it instead. Where none does, the buffer stands halfway
+# between the driver and the register, which halves the trunk wire that it adds.
+proc balance_driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+proc clock_branch_of {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return [$net getName]
+    }
+    set master [[$driver getMaster] getName]
+    if {![regexp {^sg13g2_(buf|inv)_} $master]} {
+      return [$driver getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [string match *bus_clk* [$net getName]]} {
+    continue
+  }
+  set driver ""
+  set loads 0
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[regexp {^sg13g2_(buf|inv)_|lgcp} [[[$iterm getInst] getMaster] getName]]
+        || [[[$iterm getInst] getMaster] isBlock]} {
+      set buffered 1
+    } else {
+      incr loads
+    }
+  }
+  if {$driver eq "" || $buffered || $loads >= 8 || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+    continue
+  }
+  lassign [$driver getLocation] x y
+  dict set leaves [$net getName] [list $net $x $y $loads [clock_branch_of $net]]
+}
 set sink_buffers 0
+set moved 0
 foreach entry $far {
   lassign $entry iterm net x y
+  set branch_name [clock_branch_of $net]
+  set best ""
+  set best_distance [expr {round(80.0 * $dbu)}]
+  dict for {name leaf} $leaves {
+    lassign $leaf leaf_net leaf_x leaf_y loads leaf_branch
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$leaf_branch eq $branch_name && $loads < 8 && $distance <= $best_distance} {
+      set best $name
+      set best_distance $distance
+    }
+  }
+  if {$best ne ""} {
+    lassign [dict get $leaves $best] leaf_net leaf_x leaf_y loads leaf_branch
+    $iterm disconnect
+    $iterm connect $leaf_net
+    dict set leaves $best [list $leaf_net $leaf_x $leaf_y [expr {$loads + 1}] $leaf_branch]
+    incr moved
+    continue
+  }
   set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] clkbuf_sink_$sink_buffers]
   set branch [odb::dbNet_create $block clknet_sink_$sink_buffers]
   $branch setSigType CLOCK
@@ -330,11 +406,14 @@ foreach entry $far {
   [$buffer findITerm X] connect $branch
   $iterm disconnect
   $iterm connect $branch
-  $buffer setLocation $x $y
+  set driver [balance_driver_of $net]
+  lassign [$driver getLocation] driver_x driver_y
+  $buffer setLocation [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]
   $buffer setPlacementStatus PLACED
   incr sink_buffers
 }
 global_connect
+puts "cts: $moved far registers on trunk nets moved to a leaf of their branch"
 puts "cts: $sink_buffers far registers on trunk nets given a buffer of their own"
 detailed_placement
 
@@ -342,7 +421,12 @@ detailed_placement
 # The port budgets and the bus clocks then follow the real clock arrivals.
 set ::clock_tree_built 1
 read_constraints
-estimate_parasitics -placement
+
+# Balance gated and free branches
+source flow/clock_balance.tcl
+set balance_buffers [balance_clocks {core_clk rd_clk spi_clk} 0.15 4 0.1]
+puts "cts: $balance_buffers buffers balance the branches"
+balance_report {core_clk rd_clk spi_clk} $build/reports/cts_branches.txt
 report_clock_latency -include_internal_latency > $build/reports/cts_latency.txt
 report_clock_skew > $build/reports/cts_skew.txt
 

@@ -82,7 +82,9 @@ global_route -start_incremental
 # out for the same reason.
 est::set_parasitics_src placement
 set_dont_use [get_lib_cells sg13g2_buf_1]
+set port_nets [limit_core_transition]
 repair_design -slew_margin 20 -cap_margin 20
+release_core_transition $port_nets
 
 # Read which cells have the smallest load limit, 0.3 pF
 set small_drives {}
@@ -103,8 +105,9 @@ close $liberty
 # repair_design judges each net on its placement estimate, which misses nets that route around a
 # macro row at twice their Manhattan length: a 540 um net from syndrome to bm_solver extracted at
 # 196 fF with a 2.53 ns slew at slow, over the 2.507 ns limit, and read-data registers drove up to
-# 303 fF against 300 fF. On the extracted wires, each driver whose slew, or whose load at the
-# 0.3 pF limit, is within 10% of the limit gets a sg13g2_buf_4 beside it that drives the loads.
+# 303 fF against 300 fF. On the extracted wires, each driver whose slew is within 10% of the core
+# data nets' 1.26 ns limit, or whose load at the 0.3 pF limit is within 10% of it, gets a
+# sg13g2_buf_4 beside it that drives the loads.
 set scene [sta::cmd_scene]
 set near_limit {}
 foreach pin [get_pins -hierarchical -filter "direction == output" *] {
@@ -123,7 +126,7 @@ foreach pin [get_pins -hierarchical -filter "direction == output" *] {
   set slew [get_property $pin slew_max]
   set load [$sta_net capacitance $scene max]
   set small [expr {[dict exists $small_drives [$master getName]] && [dict get $small_drives [$master getName]]}]
-  if {$slew > 2.256 || ($small && $load > 0.27e-12)} {
+  if {$slew > 0.9 * $core_transition_limit || ($small && $load > 0.27e-12)} {
     lappend near_limit [list $sta_net $inst $slew $load]
   }
 }
@@ -209,14 +212,16 @@ foreach inst [$block getInsts] {
 }
 
 # Remove the wires of every net whose pins were added or moved
-# The nets on macro and pad pins lose their wires too: a router started on a saved database
-# stops on their off-grid jogs (DRT-1010).
+# Every other net keeps its wires, the 17 bus pad nets included, so that the bus window read
+# before this stage stands unless a bus register itself changed. Release 1.1.1 stripped every net
+# on a macro or pad pin, because a router started on a saved database had stopped on their
+# off-grid jogs (DRT-1010); 83 nets rerouted on release 1.1.1's routed database with those nets
+# kept routed in 10 minutes without it.
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [$inst getMaster]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [$master getName]] \
-      && ![$master isBlock] && ![$master isPad]} {
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [$master getName]]} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -261,3 +266,15 @@ check_placement -verbose
 check_supply_pins eco
 
 write_db $build/eco.odb
+
+# Judge the bus window on this database's own extraction at slow and fast
+# The bus registers' speed-up above was judged before the routing; a swapped register's nets are
+# the only bus nets that it routes again.
+if {[catch {exec env CHECK_ODB=$build/eco.odb openroad -exit -no_splash scripts/check_bus_window.tcl} output]} {
+  puts "eco: the bus window check failed on the routed database"
+}
+foreach line [split $output "\n"] {
+  if {[string match check* $line]} {
+    puts "eco: $line"
+  }
+}

@@ -26,7 +26,9 @@ global_route -allow_congestion -verbose -congestion_report_file $build/reports/g
 # Setup is repaired at slow on the global routes, and the changed nets are routed again
 # incrementally. Hold is repaired at fast on the placement estimate: on the global routes every hold
 # buffer reroutes its nets at once, and one such repair had not ended after 30 minutes. The ECO
-# repairs hold again on the extracted wires.
+# repairs hold again on the extracted wires. The core data nets' 1.26 ns limit is left to placement
+# and the ECO for the same reason: with it here, repair_design legalized the whole core after each
+# buffer and had placed three in 30 minutes.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design

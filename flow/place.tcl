@@ -1,6 +1,7 @@
 # Placement of scarba_chip
 source flow/setup.tcl
 source flow/checks.tcl
+source flow/repair.tcl
 
 read_db $build/pdn.odb
 read_constraints
@@ -316,7 +317,9 @@ build_reset_tree u_core.read_rst_n
 set_dont_use [get_lib_cells sg13g2_buf_16]
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
+set port_nets [limit_core_transition]
 repair_design
+release_core_transition $port_nets
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 

@@ -67,3 +67,26 @@ proc add_sram_hold_margin {} {
 proc hide_bus_outputs {} {
   set_false_path -to [get_ports {ob_data[*] ob_clk}]
 }
+
+# Hold the core's data nets to the specification's transition limit
+# The limit binds the flow's own repair_design only (doc/spec.rst, Data net transition), and the
+# design falls back to the slow Liberty's default limit after it. The port nets, from each pad to
+# its bond pad, drive or receive the board and keep their Liberty and constraint limits, so they
+# are kept from the repair while the limit stands.
+proc limit_core_transition {} {
+  set_max_transition $::core_transition_limit [current_design]
+  set kept {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[llength [$net getBTerms]] > 0 && ![$net isDoNotTouch] && ![$net isSpecial]} {
+      $net setDoNotTouch 1
+      lappend kept $net
+    }
+  }
+  return $kept
+}
+proc release_core_transition {kept} {
+  foreach net $kept {
+    $net setDoNotTouch 0
+  }
+  set_max_transition $::liberty_transition_limit [current_design]
+}

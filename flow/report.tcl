@@ -73,6 +73,35 @@ foreach inst [$block getInsts] {
     incr cell_count
   }
 }
+# Report the slowest core data net against the transition limit
+# Port nets are left out, because they carry the board's load and the constraints' limits.
+set worst_transition 0.0
+set worst_transition_pin ""
+set over_transition 0
+foreach pin [get_pins -hierarchical -filter "direction == input" *] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "" || $iterm eq "NULL"} {
+    continue
+  }
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  if {[llength [get_property $pin clocks]] > 0} {
+    continue
+  }
+  set slew [get_property $pin slew_max]
+  if {$slew > $core_transition_limit} {
+    incr over_transition
+  }
+  if {$slew > $worst_transition} {
+    set worst_transition $slew
+    set worst_transition_pin [get_full_name $pin]
+  }
+}
+puts $summary ""
+puts $summary [format "core data transition     %12.3f ns at %s, %d pins over %.2f ns" $worst_transition \
+  $worst_transition_pin $over_transition $core_transition_limit]
 puts $summary ""
 puts $summary [format "core area                %12.0f um2" $core_area]
 puts $summary [format "macros with halos        %12.0f um2" $macro_area]

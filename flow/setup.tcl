@@ -33,6 +33,11 @@ foreach corner $corners {
   read_liberty {*}$corner_option $sram_dir/lib/${sram_master}_$sram_view.lib
 }
 
+# Transition limits at slow: the core's own data nets (doc/spec.rst, Data net transition), and the
+# slow Liberty's default that holds everywhere else
+set core_transition_limit 1.26
+set liberty_transition_limit 2.5074
+
 # Cells that placement and repair must not use
 set dont_use_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1
   sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
@@ -52,7 +57,7 @@ proc read_constraints {} {
   set sdc $::env(SDC_FILE)
   puts "read constraints $sdc"
   read_sdc $sdc
-  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  source flow/wire_rc.tcl
   foreach cell $::dont_use_cells {
     set_dont_use [get_lib_cells $cell]
   }
