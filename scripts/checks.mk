@@ -5,7 +5,7 @@
 CHECK_ODB ?= build/flow/final.odb
 CHECK_THREADS ?= 1
 CHECK_DIR := build/project_checks
-PROJECT_CHECKS := utilization clock_tree spares decap bus_window
+PROJECT_CHECKS := utilization clock_tree clock_tree_shift transition spares decap bus_window
 CHECK_ENV := CHECK_ODB=$(CHECK_ODB) BUILD_DIR=build/flow FLOW_THREADS=$(CHECK_THREADS) SDC_FILE=flow/scarba_func.sdc
 
 .PHONY: project-checks project-checks-negative

@@ -142,6 +142,40 @@ while {[llength $nets] > 0} {
 puts "negative: $slowed clock buffers replaced by delay cells"
 set slow_clocks [write_copy $db slow_clocks]
 
+# Slow one leaf of the free core_clk tree
+# A delay cell in place of the buffer that drives the registers at the free tree's first leaf
+# puts those registers about 0.5 ns late, which the register skew target must catch. The wires
+# and the global routes are dropped, so the check reads this copy on the placement estimate.
+set db [fresh_copy]
+set block [[$db getChip] getBlock]
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  $net clearGuides
+}
+set leaf ""
+foreach inst [$block getInsts] {
+  if {$leaf ne "" || ![string match clkbuf_*core_clk_core_regs* [$inst getName]]} {
+    continue
+  }
+  set output [[$inst findITerm X] getNet]
+  if {$output eq "NULL"} {
+    continue
+  }
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal] && [string match sg13g2_sdfrbpq* [[[$iterm getInst] getMaster] getName]]} {
+      set leaf $inst
+    }
+  }
+}
+if {$leaf eq ""} {
+  error "negative: found no leaf of the free core_clk tree"
+}
+$leaf swapMaster [$db findMaster sg13g2_dlygate4sd3_1]
+puts "negative: leaf [$leaf getName] replaced by a delay cell"
+set skewed_leaf [write_copy $db skewed_leaf]
+
 # Cut one input of one spare cell from its tie
 set db [fresh_copy]
 set block [[$db getChip] getBlock]
@@ -228,18 +262,25 @@ foreach net [$block getNets] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-[$block findInst u_pad_ob_clk_delay] swapMaster [$db findMaster sg13g2_dlygate4sd3_1]
+set ob_clk_delay [$block findInst u_pad_ob_clk_delay]
+$ob_clk_delay setDoNotTouch 0
+$ob_clk_delay swapMaster [$db findMaster sg13g2_dlygate4sd3_1]
 set late_bus_clock [write_copy $db late_bus_clock]
 
 # Run each check on its damaged copy and on a missing database
 expect_failure utilization $fewer_cells
 expect_failure utilization $more_cells
 expect_failure clock_tree $slow_clocks
+expect_failure clock_tree $skewed_leaf
+expect_failure clock_tree_shift $slow_clocks
+set ::env(CHECK_TRANSITION_LIMIT) 0.05
+expect_failure transition $odb_file
+unset ::env(CHECK_TRANSITION_LIMIT)
 expect_failure spares $untied_spare
 expect_failure spares $far_spares
 expect_failure decap $less_decap
 expect_failure bus_window $late_bus_clock
-foreach check {utilization clock_tree spares decap bus_window} {
+foreach check {utilization clock_tree clock_tree_shift transition spares decap bus_window} {
   expect_failure $check $work/missing.odb
 }
 
