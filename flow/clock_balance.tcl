@@ -97,6 +97,18 @@ proc balance_branches {clock_names} {
   }
 }
 
+# Sort keys of the form clock,pin by the pin's cell and name
+# The keys hold database handles, whose text follows memory addresses, so they are ordered by name
+# to keep the buffers' names and the legalizer's input the same from run to run.
+proc balance_sorted {keys} {
+  set named {}
+  foreach key $keys {
+    lassign [split $key ,] clock root
+    lappend named [list "$clock [[$root getInst] getName]/[[$root getMTerm] getName]" $key]
+  }
+  return [lmap entry [lsort -index 0 $named] {lindex $entry 1}]
+}
+
 # Median of a list
 proc balance_median {values} {
   set sorted [lsort -real $values]
@@ -232,7 +244,7 @@ proc balance_clocks {clock_names guess rounds leaf_tolerance} {
     set changed 0
     foreach clock $clock_names {
       set medians [dict create]
-      foreach key [array names balance_sinks $clock,*] {
+      foreach key [balance_sorted [array names balance_sinks $clock,*]] {
         if {[llength $balance_sinks($key)] >= 4} {
           dict set medians $key [balance_median $balance_sinks($key)]
         }
@@ -262,7 +274,7 @@ proc balance_clocks {clock_names guess rounds leaf_tolerance} {
     balance_leaves $clock_names
     set changed 0
     set early 0
-    foreach key [array names balance_leaf] {
+    foreach key [balance_sorted [array names balance_leaf]] {
       lassign [split $key ,] clock root
       set values $balance_leaf($key)
       set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
@@ -315,7 +327,7 @@ proc balance_report {clock_names file_name} {
   balance_branches $clock_names
   set file [open $file_name w]
   puts $file [format "%-10s %6s %8s %8s %8s  %s" clock sinks min median max root]
-  foreach key [lsort [array names balance_sinks]] {
+  foreach key [balance_sorted [array names balance_sinks]] {
     lassign [split $key ,] clock root
     set values [lsort -real $balance_sinks($key)]
     puts $file [format "%-10s %6d %8.3f %8.3f %8.3f  %s/%s" $clock [llength $values] [lindex $values 0] \

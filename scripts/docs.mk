@@ -15,3 +15,21 @@ spares-doc:
 	@grep "^check" $(SPARES_DIR)/check_spares.log || true
 	SPARES_ODB=$(SPARES_ODB) SPARES_CHECK_LOG=$(SPARES_DIR)/check_spares.log \
 	  openroad -exit -no_splash scripts/spares.tcl
+
+# Picture of core_clk's arrival at its sinks
+# The clock tree check writes every sink's place and arrival; a miss of its targets is recorded in
+# its log and does not stop the picture.
+CLOCK_PICTURE_ODB ?= build/flow/final.odb
+CLOCK_PICTURE_DIR := build/clock_picture
+
+.PHONY: clock-picture
+
+clock-picture:
+	@mkdir -p $(CLOCK_PICTURE_DIR)
+	CHECK_ODB=$(CLOCK_PICTURE_ODB) CLOCK_ARRIVALS=$(CLOCK_PICTURE_DIR)/arrivals.txt BUILD_DIR=$(CLOCK_PICTURE_DIR) \
+	  FLOW_THREADS=2 SDC_FILE=flow/scarba_func.sdc openroad -exit -no_splash scripts/check_clock_tree.tcl \
+	  > $(CLOCK_PICTURE_DIR)/check_clock_tree.log 2>&1 || true
+	@grep "^check clock_tree" $(CLOCK_PICTURE_DIR)/check_clock_tree.log
+	@test -s $(CLOCK_PICTURE_DIR)/arrivals.txt || (echo "clock-picture: FAIL, no arrivals written"; exit 1)
+	$(PYTHON_EXE) scripts/clock_picture.py $(CLOCK_PICTURE_DIR)/arrivals.txt core_clk runs/clock_arrival.png
+	@test $$(stat -c %s runs/clock_arrival.png) -lt 153600 || (echo "clock-picture: FAIL runs/clock_arrival.png is 150 KB or more"; exit 1)
