@@ -105,9 +105,10 @@ close $liberty
 # repair_design judges each net on its placement estimate, which misses nets that route around a
 # macro row at twice their Manhattan length: a 540 um net from syndrome to bm_solver extracted at
 # 196 fF with a 2.53 ns slew at slow, over the 2.507 ns limit, and read-data registers drove up to
-# 303 fF against 300 fF. On the extracted wires, each driver whose slew is within 10% of the core
-# data nets' 1.26 ns limit, or whose load at the 0.3 pF limit is within 10% of it, gets a
-# sg13g2_buf_4 beside it that drives the loads.
+# 303 fF against 300 fF. On the extracted wires, each driver whose slew, or the slew at any of its
+# loads, is within 10% of the core data nets' 1.26 ns limit, or whose load at the 0.3 pF limit is
+# within 10% of it, gets a sg13g2_buf_4 beside it that drives the loads. Judged at the driver
+# alone, a trial left two register inputs at 1.35 ns behind the wire of their net.
 set scene [sta::cmd_scene]
 set near_limit {}
 foreach pin [get_pins -hierarchical -filter "direction == output" *] {
@@ -124,6 +125,9 @@ foreach pin [get_pins -hierarchical -filter "direction == output" *] {
   }
   set sta_net [get_nets -of_objects $pin]
   set slew [get_property $pin slew_max]
+  foreach load [get_pins -of_objects $sta_net -filter "direction == input"] {
+    set slew [expr {max($slew, [get_property $load slew_max])}]
+  }
   set load [$sta_net capacitance $scene max]
   set small [expr {[dict exists $small_drives [$master getName]] && [dict get $small_drives [$master getName]]}]
   if {$slew > 0.9 * $core_transition_limit || ($small && $load > 0.27e-12)} {
