@@ -9,8 +9,11 @@ their fixes are in the specification as well. C1 to C6 come from a review
 of the first routed chip (runs/07) and its records. P1 to P3 come from a
 review of release 1.0, Q1 to Q5 from the review of the plan for release 1.1
 that followed, and S1 to S4 from the review of the changed section Pads,
-done before its floorplan was run. The last column names the bench run
-(``+test=NAME``) or the sign-off or flow run that covers the row.
+done before its floorplan was run. K1 to K5 come from a review of release
+1.1.1 (runs/13) and T1 to T5 from a review of the plan that followed it; U1
+to U12 come from the review of the changed clock plan, wire estimate and
+transition limit, done before the trial of runs/14. The last column names the
+bench run (``+test=NAME``) or the sign-off or flow run that covers the row.
 
 .. list-table::
    :header-rows: 1
@@ -430,3 +433,179 @@ done before its floorplan was run. The last column names the bench run
      - ``make check-floorplan``; the kit's extra DRC rules (Pad.bR) on the
        1.1 candidate's GDS, no marker (runs/11), and on release 1.1's GDS,
        no marker (runs/12)
+   * - K1
+     - serious
+     - core_clk's registers spread from 1.472 to 2.303 ns at slow on
+       release 1.1.1's routed wires (0.831 ns, 1.055 ns with the SRAMs),
+       because the gates sit on the tree builder's macro tree and each
+       drives a subtree of its own. The worst routed path, into a bank's
+       data gate, pays 0.53 ns of it, and the skew costs 1,509 hold cells.
+     - The flow balances every clock's branches and early leaves after the
+       tree builder (doc/spec.rst, Clock trees), the SRAMs lead on purpose
+       by a derived offset, and the clock tree check reads register skew,
+       SRAM offsets and shift mode's scan_clk.
+     - runs/14 (trial of the balanced tree through the ECO)
+   * - K2
+     - serious
+     - The global router's estimate read the worst routed path 0.67 ns
+       better than extraction before the ECO, short nets 15% heavy and nets
+       over 800 um 20% light, so repair at global route missed the paths
+       that the ECO then had to close.
+     - flow/wire_rc.tcl, fitted to the design's own extraction per layer
+       and corner, replaces the platform's values, and
+       scripts/check_wire_estimate.tcl compares the two readings per
+       endpoint.
+     - runs/14 (capacitance by half-perimeter before and after, endpoint
+       differences; the 0.15 ns target is missed)
+   * - K3
+     - moderate
+     - 3,050 sg13g2_buf_1 and nets with transitions up to 1.57 ns at slow
+       into clock gate enables, against a Liberty limit of 2.51 ns.
+     - Core data nets are held to 1.26 ns at slow by repair at placement
+       and in the ECO, port nets keep the constraints' limits, and the
+       transition check fails the finished layout over the limit.
+     - runs/14; ``make project-checks`` (transition)
+   * - K4
+     - moderate
+     - The ECO judged the bus register swaps before its own reroute, which
+       stripped every pad and macro net and moved the bus window by about
+       0.02 ns.
+     - The ECO strips only the nets whose pins changed, so the bus pad nets
+       keep their wires unless their register changed, and it reads the
+       bus window on its own routed database at slow and fast.
+     - runs/14 (83 nets rerouted on release 1.1.1's database with pad and
+       macro nets kept, no DRT-1010; the trial's ECO)
+   * - K5
+     - moderate
+     - The Liberty views had no arcs for ob_data[15:0], and ob_clk had
+       arcs against itself.
+     - The views time the bus against core_clk at its pad
+       (scripts/views_bus.sdc), the read-back fails without those arcs, and
+       doc/integration.rst gives the window and the arcs' meaning.
+     - ``make views`` read-back and views-read-liberty-negative
+   * - T1
+     - serious
+     - A 0.30 ns spread on the SRAM clock pins would leave about -0.24 ns of
+       hold on A_DIN, A_BM and A_ADDR at slow.
+     - The SRAMs keep an early offset of at least 0.90 ns against the
+       registers in front of them, derived in doc/spec.rst (Clock trees)
+       and read by the clock tree check.
+     - runs/14
+   * - T2
+     - serious
+     - A design-wide transition limit in the sign-off constraints fails
+       every output pad, which drives the 10 pF board load in 3.2 to 14 ns.
+     - The limit is the flow's own, on core data nets only.
+     - as K3
+   * - T3
+     - moderate
+     - Twenty worst paths chosen by the estimate cannot test it, since
+       repair works to +0.05 ns on that estimate.
+     - The check compares every endpoint within 0.3 ns of setup slack on
+       either reading.
+     - as K2
+   * - T4
+     - moderate
+     - Shift mode has no core_clk, and its risk is hold between the core,
+       read and SPI trees, which K1 moves.
+     - The clock tree check reads scan_clk over every sink in shift mode,
+       and shift-mode hold is reported per corner in the run record.
+     - runs/14; ``make project-checks`` (clock_tree_shift)
+   * - T5
+     - moderate
+     - A bus register swap judged after a reroute that moves every pad net
+       cannot settle.
+     - As K4: pad nets are no longer rerouted unless their register
+       changed.
+     - as K4
+   * - U1
+     - serious
+     - Clock gates are not sinks of the balance, so a gate's clock pin stays
+       a whole subtree ahead of its registers while the registers that
+       launch its enable move later: in the first trial the path from
+       ob_streamer.beat[1] to bank 0/2's data gate read -0.182 ns at slow
+       on the placement estimate.
+     - Copies of each gate on its leaves (885 copies) and on the level above
+       them (186 copies) were tried. The first put its registers late and
+       cost 6,400 um2; the second spread core_clk's registers 0.52 ns at the
+       tree stage. The flow keeps the gates, with the balance chains behind
+       them, and repairs the enable paths; in the trial the worst setup path
+       ends at a data gate enable with +0.242 ns at slow.
+     - runs/14
+   * - U2
+     - serious
+     - The fitted estimate still differs from extraction by more than
+       0.15 ns at 46 endpoints of release 1.1.1's database, on which it was
+       fitted, and at 34 of an earlier build of the same netlist.
+     - Open. On the trial's routed database, which the fit did not see, 11
+       endpoints differ by more than 0.15 ns (29 with the platform's
+       values). The remaining error is coupling on congested nets beside the
+       SRAM pins, which per-layer values cannot follow.
+     - runs/14
+   * - U3
+     - moderate
+     - The first derivation of the SRAM offset used 0.85 ns of hold and
+       0.55 ns for the sum, where the macro's A_DIN and A_BM need up to
+       0.96 ns and the early derate on the registers' clock adds about
+       0.25 ns.
+     - The offset is 0.90 ns on late arrivals at slow, derived in
+       doc/spec.rst (Clock trees) for slow and fast.
+     - runs/14
+   * - U4
+     - moderate
+     - The clock tree check extracted without the corner's capacitance scale
+       and the kit's via resistances, so it did not read sign-off's slow
+       wires.
+     - The check extracts as the flow and sign-off do (extract_corner).
+     - ``make project-checks``
+   * - U5
+     - moderate
+     - The transition limit was only reported, stayed set through the rest
+       of each repair session, and the ECO buffered only drivers over
+       2.26 ns.
+     - The limit binds repair_design only, the ECO buffers drivers within
+       10% of it, and the transition check fails the layout over it.
+     - runs/14; ``make project-checks`` (transition)
+   * - U6
+     - moderate
+     - The estimate check's platform reading could load the fitted values.
+     - It sources the platform's file alone and prints which file it read.
+     - runs/14
+   * - U7
+     - moderate
+     - The placement estimate and the fast corner are never compared with
+       extraction.
+     - Open; the run record gives the stage slack on each model.
+     - runs/14
+   * - U8
+     - minor
+     - The fitted via resistances (12 to 18 ohm) differ from the kit's
+       20 ohm, and nets under 100 um are left out of the fit.
+     - Open; stated in doc/spec.rst (Wire estimate).
+     - runs/14
+   * - U9
+     - minor
+     - A far register could move to a macro-tree leaf 100 um away, beyond
+       the 60 um that holds the clock slew.
+     - The reach is 80 um, and the clock slew at typical is read after the
+       tree stage.
+     - runs/14
+   * - U10
+     - minor
+     - The balance buffers' area and power were not counted.
+     - The run record counts them with the hold cells on the final
+       database.
+     - runs/14
+   * - U11
+     - minor
+     - Shift-mode hold of +0.05 ns was already missed in release 1.1.1
+       (+0.044 ns at fast), and nothing checks it.
+     - Sign-off's hold per mode and corner is in the run record.
+     - runs/14
+   * - U12
+     - minor
+     - "Most endpoints under 0.10 ns" has no count, and nothing asserted
+       that no balance buffer delays an SRAM.
+     - The balance step stops with an error if a balance buffer stands
+       ahead of an SRAM clock pin.
+     - runs/14

@@ -153,6 +153,65 @@ periods between bursts. The bus has no flow control, so your receiver must
 take every burst whole. Sample irq through a synchronizer, since it comes
 from the core_clk domain.
 
+Output bus timing
+-----------------
+
+The data registers and the ob_clk toggle register all run on core_clk,
+gated during a burst, and the data registers load on every second core_clk
+edge. Each loading edge sets ob_clk high and changes ob_data. The next
+core_clk edge sets ob_clk low. The table gives the delays from the rising
+core_clk edge to the bus pads, with the 10 pF load and sign-off's 5% on-chip
+variation, from the routed database of release 1.1.1. Each corner is timed in
+a session of its own, as sign-off times it. Each delay starts at the input of
+the assumed sg13g2_buf_4 board driver, which reaches the core_clk pad 0.22 to
+0.30 ns later at slow, 0.14 to 0.19 ns at typ and 0.09 to 0.12 ns at fast.
+The ob_data rows cover all 16 bits and both edges.
+
+========================================== =============== =============== ===============
+from the rising core_clk edge to           slow            typ             fast
+========================================== =============== =============== ===============
+ob_data[15:0], from the loading edge       6.497 - 7.515   3.795 - 4.608   2.500 - 3.153
+ob_clk rising, from the loading edge       6.800 - 7.579   4.171 - 4.649   2.856 - 3.180
+ob_clk falling, from the next edge         6.579 - 7.333   3.848 - 4.290   2.536 - 2.826
+========================================== =============== =============== ===============
+
+All figures are in ns. At the ob_clk pin, ob_data changes within this
+window around the rising ob_clk edge. These figures are sign-off's own checks
+of the +/-1 ns budget, with the clock path that data and ob_clk share counted
+once, and without the clock uncertainty that the budget also covers:
+
+============================================ =============== =============== ===============
+at the ob_clk pin                            slow            typ             fast
+============================================ =============== =============== ===============
+ob_data changes, against the rising ob_clk   -0.840, +0.460  -0.705, +0.280  -0.585, +0.197
+slack against +/-1 ns (setup, hold side)     0.102, 0.110    0.282, 0.245    0.365, 0.365
+your setup at the falling ob_clk             6.363           6.539           6.682
+your hold at the falling ob_clk              6.463           6.804           6.973
+============================================ =============== =============== ===============
+
+Your setup and hold are taken from the delays in the first table, with
+core_clk at its 7.299 ns period. They credit no shared clock path and
+include no clock uncertainty or supply bounce (see Supply bounce on the bus).
+Your receiver's own input delays come off them.
+
+The Liberty views (scarba_chip_slow.lib, scarba_chip_typ.lib,
+scarba_chip_fast.lib) time ob_data[15:0] and ob_clk as rising_edge arcs
+from the core_clk pin. The model writer can only write arcs against a clock
+defined at an input port, so the views flow times the bus against core_clk
+(scripts/views_bus.sdc). The SDC view and sign-off still time it against
+ob_clk. Each arc holds a single delay without the on-chip variation. At 10 pF
+the arcs give 6.898 to 7.157 ns for ob_data, and 7.218 ns rising and
+6.984 ns falling for ob_clk at slow. At typ they give 4.030 to 4.388 ns, and
+4.427 and 4.086 ns. At fast they give 2.654 to 3.003 ns, and 3.029 and
+2.692 ns. Like the figures above, these values include the assumed board
+driver at core_clk.
+
+The arcs do not say that only every second core_clk edge loads the bus. A
+model also cannot know that data and ob_clk share most of their clock path.
+So do not check the +/-1 ns window by derating the ob_data and ob_clk arcs
+against each other. At slow that check gives -1.03 / +0.66 ns, and the
+window's early side would fail. Use the window in the table above.
+
 Test mode and scan
 ------------------
 

@@ -182,12 +182,24 @@ there. Each run that decided something has a record beside this file.
      - -0.288
      - 834,615, 52.33%
      - 0
+   * - balanced tree trial, flow of commit c32500b in a working copy
+       (record 14)
+     - GDS
+     - 34,855
+     - +0.242 / 0
+     - +0.111
+     - +0.067 (shift and func, fast)
+     - 0
+     - +0.001
+     - 835,981, 52.41%
+     - 0
 
 Hold is read with ideal clocks before the clock tree; its worst paths are
 SRAM write data, which hold repair after the tree takes up.
 
 Record 01 gives the first synthesis and the choice of CHIEN_LANES = 4.
-runs/layout.png is drawn by ``make picture`` from the final GDS of release
-1.1.1, with pads, bond pads, seal ring, macros and the bands of placed cells,
+runs/clock_arrival.png is drawn by ``make clock-picture`` from the final
+database of the trial of record 14. runs/layout.png is drawn by ``make
+picture`` from the final GDS of release 1.1.1, with pads, bond pads, seal ring, macros and the bands of placed cells,
 and without wires or fill. runs/signoff.csv holds the main figures of
 release 1.1.1's sign-off run, written by ``signoff run --record``.

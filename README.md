@@ -47,6 +47,19 @@ documents on main (specification, integration notes, pinout, spare-cell map)
 describe release 1.1.1, whose pad order is that of release 1.1; those of
 release 1.0.1 are at its commit.
 
+Release 1.2 is in preparation on main and not yet signed off. From commit
+c32500b the flow balances the clock branches after the tree builder, times
+on a wire estimate fitted to the design's own extraction, holds core data
+nets to 1.26 ns at slow and keeps routed pad nets through the ECO
+(doc/spec.rst, Clock trees, Data net transition and Wire estimate). A trial of
+that flow in a working copy (runs/14-balanced-tree-trial.rst) reads
+**SIGNOFF PASS** with 30 checks passed, setup +0.111 ns and hold +0.067 ns,
+and core_clk's register skew falls from 0.877 to 0.405 ns
+([runs/clock_arrival.png](runs/clock_arrival.png)); its project checks still
+fail on the clock tree and transition targets, and its power and cell area
+are slightly above release 1.1.1's. Those figures are the trial's, not a
+release's.
+
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the design review is in
 [doc/design_review.rst](doc/design_review.rst), and the user guide for
@@ -95,6 +108,26 @@ ad34312, unless the row names another run.
 | power at the workload | none set | 24.9 mW | sign-off `power` |
 
 ## Open items
+
+Release 1.2's targets, as the trial of commit c32500b reads them
+(runs/14-balanced-tree-trial.rst), with the review findings K1 to K5, T1 to
+T5 and U1 to U12 in doc/design_review.rst:
+- **Clock skew (K1)**: core_clk registers spread 0.405 ns and rd_clk's
+  0.287 ns at slow, against 0.30 and 0.20 ns. Four forms of the balance were
+  tried; the late tail of a few long leaves sets the figure. Seven of nine
+  SRAMs lead their registers by less than the 0.90 ns floor (0.72 to
+  0.98 ns).
+- **Wire estimate (K2)**: 11 endpoints still differ by more than 0.15 ns
+  from extraction on a database the fit did not see (29 with the platform's
+  values); the routed database before the ECO reads -0.090 ns against
+  -0.962 ns in release 1.1.1, which meets its -0.10 ns target.
+- **Transition (K3)**: 2 register inputs at 1.352 ns against 1.26 ns in the
+  trial; commit 8eda85c makes the ECO read the loads, not yet run.
+- **Power and area**: 24.99 mW and 835,981 um2, against 24.95 mW and
+  834,615 um2 in release 1.1.1. The balance removed 338 hold cells, and the
+  transition limit and balance buffers cost more.
+- Release 1.2 itself, its `--release` run and the kit's extra DRC rules on
+  its GDS have not been run.
 
 Release 1.1.1 has no open sign-off item, and signoff/pending is empty. These
 remain open (runs/13-release-1.1.1.rst):
@@ -178,8 +211,10 @@ the RTL:
 - The Liberty views of releases 1.0.1, 1.1 and 1.1.1 carry no timing arc for
   ob_data[15:0] (the views' read-back lists them among 27 pins without
   arcs): they are timed against ob_clk, a clock generated at an output
-  port, so an integrator reads the bus window from the SDC and the figures
-  here.
+  port. From commit 9aa1254 the views time the bus against core_clk at its
+  pad (doc/integration.rst, Output bus timing); each arc holds one nominal
+  delay, so the window comes from the table there, not from derating the
+  arcs against each other. The release views are not yet rebuilt with it.
 - The flow repairs hold with both corners loaded, where the bus clocks read
   wrong latencies, so the bus registers' inputs are kept from that repair,
   with their hold checks cut while it runs, and judged in sessions of one
@@ -197,7 +232,7 @@ committed.
 |---|---|---|
 | merged GDS with pads, bond pads, seal ring and fill | scarba_chip.gds | KLayout |
 | LEF abstract with bond pad pins | scarba_chip.lef | OpenROAD |
-| Liberty timing models at the pads, one session per corner | scarba_chip_slow.lib, scarba_chip_typ.lib, scarba_chip_fast.lib | OpenROAD |
+| Liberty timing models at the pads, one session per corner, with ob_data[15:0] and ob_clk timed against core_clk (doc/integration.rst, Output bus timing) | scarba_chip_slow.lib, scarba_chip_typ.lib, scarba_chip_fast.lib | OpenROAD, which fails a model without the bus arcs (`make views-read-liberty-negative` shows it) |
 | Verilog netlist, and with supply connections for LVS | scarba_chip.v, scarba_chip_power.v | OpenROAD (linked) |
 | SPEF at each extraction corner | scarba_chip_slow.spef, scarba_chip_typ.spef, scarba_chip_fast.spef | written and counted |
 | SDC of each mode as the database reads it | scarba_chip_func.sdc, scarba_chip_shift.sdc | OpenROAD (read and written back) |
@@ -231,7 +266,8 @@ IHP SG13G2 PDK in `$PDK_ROOT`. Make `build/` a link to a folder under
 | `make signoff` | rebuilds the chip to GDS, runs the whole sign-off command into build/signoff, then the project's checks and the views; about two hours on 8 threads (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
 | `make extra-drc` | the kit's extra DRC rules with the main ones on the GDS, into build/extra_drc; over an hour |
 | `make views`, `make pinout`, `make spares-doc` | the hand-off views and the generated documents, from build/flow/final.odb |
-| `make project-checks` | utilization, insertion delay and skew, spare-cell distance, decap share, and the bus window against the supply-bounce allowance at slow and fast, on build/flow/final.odb |
+| `make project-checks` | utilization; insertion delay, register skew against 0.30 ns (core_clk) and 0.20 ns (rd_clk) and each SRAM's clock lead in the functional mode; scan_clk's insertion and spread in shift mode; the core data nets' 1.26 ns transition limit; spare-cell distance, decap share, and the bus window against the supply-bounce allowance at slow and fast, on build/flow/final.odb |
+| `make clock-picture` | runs/clock_arrival.png, core_clk's arrival at every register, from the clock tree check on build/flow/final.odb |
 | `make scan-sim xprop-sim` | the scan shift simulation of the final netlist and the four-state simulation after reset |
 | `make project-checks-negative scan-sim-negative xprop-sim-negative` | each project check run on a damaged input, which it must reject |
 | `make -C flow gds-density gds-negative` | the kit's density rules on the GDS, and the GDS checks on bad inputs |
