@@ -371,6 +371,55 @@ if {[llength $chained] > 0} {
   repair_timing -setup -setup_margin 0.3 -skip_last_gasp
 }
 
+# Recover area and power off the critical paths
+# repair_timing -recover_power sizes cells down on paths whose slack at this estimate is over the
+# margin. Paths lose up to 0.4 ns from here to global route (core_clk +0.432 to +0.042 ns in the
+# release 1.2 run), so the margin is 0.5 ns; at 0.3 ns a trial read -0.073 ns at global route. The
+# bus registers' data and reset cones are kept from it: sized down, the reset fan-out of the bus
+# registers read -0.444 ns of recovery slack at global route (three hold cells, then sg13g2_buf_1
+# and buf_2 on a 0.4 pF net), where it keeps +1.9 ns otherwise. So are the clock gates' enable
+# cones: a gate's clock arrives about 1 ns before its registers' once the tree is built, which the
+# ideal clocks here do not show, and with a 0.5 ns margin a bank's data gate enable read -0.198 ns
+# at global route behind a sized-down sg13g2_nand2_1. With those cones kept, a trial took 6,835 um2
+# off here and 6,150 um2 at global route, where one data gate enable still read -0.205 ns on two
+# 0.19 pF nets that the recovery did not size. The recovery does not hold the core
+# data nets' transition limit, so repair_design runs again under it, and setup is repaired again to
+# placement's margin.
+estimate_parasitics -placement
+set before_area [rsz::design_area]
+set kept_cells {}
+set bus_pins [get_pins {u_core.u_ob_streamer.ob_data*/D u_core.u_ob_streamer.ob_clk*/D
+  u_core.u_ob_streamer.ob_data*/RESET_B u_core.u_ob_streamer.ob_clk*/RESET_B}]
+if {[llength $bus_pins] != 34} {
+  error "place: found [llength $bus_pins] of 34 bus register data and reset pins"
+}
+set gate_pins [get_pins -hierarchical -filter "full_name =~ *u_cell/GATE"]
+foreach cell [get_fanin -to [concat $bus_pins $gate_pins] -flat -only_cells] {
+  set inst [sta::sta_to_db_inst $cell]
+  if {$inst eq "NULL"} {
+    error "place: [get_full_name $cell] is not in the database"
+  }
+  if {![[$inst getMaster] isSequential] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend kept_cells $inst
+  }
+}
+puts "place: [llength $kept_cells] cells on the bus registers' data and reset paths and the clock gate enables kept from recovery, [llength $gate_pins] gates"
+repair_timing -recover_power 100 -setup_margin 0.5
+foreach inst $kept_cells {
+  $inst setDoNotTouch 0
+}
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+set port_nets [limit_core_transition]
+repair_design
+release_core_transition $port_nets
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.3 -skip_last_gasp
+puts "place: recovery changed cell area by [format %.0f [expr {([rsz::design_area] - $before_area) * 1e12}]] um2"
+
 # Give the bus flops the master of the ob_clk toggle flop, and the pad buffers sg13g2_buf_8
 set toggle_master [[[$block findInst $toggle_flop] getMaster] getName]
 set swapped 0
