@@ -31,7 +31,7 @@ define stage
 	@cat $(OUT)/logs/$(1).time
 endef
 
-.PHONY: all synth floorplan scan pdn place cts shift_hold groute route eco finish timing constraints check-floorplan check-negative clean
+.PHONY: all synth floorplan scan pdn place cts shift_hold groute route eco trim finish timing constraints check-floorplan check-negative clean
 
 all: groute constraints check-floorplan
 
@@ -45,6 +45,7 @@ shift_hold: $(OUT)/shift_hold.odb
 groute: $(OUT)/groute.odb
 route: $(OUT)/route.odb
 eco: $(OUT)/eco.odb
+trim: $(OUT)/trim.odb
 finish: $(OUT)/final.odb
 
 # Stage inputs by content
@@ -65,7 +66,8 @@ stamp_inputs_groute := groute.tcl report.tcl repair.tcl checks.tcl $(COMMON) $(S
 stamp_inputs_route := route.tcl $(COMMON) $(STAMPS)/groute.stamp
 stamp_inputs_extract := extract.tcl $(COMMON) $(STAMPS)/route.stamp
 stamp_inputs_eco := eco.tcl $(ROOT)/scripts/check_bus_window.tcl shift_hold_misses.tcl scarba_shift.sdc repair.tcl annotation.tcl checks.tcl $(COMMON) $(STAMPS)/extract.stamp
-stamp_inputs_finish := finish.tcl rejoin.tcl wire_order.tcl report.tcl checks.tcl annotation.tcl $(COMMON) $(STAMPS)/eco.stamp
+stamp_inputs_trim := trim.tcl extract_eco.tcl repair.tcl checks.tcl annotation.tcl $(COMMON) $(STAMPS)/eco.stamp
+stamp_inputs_finish := finish.tcl rejoin.tcl wire_order.tcl report.tcl checks.tcl annotation.tcl $(COMMON) $(STAMPS)/trim.stamp
 
 .PHONY: FORCE
 FORCE:
@@ -80,7 +82,8 @@ $(STAMPS)/groute.stamp: $(STAMPS)/shift_hold.stamp
 $(STAMPS)/route.stamp: $(STAMPS)/groute.stamp
 $(STAMPS)/extract.stamp: $(STAMPS)/route.stamp
 $(STAMPS)/eco.stamp: $(STAMPS)/extract.stamp
-$(STAMPS)/finish.stamp: $(STAMPS)/eco.stamp
+$(STAMPS)/trim.stamp: $(STAMPS)/eco.stamp
+$(STAMPS)/finish.stamp: $(STAMPS)/trim.stamp
 
 # Rewrite a stamp only when its inputs' hashes change
 $(STAMPS)/%.stamp: FORCE
@@ -134,7 +137,10 @@ $(OUT)/route_slow.spef: $(STAMPS)/extract.stamp | $(OUT)/route.odb
 $(OUT)/eco.odb: $(STAMPS)/eco.stamp | $(OUT)/route.odb $(OUT)/route_slow.spef
 	$(call stage,eco)
 
-$(OUT)/final.odb: $(STAMPS)/finish.stamp | $(OUT)/eco.odb
+$(OUT)/trim.odb: $(STAMPS)/trim.stamp | $(OUT)/eco.odb
+	$(call stage,trim)
+
+$(OUT)/final.odb: $(STAMPS)/finish.stamp | $(OUT)/trim.odb
 	$(call stage,finish)
 	$(call stage,rejoin)
 	@cat $(OUT)/reports/final_summary.txt

@@ -3,7 +3,7 @@ source flow/setup.tcl
 source flow/checks.tcl
 source flow/annotation.tcl
 
-read_db $build/eco.odb
+read_db $build/trim.odb
 set ::clock_tree_built 1
 read_constraints
 
