@@ -12,7 +12,8 @@ that followed, and S1 to S4 from the review of the changed section Pads,
 done before its floorplan was run. K1 to K5 come from a review of release
 1.1.1 (runs/13) and T1 to T5 from a review of the plan that followed it; U1
 to U12 come from the review of the changed clock plan, wire estimate and
-transition limit, done before the trial of runs/14. The last column names the
+transition limit, done before the trial of runs/14. V1 to V5 come from the
+run of the release 1.2 candidate (runs/15) and the trials beside it. The last column names the
 bench run (``+test=NAME``) or the sign-off or flow run that covers the row.
 
 .. list-table::
@@ -444,7 +445,8 @@ bench run (``+test=NAME``) or the sign-off or flow run that covers the row.
        tree builder (doc/spec.rst, Clock trees), the SRAMs lead on purpose
        by a derived offset, and the clock tree check reads register skew,
        SRAM offsets and shift mode's scan_clk.
-     - runs/14 (trial of the balanced tree through the ECO)
+     - runs/14 (trial of the balanced tree through the ECO); runs/15
+       (candidate: register skew 0.404 ns, still over the target)
    * - K2
      - serious
      - The global router's estimate read the worst routed path 0.67 ns
@@ -456,7 +458,8 @@ bench run (``+test=NAME``) or the sign-off or flow run that covers the row.
        scripts/check_wire_estimate.tcl compares the two readings per
        endpoint.
      - runs/14 (capacitance by half-perimeter before and after, endpoint
-       differences; the 0.15 ns target is missed)
+       differences; the 0.15 ns target is missed); runs/15 (6 endpoints over
+       0.15 ns on the candidate's routed database)
    * - K3
      - moderate
      - 3,050 sg13g2_buf_1 and nets with transitions up to 1.57 ns at slow
@@ -464,7 +467,8 @@ bench run (``+test=NAME``) or the sign-off or flow run that covers the row.
      - Core data nets are held to 1.26 ns at slow by repair at placement
        and in the ECO, port nets keep the constraints' limits, and the
        transition check fails the finished layout over the limit.
-     - runs/14; ``make project-checks`` (transition)
+     - runs/14; runs/15 (1.249 ns at worst, within the limit);
+       ``make project-checks`` (transition)
    * - K4
      - moderate
      - The ECO judged the bus register swaps before its own reroute, which
@@ -474,7 +478,8 @@ bench run (``+test=NAME``) or the sign-off or flow run that covers the row.
        keep their wires unless their register changed, and it reads the
        bus window on its own routed database at slow and fast.
      - runs/14 (83 nets rerouted on release 1.1.1's database with pad and
-       macro nets kept, no DRT-1010; the trial's ECO)
+       macro nets kept, no DRT-1010; the trial's ECO); runs/15 (981 nets
+       routed again, bus window +0.114 / +0.087 ns at slow)
    * - K5
      - moderate
      - The Liberty views had no arcs for ob_data[15:0], and ob_clk had
@@ -482,7 +487,8 @@ bench run (``+test=NAME``) or the sign-off or flow run that covers the row.
      - The views time the bus against core_clk at its pad
        (scripts/views_bus.sdc), the read-back fails without those arcs, and
        doc/integration.rst gives the window and the arcs' meaning.
-     - ``make views`` read-back and views-read-liberty-negative
+     - ``make views`` read-back and views-read-liberty-negative; the
+       candidate's views in runs/15
    * - T1
      - serious
      - A 0.30 ns spread on the SRAM clock pins would leave about -0.24 ns of
@@ -609,3 +615,53 @@ bench run (``+test=NAME``) or the sign-off or flow run that covers the row.
      - The balance step stops with an error if a balance buffer stands
        ahead of an SRAM clock pin.
      - runs/14
+   * - V1
+     - serious
+     - The ECO times nothing after its antenna round. In the release 1.2
+       candidate that round put a diode on the 0.2 pF enable net of bank
+       1/2's data gate, whose wire grew by 17 fF, and the path into the gate
+       fell from +0.106 ns before the ECO to +0.008 ns at sign-off, short of
+       the 0.1 ns setup margin.
+     - A trim stage after the ECO (flow/trim.tcl) repairs setup on the ECO's
+       own extraction where it is under 0.13 ns and routes again only the
+       nets whose pins changed.
+     - runs/15 (replay on the candidate's database: one sizing, four nets,
+       sign-off's slack check +0.114 ns); not yet run in a whole flow
+   * - V2
+     - moderate
+     - The ECO's near-limit rule buffers drivers that its own repair_design
+       has just brought to the 1.26 ns limit, since they stand inside the
+       rule's 10% band: 106 buffers in the candidate against 17 in the
+       trial, which put utilization at 52.51%, over the 52.5% band.
+     - Open.
+     - runs/15
+   * - V3
+     - moderate
+     - Recovery at placement times ideal clocks, so it cannot see that a
+       clock gate's clock arrives about 1 ns before its registers' once the
+       tree is built, nor that the bus registers' reset fan-out loses about
+       2.7 ns by global route. Unguarded, it left -0.444 ns of recovery
+       slack at global route.
+     - The bus registers' data and reset cones and the gates' enable cones
+       are kept from it, and its margin is 0.5 ns (flow/place.tcl).
+     - runs/15 (global route trials)
+   * - V4
+     - moderate
+     - Before the ECO one endpoint of the candidate reads -0.522 ns, against
+       the -0.10 ns target: an sg13g2_a21oi_1 drives 215 fF into buffer 2,
+       bank 2's sram_address[0] register with a 2.73 ns slew at slow, which
+       the estimate read 0.629 ns better. The next endpoint reads
+       -0.004 ns.
+     - Open; the ECO buffers that driver.
+     - runs/15
+   * - V5
+     - serious
+     - The ECO still judges a bus register swap on the estimate before its
+       own routing. In the whole run of the recovery at placement it
+       swapped ob_data[7]'s register on +0.118 to +0.143 ns, the legalizer
+       moved the larger cell, its Q net carried 42 fF once routed again,
+       and the window's setup side fell to +0.034 ns, under the 0.065 ns
+       bounce allowance.
+     - Open. The ECO's bus window check on its own database reports it
+       (FAIL), so the miss cannot pass unseen.
+     - runs/15 (recovery trial)

@@ -858,6 +858,14 @@ the larger master. The register of ob_data[0], held 141 um from its pad by the
 middle SRAM's keep-out, gains most from it. Release 1.1.1 reads +0.102 ns on
 the setup side and +0.110 ns on the hold side at slow.
 
+The ECO's rerouting and its antenna diodes move the slack that it judged,
+so a trim stage after it extracts the ECO's database at slow and, where
+functional setup is under 0.13 ns, repairs it to 0.15 ns on the extracted
+wires and routes again only the nets whose pins changed. The release 1.2
+candidate, built without it, lost 0.098 ns on one data gate enable to an
+antenna diode and read +0.008 ns at sign-off; the stage, replayed on that
+database, brought sign-off's setup slack to +0.114 ns (runs/15).
+
 Data net transition
 -------------------
 
@@ -881,6 +889,20 @@ places costs an incremental route and a legalization of the whole core.
 Every stage summary gives the slowest core data pin against the limit, and
 the project's transition check fails the finished layout if any core data
 pin exceeds it at slow on the extracted wires.
+
+Area recovery
+-------------
+
+After placement's setup repair, cells on paths with more than 0.5 ns of
+setup slack at slow are sized down for area and power
+(``repair_timing -recover_power``), then repair_design holds the core data
+nets' transition limit again and setup is repaired again. Placement times
+ideal clocks, so it cannot see that a clock gate's clock arrives about 1 ns
+before its registers' once the tree is built, nor the 2.7 ns that the bus
+registers' reset fan-out loses by global route: the enable cones of the clock
+gates and the bus registers' data and reset cones are kept from the
+recovery. It took 6,835 um2 off at placement in a trial on the release 1.2
+candidate's placement (runs/15).
 
 Wire estimate
 -------------

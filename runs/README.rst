@@ -193,13 +193,44 @@ there. Each run that decided something has a record beside this file.
      - +0.001
      - 835,981, 52.41%
      - 0
+   * - release 1.2 candidate, clean checkout of commit 4c7a366 (record 15)
+     - GDS
+     - 34,855
+     - +0.008 / 0
+     - +0.114
+     - +0.055 (shift and func, fast)
+     - 0
+     - +0.042
+     - 837,453, 52.51%
+     - 0
+   * - trim stage replayed on the candidate's ECO database, scratch build
+       folder (record 15); sign-off's slack check only
+     - final database, no GDS
+     - 34,855
+     - +0.149 (flow) / 0
+     - +0.114
+     - +0.055 (shift and func, fast)
+     - -
+     - -
+     - -
+     - not run
+   * - recovery at placement, clean clone of commit 4768678 (record 15)
+     - GDS
+     - 34,855
+     - +0.148 (flow) / 0
+     - +0.034
+     - +0.048 (shift, slow)
+     - 0
+     - -0.205
+     - 831,443, 52.13%
+     - 0
 
 Hold is read with ideal clocks before the clock tree; its worst paths are
 SRAM write data, which hold repair after the tree takes up.
 
 Record 01 gives the first synthesis and the choice of CHIEN_LANES = 4.
 runs/clock_arrival.png is drawn by ``make clock-picture`` from the final
-database of the trial of record 14. runs/layout.png is drawn by ``make
+database of the release 1.2 candidate (record 15). runs/layout.png is drawn by ``make
 picture`` from the final GDS of release 1.1.1, with pads, bond pads, seal ring, macros and the bands of placed cells,
 and without wires or fill. runs/signoff.csv holds the main figures of
 release 1.1.1's sign-off run, written by ``signoff run --record``.

@@ -14,6 +14,7 @@ level, `scarba`, with 66 pads, timed at 137 MHz at the slow corner.
 
 | release | commit | signed by | verdict |
 |---|---|---|---|
+| 1.2 candidate | 4c7a366a72ec4d754c915f8f5bfc6f67c040a839 | `make signoff SIGNOFF_FLAGS=--record` from a clean checkout, then `signoff run signoff/scarba.toml --release` on its database (runs/15-release-1.2-candidate.rst) | **SIGNOFF PASS**: 29 checks passed; `--release`: **SIGNOFF PASS**, 30 checks passed, record 19 of 19 (runs/15-release-check-1.2-candidate.txt); not released: setup +0.008 ns against the 0.1 ns margin, utilization 52.51% against 52.5%, power and area above release 1.1.1's |
 | 1.1.1 | ad343122b0578128ff4e8261266a01d638405611 | `make signoff SIGNOFF_FLAGS=--record` from a clean checkout, then `signoff run signoff/scarba.toml --release` on its database (runs/13-release-1.1.1.rst) | **SIGNOFF PASS**: 29 checks passed; `--release`: **SIGNOFF PASS**, 30 checks passed, record 19 of 19 (runs/13-release-check-1.1.1.txt) |
 | 1.1 | 29ad1e7c1860741441f274b44f39c38a26b0e81d | `make signoff SIGNOFF_FLAGS=--record` from a clean checkout, then `signoff run signoff/scarba.toml --release` on its database (runs/12-release-1.1.rst) | **SIGNOFF PASS**: 29 checks passed; `--release`: **SIGNOFF PASS**, 30 checks passed, record 19 of 19 (runs/12-release-check-1.1.txt) |
 | 1.0.1 | 7e28f3dd441aa721e5fa1d16360cfb4f1bc5b1f4 | `make signoff SIGNOFF_FLAGS=--record` from a clean checkout, then `signoff run signoff/scarba.toml --release` on its database (runs/10-release-1.0.1.rst) | **SIGNOFF PASS** in both: 29 checks passed, then 30 with the record |
@@ -47,18 +48,24 @@ documents on main (specification, integration notes, pinout, spare-cell map)
 describe release 1.1.1, whose pad order is that of release 1.1; those of
 release 1.0.1 are at its commit.
 
-Release 1.2 is in preparation on main and not yet signed off. From commit
-c32500b the flow balances the clock branches after the tree builder, times
-on a wire estimate fitted to the design's own extraction, holds core data
-nets to 1.26 ns at slow and keeps routed pad nets through the ECO
-(doc/spec.rst, Clock trees, Data net transition and Wire estimate). A trial of
-that flow in a working copy (runs/14-balanced-tree-trial.rst) reads
-**SIGNOFF PASS** with 30 checks passed, setup +0.111 ns and hold +0.067 ns,
-and core_clk's register skew falls from 0.877 to 0.405 ns
-([runs/clock_arrival.png](runs/clock_arrival.png)); its project checks still
-fail on the clock tree and transition targets, and its power and cell area
-are slightly above release 1.1.1's. Those figures are the trial's, not a
-release's.
+A release 1.2 candidate, at commit
+4c7a366a72ec4d754c915f8f5bfc6f67c040a839, was built and judged by the runs of
+runs/15 and is **not released**. Its flow balances the clock branches after
+the tree builder, times on a wire estimate fitted to the design's own
+extraction, holds core data nets to 1.26 ns at slow and keeps routed pad
+nets through the ECO (doc/spec.rst, Clock trees, Data net transition and
+Wire estimate). It reads **SIGNOFF PASS** in both runs, core_clk's register
+skew falls from 0.877 to 0.404 ns ([runs/clock_arrival.png](runs/clock_arrival.png)),
+hold cells from 1,509 to 1,171 and the worst core data transition from 2.164
+to 1.249 ns. But its ECO's antenna round cost a data gate enable 0.1 ns after
+the ECO's timing, so its worst setup is +0.008 ns against the 0.1 ns margin
+that release 1.1.1 meets, and its utilization (52.51%), power and cell area
+are over release 1.1.1's. Main has moved on from it: commit b2bf8fd adds a
+trim stage that repairs setup on the ECO's own extraction (replayed on the
+candidate's database: sign-off's slack check +0.114 ns), and commit 4768678
+recovers area at placement (doc/spec.rst, Area recovery). The two together
+have not been through a whole run; the recovery alone has, and failed the
+bus window at slow through an ECO register swap (runs/15, V5).
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the design review is in
@@ -109,27 +116,38 @@ ad34312, unless the row names another run.
 
 ## Open items
 
-Release 1.2's targets, as the trial of commit c32500b reads them
-(runs/14-balanced-tree-trial.rst), with the review findings K1 to K5, T1 to
-T5 and U1 to U12 in doc/design_review.rst:
-- **Clock skew (K1)**: core_clk registers spread 0.405 ns and rd_clk's
-  0.287 ns at slow, against 0.30 and 0.20 ns. Four forms of the balance were
-  tried; the late tail of a few long leaves sets the figure. Seven of nine
-  SRAMs lead their registers by less than the 0.90 ns floor (0.72 to
-  0.98 ns).
-- **Wire estimate (K2)**: 11 endpoints still differ by more than 0.15 ns
-  from extraction on a database the fit did not see (29 with the platform's
-  values); the routed database before the ECO reads -0.090 ns against
-  -0.962 ns in release 1.1.1, which meets its -0.10 ns target.
-- **Transition (K3)**: 2 register inputs at 1.352 ns against 1.26 ns in the
-  trial; commit 8eda85c makes the ECO read the loads, not yet run.
-- **Power and area**: 24.99 mW and 835,981 um2, against 24.95 mW and
-  834,615 um2 in release 1.1.1. The balance removed 338 hold cells, and the
-  transition limit and balance buffers cost more.
-- Release 1.2 itself, its `--release` run and the kit's extra DRC rules on
-  its GDS have not been run.
+Release 1.2's targets, as its candidate at commit 4c7a366 reads them
+(runs/15-release-1.2-candidate.rst), with the review findings K1 to K5, T1
+to T5, U1 to U12 and V1 to V5 in doc/design_review.rst. Each miss has a row
+in signoff/pending (keys `project:...`, the project's own):
+- **Setup margin (V1)**: +0.008 ns at slow, against 0.1 ns. The trim stage
+  of commit b2bf8fd fixes it in a replay on the candidate's database
+  (+0.114 ns), not yet in a whole run.
+- **Utilization (V2)**: 52.51% against the 51.5% to 52.5% band, from 106
+  near-limit buffers in the ECO (17 in the trial of runs/14).
+- **Power and area**: 25.01 mW and 837,453 um2 against release 1.1.1's
+  24.95 mW and 834,615 um2. Recovery at placement (commit 4768678), run as
+  a whole without the trim stage, reads 831,443 um2 (52.13%), 24.99 mW and
+  -0.089 ns before the ECO, and SIGNOFF PASS, but the ECO's swap of one bus register then left the bus
+  window's setup side at +0.034 ns against its 0.065 ns allowance (V5,
+  runs/15).
+- **Clock skew (K1)**: core_clk registers spread 0.404 ns and rd_clk's
+  0.292 ns at slow, against 0.30 and 0.20 ns; eight of nine SRAMs lead their
+  registers by less than the 0.90 ns floor (0.748 to 0.999 ns). Four forms
+  of the balance were tried (runs/14); the late tail of a few long leaves
+  sets the figure.
+- **Wire estimate (K2, V4)**: 6 endpoints differ from extraction by more
+  than 0.15 ns on the candidate's routed database (25 with the platform's
+  values), and one endpoint reads -0.522 ns before the ECO against the
+  -0.10 ns target (the next reads -0.004 ns).
+- Met in the candidate: core data transition 1.249 ns against 1.26 ns (K3),
+  the bus window on the ECO's own database, +0.114 / +0.087 ns at slow
+  (K4), the views' bus arcs (K5) and shift-mode hold +0.055 ns at fast.
+  The kit's extra DRC rules on its GDS had not finished when runs/15 was
+  written.
 
-Release 1.1.1 has no open sign-off item, and signoff/pending is empty. These
+Release 1.1.1 has no open sign-off item; signoff/pending holds only the
+project's own rows for release 1.2's targets, above. These
 remain open (runs/13-release-1.1.1.rst):
 - **Setup margin**: met by 0.002 ns (+0.102 ns on the bus window's setup
   side at ob_data[15]). The ECO's rerouting moves the window by about
@@ -214,7 +232,9 @@ the RTL:
   port. From commit 9aa1254 the views time the bus against core_clk at its
   pad (doc/integration.rst, Output bus timing); each arc holds one nominal
   delay, so the window comes from the table there, not from derating the
-  arcs against each other. The release views are not yet rebuilt with it.
+  arcs against each other. The release 1.2 candidate's views carry them
+  (its `make views` read-back passed, runs/15); release 1.1.1's views are
+  not rebuilt.
 - The flow repairs hold with both corners loaded, where the bus clocks read
   wrong latencies, so the bus registers' inputs are kept from that repair,
   with their hold checks cut while it runs, and judged in sessions of one
