@@ -102,9 +102,9 @@ clock tree cells (no balance)   1,728         1,708         1,708         -20
 balance buffers                 0             402           402           +402
                                               3,647 um2     3,647 um2     +3,647 um2
 antenna diodes                  466           354           379           -87
-ECO: near-limit buffers         (not in 1.1.1) 17           106
-ECO: nets routed again          every pad and 897           981
-                                macro net
+ECO: near-limit buffers         (none)        17            106
+ECO: nets routed again          every pad     897           981
+                                and macro net
 =============================== ============= ============= ============= ==========
 
 The balance removed 338 hold cells (5,519 um2), but its 402 buffers and the
@@ -235,19 +235,16 @@ by repair_design under the core limit and a second setup repair, was judged
 to global route on this candidate's placement (scratch build folders, 4
 threads):
 
-=============================================== ============ ============= ===============
-variant                                         area at      standard cells core_clk at
-                                                placement    at global route global route
-=============================================== ============ ============= ===============
-none (the candidate)                            -            832,733 um2   +0.042 ns
-margin 0.3 ns, nothing kept                     -6,915 um2   826,358 um2   +0.043 ns, but
-                                                                           recovery -0.444 ns
-margin 0.3 ns, every reset cone kept            -2,712 um2   830,264 um2   -0.073 ns
-margin 0.3 ns, reset cones kept, registers free -2,785 um2   830,696 um2   +0.066 ns
-margin 0.5 ns, bus cones kept                   -6,877 um2   826,258 um2   -0.198 ns
-margin 0.5 ns, bus and clock gate enable cones  -6,835 um2   826,579 um2   -0.205 ns
-kept (commit 4768678)
-=============================================== ============ ============= ===============
+======================================================= ================= ===================== ==============================
+variant                                                 area at placement cells at global route core_clk at global route
+======================================================= ================= ===================== ==============================
+none (the candidate)                                    -                 832,733 um2           +0.042 ns
+margin 0.3 ns, nothing kept                             -6,915 um2        826,358 um2           +0.043 ns (recovery -0.444 ns)
+margin 0.3 ns, every reset cone kept                    -2,712 um2        830,264 um2           -0.073 ns
+margin 0.3 ns, reset cones kept, registers free         -2,785 um2        830,696 um2           +0.066 ns
+margin 0.5 ns, bus cones kept                           -6,877 um2        826,258 um2           -0.198 ns
+margin 0.5 ns, bus and gate enable cones kept (4768678) -6,835 um2        826,579 um2           -0.205 ns
+======================================================= ================= ===================== ==============================
 
 With nothing kept, the bus registers' reset fan-out was sized down (three
 hold cells, then sg13g2_buf_1 and buf_2 on a 0.4 pF net) and read -0.444 ns of
@@ -259,22 +256,22 @@ whole ``make signoff`` in a clean clone with an empty build folder, on 8
 threads beside the other runs (detailed routing 4,040 s, the ECO 2,023 s).
 Its figures, against the candidate:
 
-=================================== ================ ================
-figure                              candidate        recovery trial
-=================================== ================ ================
-cell area (census)                  837,453 um2      831,443 um2
-utilization (cell area over rows)   52.51%           52.13%
-buffers outside the clock tree      4,694, 49,281 um2 4,694, 42,261 um2
-hold and delay cells                1,171            1,224
-antenna diodes                      379              507
-core_clk setup before the ECO       -0.522 ns        -0.089 ns
-ECO: near-limit buffers, bus swaps  106, 5           114, 7
-ECO: nets routed again              981              1,077
-final, flow report, slow: core_clk  +0.008 ns        +0.148 ns
-final, flow report, slow: ob_clk    +0.114 ns        +0.034 ns
-core data transition, worst         1.249 ns         1.109 ns
-bus window at slow (setup / hold)   +0.114 / +0.087  +0.034 / +0.064
-=================================== ================ ================
+================================== ================== ==================
+figure                             candidate          recovery trial
+================================== ================== ==================
+cell area (census)                 837,453 um2        831,443 um2
+utilization (cell area over rows)  52.51%             52.13%
+buffers outside the clock tree     4,694 (49,281 um2) 4,694 (42,261 um2)
+hold and delay cells               1,171              1,224
+antenna diodes                     379                507
+core_clk setup before the ECO      -0.522 ns          -0.089 ns
+ECO: near-limit buffers, bus swaps 106, 5             114, 7
+ECO: nets routed again             981                1,077
+final, flow report, slow: core_clk +0.008 ns          +0.148 ns
+final, flow report, slow: ob_clk   +0.114 ns          +0.034 ns
+core data transition, worst        1.249 ns           1.109 ns
+bus window at slow (setup / hold)  +0.114 / +0.087 ns +0.034 / +0.064 ns
+================================== ================== ==================
 
 Cell area falls 3,172 um2 below release 1.1.1's and the utilization is back
 in its band, and the routed database before the ECO meets the -0.10 ns
