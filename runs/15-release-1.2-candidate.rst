@@ -292,7 +292,18 @@ hold +0.048 ns (shift, slow) and +0.075 ns at fast in both modes, power
 831,443 um2, clock_skew_ns 0.750 ns, IR drop 0.184%. So the recovery brings
 cell area under release 1.1.1's, but power stays 0.04 mW above it, and the
 setup margin and the bus window's bounce allowance are missed. Its project
-checks and views were still running when this record was written.
+checks read::
+
+  check utilization: 52.13% (831443 um2 of 1594985 um2), limit 51.5% to 52.5% PASS
+  check clock_tree: worst insertion 2.476 ns on core_clk, limit 3.5 ns, core_clk register skew 0.370 ns over 0.30 ns, rd_clk register skew 0.289 ns over 0.20 ns, 8 SRAM clocks less than 0.90 ns ahead of their registers FAIL
+  check clock_tree_shift: worst insertion 2.753 ns on scan_clk, limit 3.5 ns PASS
+  check transition: worst 1.109 ns at u_core.u_syndrome.cell_3486/A over 97958 core data pins at slow, 0 over the 1.26 ns limit PASS
+  check spares: farthest site 116.5 um (Manhattan), 144 groups, 1296 cells, 0 untied inputs, limit 150 um PASS
+  check decap: 6.00% of row area (95695 of 1594985 um2), limit 5% PASS
+  check bus_window: failed at slow FAIL
+
+and the scan shift simulation, the four-state simulation and the views
+passed.
 
 Not met or not done
 -------------------
