@@ -29,11 +29,10 @@ against the 0.1 ns margin (1.1.1: +0.102 ns), and its utilization is 52.51%,
 also above release 1.1.1's. Release 1.1.1 stays the signed-off release. The
 kit's extra DRC rules, with the main ones, were started on the candidate's
 GDS all the same (``signoff run signoff/scarba_extra_rules.toml --only drc``
-into its own --out, from 21:31 UTC). At 00:40 UTC it had finished the
-density, front-end, back-end, well and five of six extra rule decks; the
-sixth (extra0, 2 h 28 min on release 1.1.1's GDS alone) was still running
-after 2 h 40 min of processor time on a loaded machine, so the extra rules
-have no verdict on this GDS in this record.
+into its own --out, from 21:31 to 00:58 UTC, 12,446 s on a loaded machine)
+and passed with no counted marker (runs/15-extra-drc-1.2-candidate.txt). As
+on earlier GDS files, 838 Pad.fR markers where the kit's bond pad meets its
+I/O cell lie inside the kit's cells and are noted, not counted.
 
 Setup margin
 ------------

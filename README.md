@@ -142,9 +142,9 @@ in signoff/pending (keys `project:...`, the project's own):
   -0.10 ns target (the next reads -0.004 ns).
 - Met in the candidate: core data transition 1.249 ns against 1.26 ns (K3),
   the bus window on the ECO's own database, +0.114 / +0.087 ns at slow
-  (K4), the views' bus arcs (K5) and shift-mode hold +0.055 ns at fast.
-  The kit's extra DRC rules on its GDS had not finished when runs/15 was
-  written.
+  (K4), the views' bus arcs (K5), shift-mode hold +0.055 ns at fast, and
+  the kit's extra DRC rules on its GDS, no counted marker
+  (runs/15-extra-drc-1.2-candidate.txt).
 
 Release 1.1.1 has no open sign-off item; signoff/pending holds only the
 project's own rows for release 1.2's targets, above. These
