@@ -148,8 +148,9 @@ rst_n                           none     asynchronous, see Power-up and reset
 Sample ob_data on the falling edge of ob_clk. With the data within +/-1 ns
 of the rising edge, your receiver has about 6.3 ns of setup and 6.3 ns of hold
 at the falling edge, less its own input delays. Each sector arrives as one
-burst of 1,042 words (2,084 core_clk cycles), with at least 8 idle ob_clk
-periods between bursts. The bus has no flow control, so your receiver must
+burst of 1,042 words (2,084 core_clk cycles), and the first rising ob_clk
+edge of a burst comes at least 17 core_clk cycles after the last rising edge
+of the burst before. The bus has no flow control, so your receiver must
 take every burst whole. Sample irq through a synchronizer, since it comes
 from the core_clk domain.
 

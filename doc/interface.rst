@@ -76,7 +76,8 @@ Output bus
 Each corrected sector leaves as one burst of 1,042 words: a header, 1,040
 data words and a trailer, one word for each rising edge of ob_clk. Sample
 ob_data on the falling edge of ob_clk. ob_clk is low and ob_data is zero
-between bursts, and the gap between bursts is at least 8 ob_clk periods.
+between bursts, and the first rising ob_clk edge of a burst comes at least
+17 core_clk cycles after the last rising edge of the burst before.
 Bursts come in the order in which the sectors were read. The bus has no
 flow control. The receiver must take every burst whole, which lasts 2,084
 core_clk cycles and comes at most once a sector period.
@@ -152,9 +153,11 @@ address name               access reset     content
                                             wrapping
 0x12    MARKS_MISSED       r      0         coasted sectors, wrapping
 0x13    LAST_TRACK         r      0         ID track bytes of the last
-                                            sector start
+                                            sector start word, 0 when no
+                                            ID copy was good
 0x14    LAST_SECTOR        r      0         ID head byte (15:8) and
-                                            sector number (7:0)
+                                            sector number (7:0) of the
+                                            same word
 0x15    FIFO_DROPPED       r      0         words dropped at rd_fifo,
                                             saturating
 0x20    IRQ_PENDING        r      0         bit 0 sector streamed, bit 1
@@ -168,15 +171,18 @@ address name               access reset     content
 0x23    CORRECTED_BYTES    r      0         corrected bytes, saturating
 0x24    LAST_TRAILER       r      0         trailer of the last burst
 0x25    GROUP_CYCLES_MAX   r      0         worst interval between group
-                                            starts in one sector
+                                            starts in one sector since the
+                                            core's last reset
 0x26    OVERRUNS           r      0         sectors dropped for want of a
                                             free buffer, saturating
 ======= ================== ====== ========= ===============================
 
 Registers 0x10 to 0x15 come from the read domain and 0x20 to 0x26 from the
-core domain. irq is high while any pending bit is 1 with its enable set.
-A pending bit is set by its event and cleared by a write of 1 to its bit in
-IRQ_CLEAR. An event in the same core_clk cycle as the clear wins.
+core domain. SECTORS_STREAMED, SECTORS_BAD, CORRECTED_BYTES, LAST_TRAILER and
+IRQ_PENDING bits 0 and 1 change when a sector's burst ends. irq is high while
+any pending bit is 1 with its enable set. A pending bit is set by its event
+and cleared by a write of 1 to its bit in IRQ_CLEAR. An event in the same
+core_clk cycle as the clear wins.
 
 Requests that meet
 ------------------

@@ -33,9 +33,10 @@ ob_clk     14.598 ns port ob_clk, forwarded            0.438 / 0.05 ns
 ========== ========= ================================= ================
 
 core_clk, rd_clk and spi_clk are asynchronous to each other. spi_sck runs
-only during a transfer. rd_clk may stop while the read channel is idle.
-ob_clk_div and ob_clk are synchronous to core_clk. Every clock has an
-insertion delay of at most 3.5 ns from its pad to every sink.
+only during a transfer. rd_clk may stop while the read channel is idle,
+from the end of a sector's postamble to the next sector mark. ob_clk_div and
+ob_clk are synchronous to core_clk. Every clock has an insertion delay of at
+most 3.5 ns from its pad to every sink.
 
 The chip has two modes. In ``func`` the three input clocks run as above and
 test_mode and scan_en are low. In ``shift`` test_mode and scan_en are high,
@@ -104,7 +105,11 @@ detection searches for an AM or the DS of the false sector, the correlator
 compares that pattern and not SM, so a real mark whose last bit falls in one
 of those four windows (about 5 cycles each, 20 to 24 in all, against a
 sector period of 5,400) is not found. The flywheel then stays in SEARCH and
-takes the next sector's mark.
+takes the next sector's mark. When a new sector start drops a sector while
+one of its windows is open, the correlator returns to SM only two cycles
+later, so a mark whose last bit falls in either of the two cycles after the
+one in which the start is taken is not found (only a MARK_THRESHOLD of 9 or
+more lets two marks qualify so close together).
 
 RLL(1,7) code
 ~~~~~~~~~~~~~
@@ -217,27 +222,38 @@ field is then searched for SM, so a data window within MARK_THRESHOLD of SM
 SECTOR_PERIOD cycles (5,400 after reset) after the last sector's first bit,
 and mark search accepts a mark only within WINDOW cycles (4 after reset)
 either side of the prediction. A mark found in the window starts the next
-sector at its own position and clears the miss count. If the window closes
-without a mark, the sector is coasted: it starts at the predicted position
-with an unknown phase, and the miss count rises by one. rd_sector pulses
-when the window closes, WINDOW cycles after the prediction, because only
-then is the mark known to be missing. rd_gate and rd_acq of a coasted
-sector count from the predicted position. When the miss count would exceed
-COAST_LIMIT (2 after reset), the flywheel returns to SEARCH instead, and no
-sector starts. While CONTROL.read_enable is low the flywheel stays in SEARCH
-and no sector starts. READ_STATUS bit 0 is high in TRACK only.
+sector at its own position. If the window closes without a mark, the sector
+is coasted, and the miss count rises by one. A coasted sector is placed with
+its first bit at bit 3 of the predicted cycle (rd_data[2]), and its windows,
+rd_gate and rd_acq count from that bit. A mark is in the window when the
+cycle that holds its first bit lies within WINDOW cycles of the cycle that
+holds the predicted first bit, and a coasted sector's rd_sector comes in
+the cycle after the last cycle that can complete such a mark. A window that
+has already closed when the flywheel enters TRACK (a SECTOR_PERIOD shorter
+than the way from a mark to its first AM) counts as closed, so the next
+sector is coasted at once. When the miss count would exceed COAST_LIMIT (2 after
+reset), the flywheel returns to SEARCH instead, and no sector starts. Every
+mark that starts a sector clears the miss count, in any state, and in SEARCH
+the count otherwise keeps its value, which READ_STATUS bits 7:4 show. While
+CONTROL.read_enable is low the flywheel stays in SEARCH and no sector
+starts, but a sector in progress when it falls is read to its end.
+READ_STATUS bit 0 is high in TRACK only.
 
 Read gate and acquisition
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 rd_sector is high for one cycle for each sector start, found or coasted.
-rd_gate is high from the sector start to the end of the data field (or to
-the point where the sector is cut short). rd_acq asks the read channel for
-fast acquisition. It is high through VFO1, from the sector start to the end
-of bit 167, and through VFO2, bits 456 to 551, and at any other time within
-rd_gate when rd_lock is low. rd_lock is sampled with the data. While rd_lock
-is low no AM, DS or resync is accepted, and the block being received is
-erased.
+rd_gate is high from the sector start to the nominal end of the data field
+(bit 32,255 counted from the sector's first bit, whatever slips the resyncs
+corrected), or to the point where the sector is cut short. rd_acq asks the
+read channel for fast acquisition. It is high in every rd_clk cycle that
+carries a bit of VFO1 (bits 48 to 167) or VFO2 (bits 456 to 551), the
+boundary cycles included, and at any other time within rd_gate when rd_lock
+is low. rd_lock is sampled with the data, and rd_acq follows it after the
+third rd_clk edge counted from the edge that samples it (that edge
+included), one edge sooner than the mark path. An AM, DS or resync is
+refused when rd_lock was low in any cycle that carries one of its bits, and
+the block being received is erased.
 
 The sector start of a found mark is taken in the cycle after the one that
 holds the mark's last bit, and rd_acq and rd_sector rise at their pads after
@@ -345,14 +361,18 @@ The receive writer takes the next buffer in turn at each sector start word,
 if that buffer is free, and writes the sector's words at addresses 0 to 599
 in order. It keeps a 120-bit erasure map for the buffer and sets bit k when a
 word of block k is erased. At the sector end word, it writes zero erased
-words up to word 599, and the buffer becomes full. A sector start word while
-a sector is still being received first closes that sector as cut short in
-the same way. Such a sector has no end word, so its trailer reports
-id_valid, the good-copy count, coasted and data_sync_missing as 0 and
-cut_short as 1. If the next buffer is not free at a sector start, the sector
-is dropped and counted as an overrun, and the writer discards words until the
-next sector start. Data and end words that arrive outside a sector are
-discarded.
+words up to word 599, and the buffer becomes full. A sector that a new
+sector start cuts short in the read path still sends its end word, which
+carries its own id_valid, good-copy count and coasted bit with cut_short
+set. A block of such a sector is written when its last bit comes no later
+than the cycle in which the new start is taken. Only a sector whose end word
+never comes, after a read-domain reset, is still being received at the next
+sector start word. That word first closes it as cut short in the same way,
+and its trailer reports id_valid, the good-copy count, coasted and
+data_sync_missing as 0 and cut_short as 1. If the next buffer is not free at
+a sector start, the sector is dropped and counted as an overrun, and the
+writer discards words until the next sector start. Data and end words that
+arrive outside a sector are discarded.
 
 Decoding
 ~~~~~~~~
@@ -442,11 +462,11 @@ good-copy count of the sector end status, so nothing outside the chip saw
 how many ID copies passed their CRC. The count now takes bits 14:13, and
 LAST_TRAILER reports it with the rest of the trailer.
 
-ob_clk is low between bursts and ob_data is zero. After each burst ob_clk
-stays low for at least 8 of its periods (16 core_clk cycles) before the next
-burst starts. A burst lasts 2,084 core_clk cycles, against a sector period of
-about 18,500. The bus has no flow control: the receiver must take the whole
-burst.
+ob_clk is low between bursts and ob_data is zero. The first rising ob_clk
+edge of a burst comes at least 17 core_clk cycles after the last rising edge
+of the burst before. A burst lasts 2,084 core_clk cycles, against a sector
+period of about 18,500. The bus has no flow control: the receiver must take
+the whole burst.
 
 Each bus register and the ob_clk toggle register sit beside their own pads
 on the branch of a clock gate (ob_clk_div), which is enabled during a burst.
@@ -555,7 +575,9 @@ asserts asynchronously and releases through the domain's reset synchronizer.
 Outputs at the pads go low on their domain's next clock edge after a reset
 asserts, never in mid-cycle. While a domain is in reset its ports accept
 nothing: rd_gate, rd_acq and rd_sector are low, ob_clk is still and low, and
-the SPI ignores transfers.
+the SPI ignores transfers. While the read or core domain is held in reset,
+its status registers read 0. Channel bits sampled before the read domain's
+release count as ones in the mark search, which no pattern resembles.
 
 Minimum lengths:
 

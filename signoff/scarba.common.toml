@@ -66,7 +66,7 @@ output_ns = [0.0, 10.0]
 # the output pads' own Liberty limits lie below any board load
 [[timing.macro_pin]]
 name = ["u_pad_rd_gate/pad", "u_pad_rd_acq/pad", "u_pad_rd_sector/pad", "u_pad_ob_clk/pad", "u_pad_ob_data_*/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad", "u_pad_scan_out_*/pad"]
-reason = "a 10 pF board load exceeds the output pads' Liberty capacitance limit, though their tables reach 30 pF"
+reason = "a 10 pF board load exceeds the output pads' Liberty capacitance limit but lies within their delay tables, which reach 15 pF for sg13g2_IOPadOut16mA and 10 pF for sg13g2_IOPadOut4mA"
 
 # scan chains
 [[inserted]]
