@@ -7,19 +7,20 @@ module mark_search (
   input  logic            rd_defect,
   input  logic [5:0]      cfg_mark_threshold,
   input  logic [1:0]      search_mode,
+  input  logic            short_resync,
   output logic [16:0]     stream_bits,
   output logic            input_lock,
   output logic            input_defect,
   output logic [5:0][5:0] distance,
   output logic [1:0]      distance_mode,
+  output logic [5:0]      short_hit,
+  output logic            short_hit_resync,
   output logic            mark_found,
   output logic [2:0]      mark_align
 );
 
   localparam logic [1:0] MODE_SM = 2'd0;
-  localparam logic [1:0] MODE_AM = 2'd1;
   localparam logic [1:0] MODE_DS = 2'd2;
-  localparam logic [1:0] MODE_RS = 2'd3;
 
   localparam logic [47:0] SM_PATTERN = 48'b010000000001000001000000000010100000010000000000;
   localparam logic [47:0] DS_PATTERN = 48'b010010100000000100000100000000100000100000000000;
@@ -30,7 +31,8 @@ module mark_search (
   logic [46:0] history;
   logic [52:0] bits;
   logic [47:0] pattern;
-  logic [47:0] compare_mask;
+  logic [23:0] short_pattern;
+  logic [5:0]  short_hit_next;
   logic [5:0][5:0] distance_next;
   logic        distance_valid;
   logic [3:0]  fill;
@@ -78,32 +80,36 @@ module mark_search (
   assign bits = {history, input_data};
   assign stream_bits = bits[19:3];
 
-  // Select the pattern searched in this cycle. Sync detection borrows the
-  // correlator while one of its windows is open, so no mark is found then.
-  always_comb begin
-    compare_mask = '1;
-    case (search_mode)
-      MODE_AM: begin
-        pattern = {24'd0, AM_PATTERN};
-        compare_mask = {24'd0, 24'hFFFFFF};
-      end
-      MODE_DS: begin
-        pattern = DS_PATTERN;
-      end
-      MODE_RS: begin
-        pattern = {24'd0, RS_PATTERN};
-        compare_mask = {24'd0, 24'hFFFFFF};
-      end
-      default: begin
-        pattern = SM_PATTERN;
-      end
-    endcase
-  end
+  // Tell whether a 24-bit vector has at most one bit set
+  function automatic logic at_most_one(input logic [23:0] value);
+    logic seen;
+    logic twice;
+    seen = 1'b0;
+    twice = 1'b0;
+    for (int i = 0; i < 24; i++) begin
+      twice = twice | (seen & value[i]);
+      seen = seen | value[i];
+    end
+    return !twice;
+  endfunction
+
+  // Select the 48-bit pattern. Sync detection borrows this correlator while a DS window is open, so no
+  // mark is found then.
+  assign pattern = search_mode == MODE_DS ? DS_PATTERN : SM_PATTERN;
 
   // Correlate at the six alignments, last bit at position x of the cycle
   always_comb begin
     for (int x = 0; x < 6; x++) begin
-      distance_next[x] = count_ones((bits[52-x -: 48] ^ pattern) & compare_mask);
+      distance_next[x] = count_ones(bits[52-x -: 48] ^ pattern);
+    end
+  end
+
+  // Match the AM, or the RS during a resync search, on a correlator of its own
+  assign short_pattern = short_resync ? RS_PATTERN : AM_PATTERN;
+
+  always_comb begin
+    for (int x = 0; x < 6; x++) begin
+      short_hit_next[x] = at_most_one(bits[28-x -: 24] ^ short_pattern);
     end
   end
 
@@ -111,11 +117,15 @@ module mark_search (
     if (!rst_n) begin
       distance <= '0;
       distance_mode <= MODE_SM;
+      short_hit <= '0;
+      short_hit_resync <= 1'b0;
       distance_valid <= 1'b0;
       fill <= '0;
     end else begin
       distance <= distance_next;
       distance_mode <= search_mode;
+      short_hit <= short_hit_next;
+      short_hit_resync <= short_resync;
 
       // Judge no window before the first distance from the pads. The history clears to ones, which no
       // pattern resembles, so only a window whose newer bits carry a real mark can pass, and a mark can

@@ -493,17 +493,13 @@ module read_path_tb;
     last_gate_stop = gate_stop;
   endfunction
 
-  // Tell whether a cycle falls in a window of a false sector, whose AMs and DS are all missing. Sync
-  // detection holds the correlator from the cycle of a window's first bit to the cycle of its result.
+  // Tell whether a cycle falls in the DS window of a false sector, whose AMs and DS are all missing. Sync
+  // detection holds the mark correlator from the cycle of that window's first bit to the cycle of its
+  // result. AM windows use a correlator of their own.
   function automatic bit in_false_windows(input int mark_last, input int cycle);
     int expected;
-    for (int k = 0; k < 4; k++) begin
-      expected = mark_last + 144 + 96 * k + (k == 3 ? 120 : 0);
-      if (cycle >= cycle_of(expected - 12) && cycle <= cycle_of(expected + 12) + 1) begin
-        return 1'b1;
-      end
-    end
-    return 1'b0;
+    expected = mark_last + 552;
+    return cycle >= cycle_of(expected - 12) && cycle <= cycle_of(expected + 12) + 1;
   endfunction
 
   // Fail on any mark-like window that SEARCH could take between two planned marks
@@ -876,7 +872,14 @@ module read_path_tb;
         plan_false_gap[0] = 600;
       end
       "confirm_blocked": begin
-        // The real mark falls in the false sector's first AM window, so the next mark is taken in SEARCH
+        // The real mark falls in the false sector's DS window, so the next mark is taken in SEARCH
+        add_sector(3);
+        add_sector(0);
+        add_sector(0);
+        plan_false_gap[0] = 504;
+      end
+      "confirm_am_window": begin
+        // The real mark falls in the false sector's first AM window and is found there
         add_sector(3);
         add_sector(0);
         add_sector(0);
