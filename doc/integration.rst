@@ -248,11 +248,17 @@ Known weaknesses
   about once in 40 sectors, so a false sector can start there. It ends with
   data_sync_missing and streams as a burst of erased words, which its trailer
   flags (bits 12 and 11). Discard bursts whose trailer flags them.
-* While a false sector of SEARCH is looking for its address marks or its
-  data sync, a real sector mark whose last bit falls in one of those windows
-  (about 24 rd_clk cycles in all) is missed. The flywheel then stays in
-  SEARCH and locks on the next sector's mark, so that sector is lost (see the
-  specification's section Sector format).
+* While a false sector of SEARCH is looking for its data sync, a real
+  sector mark whose last bit falls in that window (about 5 rd_clk cycles) is
+  missed. The flywheel then stays in SEARCH and locks on the next sector's
+  mark, so that sector is lost (see the specification's section Sector
+  format).
+* With WINDOW 13 or more, a coasted sector whose only found AM lies 90 bits
+  or more past the centre of its window has its DS searched two copies
+  earlier first, where the window holds the sector's third AM and ID copy.
+  Over 20,000 random IDs that region came within 4 bits of DS, one bit
+  above the DS threshold, so a rare ID could place such a sector 192 bits
+  early, so that its blocks are erased.
 * A core soft reset during a burst cuts it off, and its sector is lost.
   Discard a burst that ends before 1,042 words.
 * A sector that starts when no buffer is free is dropped and counted in

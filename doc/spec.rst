@@ -101,15 +101,16 @@ real mark at any time before that too. The false sector itself goes on until
 its data sync is found missing, ends with data_sync_missing and streams as a
 sector of erased words, which the trailer marks, unless the real mark comes
 first, which drops it before any of its words is written. While sync
-detection searches for an AM or the DS of the false sector, the correlator
-compares that pattern and not SM, so a real mark whose last bit falls in one
-of those four windows (about 5 cycles each, 20 to 24 in all, against a
-sector period of 5,400) is not found. The flywheel then stays in SEARCH and
-takes the next sector's mark. When a new sector start drops a sector while
-one of its windows is open, the correlator returns to SM only two cycles
-later, so a mark whose last bit falls in either of the two cycles after the
-one in which the start is taken is not found (only a MARK_THRESHOLD of 9 or
-more lets two marks qualify so close together).
+detection searches for the DS of the false sector, the mark correlator
+compares DS and not SM, so a real mark whose last bit falls in that window
+(about 5 cycles, against a sector period of 5,400) is not found. The
+flywheel then stays in SEARCH and takes the next sector's mark. AM and
+resync searches have a correlator of their own and never hide a mark. When
+a new sector start drops a sector while its DS window is open, the
+correlator returns to SM only two cycles later, so a mark whose last bit
+falls in either of the two cycles after the one in which the start is taken
+is not found (only a MARK_THRESHOLD of 9 or more lets two marks qualify so
+close together).
 
 RLL(1,7) code
 ~~~~~~~~~~~~~
@@ -223,7 +224,14 @@ SECTOR_PERIOD cycles (5,400 after reset) after the last sector's first bit,
 and mark search accepts a mark only within WINDOW cycles (4 after reset)
 either side of the prediction. A mark found in the window starts the next
 sector at its own position. If the window closes without a mark, the sector
-is coasted, and the miss count rises by one. A coasted sector is placed with
+is coasted, and the miss count rises by one. The read path starts a coasted
+sector already in the cycle in which a mark at the predicted position would
+be found, so that its first AM window lies ahead at any WINDOW. A mark found
+later in the window replaces it before any of its words is written, and if
+the flywheel returns to SEARCH when the window closes (below), or
+CONTROL.read_enable is low then, the sector is dropped without words. A
+sector that the read path is still receiving at the predicted cycle is cut
+short there by the coasted sector. A coasted sector is placed with
 its first bit at bit 3 of the predicted cycle (rd_data[2]), and its windows,
 rd_gate and rd_acq count from that bit. A mark is in the window when the
 cycle that holds its first bit lies within WINDOW cycles of the cycle that
@@ -231,7 +239,8 @@ holds the predicted first bit, and a coasted sector's rd_sector comes in
 the cycle after the last cycle that can complete such a mark. A window that
 has already closed when the flywheel enters TRACK (a SECTOR_PERIOD shorter
 than the way from a mark to its first AM) counts as closed, so the next
-sector is coasted at once. When the miss count would exceed COAST_LIMIT (2 after
+sector is coasted and started at once, placed as if the window had closed
+in that cycle. When the miss count would exceed COAST_LIMIT (2 after
 reset), the flywheel returns to SEARCH instead, and no sector starts. Every
 mark that starts a sector clears the miss count, in any state, and in SEARCH
 the count otherwise keeps its value, which READ_STATUS bits 7:4 show. While
@@ -267,12 +276,27 @@ Sync detection
 sync_detect searches for each AM and the DS at all six bit positions, within
 a window of 12 channel bits either side of the expected position. The
 expected position counts from the last pattern found in the sector (the SM,
-or the last AM found). For a coasted sector, until the first AM is found, the
-window is 6 x WINDOW + 12 bits either side. The first position in the window
-whose Hamming distance is at most 1 (AM) or 3 (DS) is taken. A missing AM
-leaves its ID copy bad. A missing DS ends the sector at once: the read path
-reports it with the data_sync_missing status, and the core fills all 600
-words as erased.
+or the last AM found). The first position in the window whose Hamming
+distance is at most 1 (AM) or 3 (DS) is taken. AM and RS are compared on a
+24-bit correlator of their own in every cycle, and the DS borrows the mark
+correlator while its window is open. A missing AM leaves its ID copy bad. A
+missing DS ends the sector at once: the read path reports it with the
+data_sync_missing status, and the core fills all 600 words as erased.
+
+For a coasted sector, until the first AM is found, each AM window is
+R = 6 x WINDOW + 12 bits either side of its expected position, and so is the
+DS window when no AM is found. From WINDOW 6 up, consecutive AM windows
+meet or overlap, and the rest of a cycle in which one closes empty is
+searched for the next AM. A window wider than 48 bits can hold the next
+copy, so the found AMs may lie k copies later than their windows say. With
+x the first found AM's offset from the centre of its window, every k of 0 to
+2 is possible for which x + R is at least 96k and the last found AM stays
+within copy 3. The DS is then searched 12 bits either side of its position
+for each possible k, the largest k first, and the first DS found places the
+sector. The sector ends with data_sync_missing only when the last of these
+windows closes. With WINDOW 5 or less, R is under 48 and only k = 0 is
+possible. The ID is taken from the found copies whatever their number, and
+the good-copy count is the same.
 
 The resync before block k (k >= 1) is expected where block k - 1 ends,
 counted from the position where block k - 1 was found to start. It is
