@@ -23,6 +23,9 @@ WORDS_PER_BLOCK = 5
 FOUND_DELAY = 2
 START_DELAY = 3
 
+# a coasted sector's first bit in its predicted cycle, so its mark ends at bit 2 of a cycle
+COAST_PHASE = 3
+
 # cycles from a block's DS or resync result to its last nibble at the packer
 DECODE_CYCLES = 41
 
@@ -192,7 +195,7 @@ class ReadPath:
 
     def interrupt(self, record, pulse, sectors):
         # a new start drops a sector before its start word, and cuts one after it
-        if record is None or (record.complete and pulse > record.close_cycle):
+        if record is None or pulse is None or (record.complete and pulse > record.close_cycle):
             return
         if not record.complete and pulse > record.last_event:
             raise ValueError(f"the channel ends inside the sector that starts at bit {record.start}")
@@ -209,6 +212,13 @@ class ReadPath:
         record.words = record.words[:1 + WORDS_PER_BLOCK * kept] + [(KIND_END, record.status)]
         record.close_cycle = pulse
         record.complete = True
+
+    def start_cycle(self, start):
+        return (start + len(layout.SECTOR_MARK) - 1) // layout.CYCLE_BITS + START_DELAY
+
+    def coast_cycle(self, placed, coasting):
+        # start the coasted sector where a mark at the prediction would have started it
+        return self.start_cycle(placed)
 
     def run(self):
         self.starts = 0
@@ -234,25 +244,32 @@ class ReadPath:
             # find the predicted mark in its window, or coast over it
             try:
                 predicted = previous_cycle + self.config.sector_period
+                placed = layout.CYCLE_BITS * predicted + COAST_PHASE
                 found, closing_cycle = self.search_window(predicted)
                 if found:
                     start, distance = found
                     coasted = False
                     misses = 0
-                    pulse = (start + len(layout.SECTOR_MARK) - 1) // layout.CYCLE_BITS + START_DELAY
+                    pulse = self.start_cycle(start)
+                    provisional = self.coast_cycle(placed, True)
+                    cut = pulse if provisional is None else min(pulse, provisional)
                 elif misses + 1 > self.config.coast_limit:
+                    # the provisional sector still closed the open one
+                    self.interrupt(latest, self.coast_cycle(placed, False), sectors)
                     tracking = False
                     misses = 0
                     search_from = closing_cycle + 1
                     continue
                 else:
                     misses += 1
-                    start, distance, pulse = layout.CYCLE_BITS * predicted, None, None
+                    start, distance = placed, None
+                    pulse = cut = self.coast_cycle(placed, True)
                     coasted = True
             except StreamEnded:
                 break
 
             # read the sector, which must lie whole in the stream
+            self.interrupt(latest, cut, sectors)
             record = self.read_sector(start, coasted, pulse)
             if not record.complete:
                 raise ValueError(f"the channel ends inside the sector that starts at bit {start}")
@@ -263,22 +280,40 @@ class ReadPath:
             latest = record
         return sectors
 
-    def find(self, pattern, expected, reach, threshold):
-        for position in range(expected - reach, expected + reach + 1):
+    def find(self, pattern, expected, reach, threshold, earliest=None):
+        first = expected - reach if earliest is None else max(expected - reach, earliest)
+        for position in range(first, expected + reach + 1):
             if self.distance(position, pattern) > threshold:
                 continue
             if self.locked(position, position + len(pattern)):
                 return position
         return None
 
-    def note_search(self, record, expected_last, reach, found_last):
-        # the correlator serves sync detection from the cycle of the window's first bit to the result
-        first = (expected_last - reach) // layout.CYCLE_BITS
+    def takes_correlator(self, pattern):
+        # only the data sync is compared on the mark correlator
+        return pattern is layout.DATA_SYNC
+
+    def next_window_floor(self, closed_last):
+        # the next AM window compares the positions past a closed one in the same cycle
+        return closed_last + 1
+
+    def copy_shift_limit(self, offset, reach, last_copy):
+        # a wide window can hold a later copy, so the found AMs may be shifted by whole copies
+        shift = 0
+        while offset + reach >= layout.COPY_BITS * (shift + 1) and last_copy + shift + 1 <= layout.ID_COPIES:
+            shift += 1
+        return shift
+
+    def note_search(self, record, pattern, expected_last, reach, found_last, earliest_last=None):
+        # sync detection owns the window from the cycle of its first position to the result
+        low = expected_last - reach if earliest_last is None else max(expected_last - reach, earliest_last)
+        first = low // layout.CYCLE_BITS
         if record.last_event is not None:
             first = max(first, record.last_event + 1)
         last_bit = expected_last + reach if found_last is None else found_last
         event = last_bit // layout.CYCLE_BITS + 1
-        record.borrowed.update(range(first, event + 1))
+        if self.takes_correlator(pattern):
+            record.borrowed.update(range(first, event + 1))
         record.last_event = event
         return event
 
@@ -295,18 +330,29 @@ class ReadPath:
         reach = layout.CYCLE_BITS * self.config.window + SYNC_REACH if record.coasted else SYNC_REACH
         size = len(layout.ADDRESS_MARK)
 
+        # sync detection compares from its start pulse on, in last-bit positions
+        floor = None if record.pulse is None else layout.CYCLE_BITS * record.pulse
+        first_found = None
+        last_copy = None
+
         # find the three ID copies
         for copy in range(layout.ID_COPIES):
             nominal = layout.COPY_START + layout.COPY_BITS * copy
             expected = anchor + nominal - anchor_offset
-            position = self.find(layout.ADDRESS_MARK, expected, reach, ADDRESS_MARK_THRESHOLD)
-            event = self.note_search(record, expected + size - 1, reach,
-                                     None if position is None else position + size - 1)
+            earliest = None if floor is None else floor - size + 1
+            position = self.find(layout.ADDRESS_MARK, expected, reach, ADDRESS_MARK_THRESHOLD, earliest)
+            event = self.note_search(record, layout.ADDRESS_MARK, expected + size - 1, reach,
+                                     None if position is None else position + size - 1, floor)
             record.address_mark_events.append(event)
             record.address_marks.append(position)
             if position is None:
                 record.copies_good.append(False)
+                floor = self.next_window_floor(expected + size - 1 + reach)
                 continue
+            if first_found is None:
+                first_found = (position - expected, reach)
+            last_copy = copy + 1
+            floor = position + size
             anchor, anchor_offset, reach = position, nominal, SYNC_REACH
             first = position + size
             fields = rll.decode(self.bits[first:first + layout.ID_BITS])
@@ -316,12 +362,17 @@ class ReadPath:
                 record.id_fields = fields[:4]
         record.words.append((KIND_START, record.id_word))
 
-        # find the data sync
+        # find the data sync, earliest candidate window first
         size = len(layout.DATA_SYNC)
         expected = anchor + layout.SYNC_START - anchor_offset
-        record.sync = self.find(layout.DATA_SYNC, expected, reach, SYNC_THRESHOLD)
-        record.begin_cycle = self.note_search(record, expected + size - 1, reach,
-                                              None if record.sync is None else record.sync + size - 1)
+        shifts = 0 if first_found is None else self.copy_shift_limit(*first_found, last_copy)
+        for shift in range(shifts, -1, -1):
+            candidate = expected - layout.COPY_BITS * shift
+            record.sync = self.find(layout.DATA_SYNC, candidate, reach, SYNC_THRESHOLD)
+            record.begin_cycle = self.note_search(record, layout.DATA_SYNC, candidate + size - 1, reach,
+                                                  None if record.sync is None else record.sync + size - 1)
+            if record.sync is not None:
+                break
         if record.sync is None:
             record.sync_missing = True
             record.words.append((KIND_END, record.status))
@@ -346,7 +397,7 @@ class ReadPath:
                     if self.locked(position, position + layout.RESYNC_BITS):
                         offset = trial
                         break
-                decode_cycle = self.note_search(record, expected + size - 1, RESYNC_REACH,
+                decode_cycle = self.note_search(record, layout.RESYNC, expected + size - 1, RESYNC_REACH,
                                                 None if offset is None else expected + offset + size - 1)
                 record.resync_offsets.append(offset)
                 if offset is None:

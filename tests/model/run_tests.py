@@ -23,7 +23,8 @@ import gf
 import rll
 import rs
 import scarba_model
-from read_path import FOUND_DELAY, KIND_DATA, KIND_END, KIND_ERASED, KIND_START, ReadConfig, ReadPath
+from read_path import (COAST_PHASE, FOUND_DELAY, KIND_DATA, KIND_END, KIND_ERASED, KIND_START, START_DELAY, ReadConfig,
+                       ReadPath)
 
 
 @contextlib.contextmanager
@@ -304,8 +305,8 @@ def check_false_mark(path_class):
         assert not any(sector.coasted for sector in sectors), "no sector coasted"
         assert prediction.results[0].trailer == 0x1A9F, "false sector streams erased, no ID, no good copy"
 
-        # the real mark falls in the false sector's first AM window, so the next mark is taken in SEARCH
-        stream, images = false_mark_stream(100)
+        # the real mark falls in the false sector's data sync window, so the next mark is taken in SEARCH
+        stream, images = false_mark_stream(504)
         sectors = predict_whole(stream).sectors
         assert [sector.start for sector in sectors[1:]] == [image.start for image in images[1:]], \
             "the sector after the hidden mark is found"
@@ -364,6 +365,124 @@ class FirstAddressMarkReadPath(ReadPath):
     def tracks(self, record, cycle):
         return bool(record.address_marks) and record.address_marks[0] is not None and \
             cycle + FOUND_DELAY > record.address_mark_events[0]
+
+
+# Correlator sharing and coasted sectors
+
+def predict_with(path_class, stream, config=None):
+    with patched(scarba_model, "ReadPath", path_class):
+        return predict_whole(stream) if config is None else scarba_model.predict(stream, config)
+
+
+def resync_mark_stream(offset):
+    # a sector without AMs, cut so that the next mark ends offset bits into the resync before block 20
+    writer = layout.ChannelWriter(layout.CYCLE_BITS * cases.IDLE_CYCLES + 2)
+    first = writer.add(layout.SectorPlan(seed=800, number=0, address_mark_damaged=[0, 1, 2]))
+    resync = first.block_starts[20] - layout.RESYNC_BITS
+    del writer.bits[resync + offset - len(layout.SECTOR_MARK) + 1:]
+    second = writer.add(layout.SectorPlan(seed=801, number=1))
+    return writer.finish(), first, second
+
+
+def check_correlator_sharing(path_class):
+    # the real mark falls in the false sector's first AM window and is found there
+    stream, images = false_mark_stream(100)
+    prediction = predict_with(path_class, stream)
+    assert [sector.start for sector in prediction.sectors] == [image.start for image in images], \
+        f"mark in an AM window: sectors at {[sector.start for sector in prediction.sectors]}"
+    assert [result.trailer for result in prediction.results] == [0xE000] * 3, "mark in an AM window: three clean bursts"
+
+    # a mark during the resync search of a sector still in CONFIRM cuts that sector
+    stream, first, second = resync_mark_stream(22)
+    prediction = predict_with(path_class, stream)
+    sectors = prediction.sectors
+    assert [sector.start for sector in sectors] == [first.start, second.start], \
+        f"mark in a resync window: sectors at {[sector.start for sector in sectors]}"
+    assert sectors[0].cut_short and len(sectors[0].blocks) == 20, "the unconfirmed sector is cut at the mark, after block 19"
+    assert prediction.results[1].trailer == 0xE000, "the sector after it is read whole"
+
+
+def coast_pair_stream(phase, drift, **damage):
+    # a sector read normally, then one placed drift bits after the coasted sector's position
+    writer = layout.ChannelWriter(layout.CYCLE_BITS * cases.IDLE_CYCLES + phase)
+    first = writer.add(layout.SectorPlan(seed=900, number=0, drift=COAST_PHASE - phase + drift))
+    second = writer.add(layout.SectorPlan(seed=901, number=1, mark_damaged=True, **damage))
+    return writer.finish(), first, second
+
+
+def same_data(image, result):
+    return all(result.codeword(codeword) == image.codewords[codeword] for codeword in range(layout.CODEWORDS))
+
+
+def check_coast_at_prediction(path_class):
+    # a prediction inside the open sector gives up, yet its provisional start still cuts that sector
+    writer = layout.ChannelWriter(layout.CYCLE_BITS * cases.IDLE_CYCLES + 4)
+    images = [writer.add(layout.SectorPlan(seed=910 + index, number=index)) for index in range(2)]
+    config = ReadConfig(sector_period=5360, coast_limit=0)
+    prediction = predict_with(path_class, writer.finish(), config)
+    sectors = prediction.sectors
+    assert [sector.start for sector in sectors] == [image.start for image in images], \
+        f"give-up: sectors at {[sector.start for sector in sectors]}"
+    predicted = sectors[0].start_cycle + config.sector_period
+    assert sectors[0].cut_short and sectors[0].close_cycle == predicted + 8 + START_DELAY, \
+        f"give-up: first sector closed at cycle {sectors[0].close_cycle}, prediction at {predicted}"
+    assert prediction.results[0].trailer & 0x1000, "give-up: the first burst is marked cut short"
+
+    # a coasted sector 48 bits early at WINDOW 15 still finds AM1
+    stream, _, second = coast_pair_stream(1, -48)
+    prediction = predict_with(path_class, stream, ReadConfig(window=15, coast_limit=15))
+    record, result = prediction.sectors[1], prediction.results[1]
+    assert record.coasted and record.address_marks[0] == second.start + layout.COPY_START, \
+        f"early coast: AMs at {record.address_marks}, sector at {second.start}"
+    assert result.trailer == 0xE400 and same_data(second, result), f"early coast: trailer {result.trailer:04x}"
+
+
+def check_copy_aliasing(path_class):
+    # AM1 lost, so AM1's wide window takes AM2 and the data sync is found one copy earlier
+    stream, _, second = coast_pair_stream(2, 0, address_mark_damaged=[0])
+    prediction = predict_with(path_class, stream, ReadConfig(window=15, coast_limit=15))
+    record, result = prediction.sectors[1], prediction.results[1]
+    assert record.coasted and record.copies_good == [True, True, False], f"labels: {record.copies_good}"
+    assert record.sync == second.start + layout.SYNC_START, f"data sync at {record.sync}, written at {second.start + layout.SYNC_START}"
+    assert result.trailer == 0xC400 and same_data(second, result), f"trailer {result.trailer:04x}"
+
+
+def check_meeting_windows(path_class):
+    # AM1 lost, AM2 ends one to three bits past AM1's wide window in the cycle where it closes
+    for late in (1, 2, 3):
+        stream, _, second = coast_pair_stream(5, 6 + late, address_mark_damaged=[0])
+        prediction = predict_with(path_class, stream, ReadConfig(window=15, coast_limit=15))
+        record, result = prediction.sectors[1], prediction.results[1]
+        window_last = record.start + layout.COPY_START + len(layout.ADDRESS_MARK) - 1 + 6 * 15 + 12
+        am2_last = second.start + layout.COPY_START + layout.COPY_BITS + len(layout.ADDRESS_MARK) - 1
+        assert am2_last - window_last == late and am2_last // 6 == window_last // 6, "AM2 placed past the window"
+        assert record.copies_good == [False, True, True], f"{late} bits past: copies {record.copies_good}"
+        assert result.header == 0x2301 and result.trailer == 0xC400, \
+            f"{late} bits past: header {result.header:04x}, trailer {result.trailer:04x}"
+
+
+class SharedCorrelatorReadPath(ReadPath):
+    # every sync search takes the mark correlator
+    def takes_correlator(self, pattern):
+        return True
+
+
+class LateCoastReadPath(ReadPath):
+    # the coasted sector starts when the window closes, and a give-up starts nothing
+    def coast_cycle(self, placed, coasting):
+        return self.start_cycle(placed) + self.config.window if coasting else None
+
+
+class UnshiftedReadPath(ReadPath):
+    # the found AMs are taken at their labels
+    def copy_shift_limit(self, offset, reach, last_copy):
+        return 0
+
+
+class NextCycleWindowReadPath(ReadPath):
+    # the next AM window opens in the cycle after the closed one
+    def next_window_floor(self, closed_last):
+        return layout.CYCLE_BITS * (closed_last // layout.CYCLE_BITS + 1)
 
 
 def check_trailer_copies(result_class):
@@ -476,6 +595,10 @@ CHECKS = [
     ("flywheel CONFIRM, first AM lost, a later one found", check_later_address_mark, ReadPath,
      FirstAddressMarkReadPath),
     ("flywheel CONFIRM, all three AMs lost", check_no_address_mark, ReadPath, TwoStateReadPath),
+    ("mark search during AM and resync windows", check_correlator_sharing, ReadPath, SharedCorrelatorReadPath),
+    ("coasted sector started at the prediction", check_coast_at_prediction, ReadPath, LateCoastReadPath),
+    ("later copy in a wide AM window", check_copy_aliasing, ReadPath, UnshiftedReadPath),
+    ("AM windows that meet in one cycle", check_meeting_windows, ReadPath, NextCycleWindowReadPath),
     ("trailer good-copy count", check_trailer_copies, core.SectorResult, FlagTrailerResult),
     ("receive writer", check_receive_writer, core.Core, UnfilledCore),
     ("case expectations", check_case_expectations, cases.CASES, None),
