@@ -13,6 +13,10 @@ package scarba_model_pkg;
   // rd_clk cycles from the bit that decides an AM to the flywheel's new state
   localparam int CONFIRM_DELAY = 2;
 
+  // rd_clk cycles from the write's last spi_sck edge to its copy in the read domain
+  // spi_csn rises 2.4 cycles after that edge, and the copy loads 2 to 3 cycles after spi_csn.
+  localparam int CONFIG_DELAY = 5;
+
   localparam byte LOW = 0;
   localparam byte HIGH = 1;
   localparam byte ANY = 2;
@@ -163,8 +167,10 @@ package scarba_model_pkg;
     bit closed_by_start;
     int abort_cycle;
     int window;
-    int sync_from [4];
-    int sync_to [4];
+    int sync_from [3];
+    int sync_to [3];
+    int ds_from [$];
+    int ds_to [$];
     sector_plan plan;
 
     function new();
@@ -532,7 +538,7 @@ package scarba_model_pkg;
       int value;
       value = initial_config[address];
       foreach (writes[i]) begin
-        if (writes[i].cycle + 3 <= cycle) begin
+        if (writes[i].cycle + CONFIG_DELAY <= cycle) begin
           if (writes[i].address == CHIP_RESET)
             value = default_config(address);
           else if (writes[i].address == address)
@@ -589,6 +595,13 @@ package scarba_model_pkg;
       int wide;
       int expected;
       int failures;
+      int earliest;
+      bit any_found;
+      int first_offset;
+      int first_wide;
+      int last_copy;
+      int shifts;
+      int candidate;
       byte_t decoded [];
 
       reference = s.first_bit;
@@ -600,11 +613,19 @@ package scarba_model_pkg;
         s.id[i] = 0;
 
       // address marks and ID copies
+      // A window that closes without a find hands on to the next one from its following bit.
+      earliest = -(1 << 30);
+      any_found = 0;
+      first_offset = 0;
+      first_wide = 12;
+      last_copy = 0;
       for (int c = 0; c < 3; c++) begin
         expected = reference + 168 + 96 * c - reference_offset;
         s.am_found[c] = 0;
         s.copy_good[c] = 0;
         for (int p = expected - wide; p <= expected + wide; p++) begin
+          if (p + 23 < earliest)
+            continue;
           if (distance24(p, AM_PATTERN) <= 1 && lock_over(p, p + 23)) begin
             s.am_found[c] = 1;
             s.am_position[c] = p;
@@ -613,9 +634,16 @@ package scarba_model_pkg;
         end
         s.sync_from[c] = expected - wide + 23;
         s.sync_to[c] = (s.am_found[c] ? s.am_position[c] : expected + wide) + 23;
+        earliest = s.sync_to[c] + 1;
         if (s.am_found[c]) begin
           byte_t id4 [4];
           logic [15:0] crc;
+          if (!any_found) begin
+            first_offset = s.am_position[c] - expected;
+            first_wide = wide;
+          end
+          any_found = 1;
+          last_copy = c + 1;
           reference = s.am_position[c];
           reference_offset = 168 + 96 * c;
           wide = 12;
@@ -634,19 +662,28 @@ package scarba_model_pkg;
         end
       end
 
-      // data sync
+      // data sync, one window for each copy shift that the first find allows, earliest first
       expected = reference + 552 - reference_offset;
+      shifts = 0;
+      if (any_found)
+        while (first_offset + first_wide >= 96 * (shifts + 1) && last_copy + shifts + 1 <= 3)
+          shifts++;
       s.ds_missing = 1;
-      for (int p = expected - wide; p <= expected + wide; p++) begin
-        if (distance48(p, DS_PATTERN) <= 3 && lock_over(p, p + 47)) begin
-          s.ds_missing = 0;
-          s.ds_position = p;
-          break;
+      s.ds_from.delete();
+      s.ds_to.delete();
+      for (int k = shifts; k >= 0 && s.ds_missing; k--) begin
+        candidate = expected - 96 * k;
+        for (int p = candidate - wide; p <= candidate + wide; p++) begin
+          if (distance48(p, DS_PATTERN) <= 3 && lock_over(p, p + 47)) begin
+            s.ds_missing = 0;
+            s.ds_position = p;
+            break;
+          end
         end
+        s.ds_from.push_back(candidate - wide + 47);
+        s.ds_to.push_back((s.ds_missing ? candidate + wide : s.ds_position) + 47);
+        s.start_word_cycle = (candidate + wide + 48) / 6;
       end
-      s.sync_from[3] = expected - wide + 47;
-      s.sync_to[3] = (s.ds_missing ? expected + wide : s.ds_position) + 47;
-      s.start_word_cycle = (reference + 552 - reference_offset + wide + 48) / 6;
       if (s.ds_missing) begin
         s.end_cycle = (expected + wide + 47) / 6;
         s.blocks = 0;
@@ -815,16 +852,25 @@ package scarba_model_pkg;
             last_mark_cycle = c;
             last_first_bit = best_end - 47;
             period = config_value(SECTOR_PERIOD, c);
-          end else if (c == predicted + window) begin
-            if (miss + 1 > ((config_value(FLYWHEEL, c) >> 4) & 'hf)) begin
-              state = SEARCH;
-            end else begin
-              miss++;
-              last_coasted = 1;
-              last_first_bit = last_first_bit + 6 * period;
-              current = start_sector(current, last_first_bit, predicted, 1, window, c);
-              last_mark_cycle = predicted;
-              period = config_value(SECTOR_PERIOD, c);
+          end else begin
+            // The coasted sector starts inside at the prediction and cuts the open one, even if the
+            // flywheel gives up when the window closes.
+            if (c == predicted && open_at(current, c)) begin
+              current.aborted = 1;
+              current.closed_by_start = 1;
+              current.abort_cycle = c;
+            end
+            if (c == predicted + window) begin
+              if (miss + 1 > ((config_value(FLYWHEEL, c) >> 4) & 'hf)) begin
+                state = SEARCH;
+              end else begin
+                miss++;
+                last_coasted = 1;
+                last_first_bit = 6 * (last_first_bit / 6 + period) + 3;
+                current = start_sector(current, last_first_bit, predicted, 1, window, c);
+                last_mark_cycle = predicted;
+                period = config_value(SECTOR_PERIOD, c);
+              end
             end
           end
         end
@@ -854,15 +900,15 @@ package scarba_model_pkg;
       end
     endfunction
 
-    // While sync detection searches an AM or the DS of the open sector, the correlator does not look for SM.
+    // While sync detection searches the DS of the open sector, the correlator does not look for SM.
     // The bench does not model the exact edges of these windows, so a mark near one is left in doubt.
     function void note_sync_windows(sector_record current, int cycle);
       if (!open_at(current, cycle))
         return;
-      for (int w = 0; w < 4; w++)
-        if (cycle >= current.sync_from[w] / 6 - 2 && cycle <= current.sync_to[w] / 6 + 2)
-          model_error($sformatf("mark at cycle %0d meets sync window %0d of sector %0d (cycles %0d to %0d)",
-                                cycle, w, current.number, current.sync_from[w] / 6, current.sync_to[w] / 6));
+      foreach (current.ds_from[w])
+        if (cycle >= current.ds_from[w] / 6 - 2 && cycle <= current.ds_to[w] / 6 + 2)
+          model_error($sformatf("mark at cycle %0d meets data sync window %0d of sector %0d (cycles %0d to %0d)",
+                                cycle, w, current.number, current.ds_from[w] / 6, current.ds_to[w] / 6));
     endfunction
 
     // Test the handle on its own: the simulator evaluates a whole chain of conditions
