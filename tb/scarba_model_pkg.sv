@@ -853,7 +853,7 @@ package scarba_model_pkg;
             last_first_bit = best_end - 47;
             period = config_value(SECTOR_PERIOD, c);
           end else begin
-            // The coasted sector starts inside at the prediction and cuts the open one, even if the
+            // The coasted sector starts internally at the prediction and cuts the open one, even if the
             // flywheel gives up when the window closes.
             if (c == predicted && open_at(current, c)) begin
               current.aborted = 1;
