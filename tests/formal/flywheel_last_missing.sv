@@ -15,7 +15,9 @@ module flywheel_last_missing (
   output logic        start_now_late,
   output logic        start_pulse,
   output logic        start_coasted,
+  output logic        start_delayed,
   output logic [2:0]  start_align,
+  output logic        start_cancel,
   output logic        status_track,
   output logic        status_coasted,
   output logic [3:0]  status_miss_count,
@@ -36,6 +38,10 @@ module flywheel_last_missing (
   logic               coast_due;
   logic               coast_start;
   logic               give_up;
+  logic               coast_pending;
+  logic               provisional_start;
+  logic               direct_coast;
+  logic               cancel;
 
   // A mark ending in bit 5 starts its sector one cycle later than the others
   assign late = {16'd0, mark_align == 3'd5};
@@ -51,6 +57,14 @@ module flywheel_last_missing (
   assign coast_start = coast_due && status_miss_count < cfg_coast_limit;
   assign give_up = coast_due && !(status_miss_count < cfg_coast_limit);
 
+  // Start a coasted sector in the read path at the prediction itself, so that its first AM window lies
+  // ahead even when the flywheel window is wide. A mark found in the window replaces it, and a window that
+  // closes without a coast drops it.
+  assign provisional_start = cfg_read_enable && status_track && !coast_pending && !found_start &&
+                             until_prediction <= 17'sd0 && !window_closed;
+  assign direct_coast = coast_start && !coast_pending;
+  assign cancel = coast_pending && (!cfg_read_enable || give_up);
+
   assign start_now = found_start || coast_start;
   assign start_now_coasted = coast_start;
   assign start_now_late = mark_align == 3'd5 && !coast_start;
@@ -60,12 +74,19 @@ module flywheel_last_missing (
     if (!rst_n) begin
       status_track <= 1'b0;
       confirm <= 1'b0;
+      coast_pending <= 1'b0;
       status_coasted <= 1'b0;
       status_miss_count <= '0;
       until_prediction <= '0;
       count_sectors_read <= '0;
       count_marks_missed <= '0;
     end else begin
+      if (found_start || coast_start || cancel) begin
+        coast_pending <= 1'b0;
+      end else if (provisional_start) begin
+        coast_pending <= 1'b1;
+      end
+
       if (!cfg_read_enable || give_up) begin
         status_track <= 1'b0;
         confirm <= 1'b0;
@@ -100,16 +121,21 @@ module flywheel_last_missing (
     end
   end
 
-  // Hand the start to the data path one cycle later
+  // Hand the start to the data path one cycle later. A coast whose prediction passed before TRACK starts
+  // there at once, placed WINDOW cycles after the prediction.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       start_pulse <= 1'b0;
       start_coasted <= 1'b0;
+      start_delayed <= 1'b0;
       start_align <= '0;
+      start_cancel <= 1'b0;
     end else begin
-      start_pulse <= start_now;
-      start_coasted <= coast_start;
-      start_align <= coast_start ? COAST_ALIGN : mark_align;
+      start_pulse <= found_start || provisional_start || direct_coast;
+      start_coasted <= provisional_start || direct_coast;
+      start_delayed <= direct_coast;
+      start_align <= found_start ? mark_align : COAST_ALIGN;
+      start_cancel <= cancel;
     end
   end
 

@@ -30,6 +30,9 @@ module read_path_last_missing (
   logic [5:0][5:0] distance;
   logic [1:0]      distance_mode;
   logic [1:0]      search_mode;
+  logic            short_resync;
+  logic [5:0]      short_hit;
+  logic            short_hit_resync;
   logic            mark_found;
   logic [2:0]      mark_align;
 
@@ -38,7 +41,9 @@ module read_path_last_missing (
   logic            start_now_late;
   logic            start_pulse;
   logic            start_coasted;
+  logic            start_delayed;
   logic [2:0]      start_align;
+  logic            start_cancel;
 
   logic            stop_gate;
   logic            decode_start;
@@ -74,11 +79,14 @@ module read_path_last_missing (
     .rd_defect          (rd_defect),
     .cfg_mark_threshold (cfg_mark_threshold),
     .search_mode        (search_mode),
+    .short_resync       (short_resync),
     .stream_bits        (stream_bits),
     .input_lock         (input_lock),
     .input_defect       (input_defect),
     .distance           (distance),
     .distance_mode      (distance_mode),
+    .short_hit          (short_hit),
+    .short_hit_resync   (short_hit_resync),
     .mark_found         (mark_found),
     .mark_align         (mark_align)
   );
@@ -99,7 +107,9 @@ module read_path_last_missing (
     .start_now_late     (start_now_late),
     .start_pulse        (start_pulse),
     .start_coasted      (start_coasted),
+    .start_delayed      (start_delayed),
     .start_align        (start_align),
+    .start_cancel       (start_cancel),
     .status_track       (status_track),
     .status_coasted     (status_coasted),
     .status_miss_count  (status_miss_count),
@@ -126,14 +136,19 @@ module read_path_last_missing (
     .rst_n                 (rst_n),
     .distance              (distance),
     .distance_mode         (distance_mode),
+    .short_hit             (short_hit),
+    .short_hit_resync      (short_hit_resync),
     .input_lock            (input_lock),
     .input_defect          (input_defect),
     .start_pulse           (start_pulse),
     .start_coasted         (start_coasted),
+    .start_delayed         (start_delayed),
     .start_align           (start_align),
+    .start_cancel          (start_cancel),
     .cfg_window            (cfg_window),
     .decode_final_done     (final_done),
     .search_mode           (search_mode),
+    .short_resync          (short_resync),
     .stop_gate             (stop_gate),
     .decode_start          (decode_start),
     .decode_align          (decode_align),
@@ -155,7 +170,7 @@ module read_path_last_missing (
     .stream_bits   (stream_bits),
     .input_lock    (input_lock),
     .input_defect  (input_defect),
-    .abort         (start_pulse),
+    .abort         (start_pulse || start_cancel),
     .decode_start  (decode_start),
     .decode_align  (decode_align),
     .decode_block  (decode_block),

@@ -4,14 +4,19 @@ module sync_detect_last_missing (
   input  logic            rst_n,
   input  logic [5:0][5:0] distance,
   input  logic [1:0]      distance_mode,
+  input  logic [5:0]      short_hit,
+  input  logic            short_hit_resync,
   input  logic            input_lock,
   input  logic            input_defect,
   input  logic            start_pulse,
   input  logic            start_coasted,
+  input  logic            start_delayed,
   input  logic [2:0]      start_align,
+  input  logic            start_cancel,
   input  logic [3:0]      cfg_window,
   input  logic            decode_final_done,
   output logic [1:0]      search_mode,
+  output logic            short_resync,
   output logic            stop_gate,
   output logic            decode_start,
   output logic [2:0]      decode_align,
@@ -28,9 +33,7 @@ module sync_detect_last_missing (
 );
 
   localparam logic [1:0] MODE_SM = 2'd0;
-  localparam logic [1:0] MODE_AM = 2'd1;
   localparam logic [1:0] MODE_DS = 2'd2;
-  localparam logic [1:0] MODE_RS = 2'd3;
 
   localparam logic [2:0] STATE_IDLE = 3'd0;
   localparam logic [2:0] STATE_AM = 3'd1;
@@ -53,6 +56,9 @@ module sync_detect_last_missing (
   logic [4:0]         fails;
   logic               wide;
   logic               coasted;
+  logic [1:0]         alias_room;
+  logic [1:0]         last_found;
+  logic [1:0]         ds_candidates;
   logic [9:1]         lock_history;
   logic [5:1]         defect_history;
 
@@ -60,8 +66,6 @@ module sync_detect_last_missing (
   logic signed [10:0] expected;
 
   logic               searching;
-  logic [1:0]         awaited_mode;
-  logic [1:0]         threshold;
   logic               long_pattern;
   logic [6:0]         wide_window;
   logic signed [10:0] window;
@@ -71,6 +75,21 @@ module sync_detect_last_missing (
   logic               found;
   logic [2:0]         found_align;
   logic               missing;
+  logic [5:0]         hit;
+  logic signed [10:0] next_low;
+  logic signed [10:0] next_high;
+  logic [5:0]         next_candidate;
+  logic               next_found;
+  logic [2:0]         next_align;
+  logic               take;
+  logic [1:0]         take_copy;
+  logic [2:0]         take_align;
+  logic signed [10:0] take_offset;
+  logic [1:0]         take_room;
+  logic [1:0]         shift_limit;
+  logic [1:0]         ds_room;
+  logic [1:0]         ds_shift;
+  logic signed [10:0] ds_expected;
   logic               resync_defect;
   logic signed [10:0] anchor;
   logic signed [10:0] mark_position;
@@ -83,27 +102,21 @@ module sync_detect_last_missing (
 
   always_comb begin
     searching = 1'b1;
-    awaited_mode = MODE_SM;
-    threshold = 2'd1;
     long_pattern = 1'b0;
     window = 11'sd12;
     case (state)
       STATE_AM: begin
-        awaited_mode = MODE_AM;
         if (wide) begin
           window = {4'd0, wide_window};
         end
       end
       STATE_DS: begin
-        awaited_mode = MODE_DS;
-        threshold = 2'd3;
         long_pattern = 1'b1;
         if (wide) begin
           window = {4'd0, wide_window};
         end
       end
       STATE_RESYNC: begin
-        awaited_mode = MODE_RS;
         window = 11'sd3;
       end
       default: begin
@@ -115,8 +128,21 @@ module sync_detect_last_missing (
   assign window_low = expected - window;
   assign window_high = expected + window;
 
-  // Ask the correlator for the pattern one cycle before its window opens
-  assign search_mode = searching && window_low <= 11'sd11 ? awaited_mode : MODE_SM;
+  // Ask the correlator for the DS one cycle before its window opens. AM and RS have a correlator of their
+  // own, so the mark search keeps the shared one during their windows.
+  assign search_mode = state == STATE_DS && window_low <= 11'sd11 ? MODE_DS : MODE_SM;
+  assign short_resync = state == STATE_RESYNC;
+
+  // Mark the positions whose distance qualifies for the awaited pattern
+  always_comb begin
+    for (int x = 0; x < 6; x++) begin
+      if (long_pattern) begin
+        hit[x] = distance_mode == MODE_DS && distance[x] <= 6'd3;
+      end else begin
+        hit[x] = short_hit[x] && short_hit_resync == (state == STATE_RESYNC);
+      end
+    end
+  end
 
   // Qualify each alignment by distance, window and lock over the pattern's cycles
   always_comb begin
@@ -126,7 +152,7 @@ module sync_detect_last_missing (
       end else begin
         lock_ok[x] = &lock_history[4:1] && (x == 5 || lock_history[5]);
       end
-      candidate[x] = searching && distance_mode == awaited_mode && distance[x] <= {4'd0, threshold} && lock_ok[x] && $signed(11'(x)) >= window_low && $signed(11'(x)) <= window_high;
+      candidate[x] = searching && hit[x] && lock_ok[x] && $signed(11'(x)) >= window_low && $signed(11'(x)) <= window_high;
     end
   end
 
@@ -143,23 +169,70 @@ module sync_detect_last_missing (
   end
 
   assign missing = searching && !found && window_high <= 11'sd5;
+
+  // Search the rest of the cycle for the next AM when a wide window closes empty in it, because the next
+  // window may already begin there
+  assign next_low = expected + AM_TO_AM - window;
+  assign next_high = expected + AM_TO_AM + window;
+
+  always_comb begin
+    for (int x = 0; x < 6; x++) begin
+      next_candidate[x] = state == STATE_AM && copy != 2'd2 && hit[x] && lock_ok[x] &&
+                          $signed(11'(x)) >= next_low && $signed(11'(x)) <= next_high;
+    end
+  end
+
+  always_comb begin
+    next_found = 1'b0;
+    next_align = '0;
+    for (int x = 5; x >= 0; x--) begin
+      if (next_candidate[x]) begin
+        next_found = 1'b1;
+        next_align = 3'(x);
+      end
+    end
+  end
+
+  // Take an AM of this window, or of the next one when this one closes empty
+  assign take = state == STATE_AM && (found || (missing && next_found));
+  assign take_copy = found ? copy : copy + 2'd1;
+  assign take_align = found ? found_align : next_align;
+  assign take_offset = found ? 11'(found_align) - expected : 11'(next_align) - expected - AM_TO_AM;
+
+  // Count how many copies a first AM from a wide window may lie ahead of its label, since a window wider
+  // than half the AM spacing can hold a neighbouring copy
+  always_comb begin
+    if (take_offset + $signed({4'd0, wide_window}) >= 11'sd192) begin
+      take_room = 2'd2;
+    end else if (take_offset + $signed({4'd0, wide_window}) >= 11'sd96) begin
+      take_room = 2'd1;
+    end else begin
+      take_room = 2'd0;
+    end
+  end
+
+  // Search the DS first where the earliest copy shift puts it
+  assign shift_limit = 2'd2 - (take ? take_copy : last_found);
+  assign ds_room = wide && take ? take_room : alias_room;
+  assign ds_shift = ds_room < shift_limit ? ds_room : shift_limit;
   assign resync_defect = |defect_history[4:1] || (found_align != 3'd5 && defect_history[5]);
   assign last_fail = fails == FAIL_LIMIT - 5'd1;
 
   // Count the next pattern from the found one, or from the expected one when missing
-  assign anchor = found ? 11'(found_align) - 11'sd6 : expected - 11'sd6;
+  assign anchor = take ? 11'(take_align) - 11'sd6 : found ? 11'(found_align) - 11'sd6 : expected - 11'sd6;
+  assign ds_expected = anchor + AM_TO_DS - (ds_shift == 2'd2 ? 11'sd192 : ds_shift == 2'd1 ? 11'sd96 : 11'sd0);
 
   // Place the sector mark's last bit two cycles back, or where the flywheel predicted it
-  assign mark_position = start_coasted ? -11'sd10 - $signed({4'd0, wide_window}) + 11'sd12 : 11'(start_align) - 11'sd12;
+  assign mark_position = start_delayed ? -11'sd10 - $signed({4'd0, wide_window}) + 11'sd12 : 11'(start_align) - 11'sd12;
   assign start_expected = mark_position + SM_TO_AM - 11'sd6;
 
   // Report each found AM and the close of the third AM window to the flywheel. A start pulse hides the
   // result, because it belongs to the sector that this start drops.
-  assign am_found = !start_pulse && state == STATE_AM && found;
+  assign am_found = !start_pulse && take;
   assign am_last_missing = !start_pulse && state == STATE_AM && copy == 2'd2 && missing;
 
   // End the sector at once when its data sync or too many resyncs are missing
-  assign stop_gate = !start_pulse && missing && (state == STATE_DS || (state == STATE_RESYNC && last_fail));
+  assign stop_gate = !start_pulse && missing && ((state == STATE_DS && ds_candidates == 2'd0) || (state == STATE_RESYNC && last_fail));
 
   // Keep lock and defect of the cycles behind the match stage
   always_ff @(posedge clk or negedge rst_n) begin
@@ -181,6 +254,9 @@ module sync_detect_last_missing (
       fails <= '0;
       wide <= 1'b0;
       coasted <= 1'b0;
+      alias_room <= '0;
+      last_found <= '0;
+      ds_candidates <= '0;
       expected <= '0;
       decode_start <= 1'b0;
       decode_align <= '0;
@@ -208,26 +284,35 @@ module sync_detect_last_missing (
         copy <= '0;
         wide <= start_coasted;
         coasted <= start_coasted;
+        alias_room <= '0;
+        last_found <= '0;
+        ds_candidates <= '0;
         expected <= start_expected;
+      end else if (start_cancel) begin
+        // Drop a coasted sector that the flywheel did not confirm; none of its words is out yet
+        state <= STATE_IDLE;
       end else begin
         case (state)
           STATE_AM: begin
-            if (found || missing) begin
-              if (found) begin
-                decode_start <= 1'b1;
-                decode_align <= found_align;
-                decode_block <= 1'b0;
-                decode_erase <= 1'b0;
-                decode_final <= 1'b0;
-                wide <= 1'b0;
+            if (take) begin
+              decode_start <= 1'b1;
+              decode_align <= take_align;
+              decode_block <= 1'b0;
+              decode_erase <= 1'b0;
+              decode_final <= 1'b0;
+              wide <= 1'b0;
+              last_found <= take_copy;
+              if (wide) begin
+                alias_room <= take_room;
               end
-              if (copy == 2'd2) begin
-                state <= STATE_DS;
-                expected <= anchor + AM_TO_DS;
-              end else begin
-                copy <= copy + 2'd1;
-                expected <= anchor + AM_TO_AM;
-              end
+            end
+            if (take ? take_copy == 2'd2 : missing && copy == 2'd2) begin
+              state <= STATE_DS;
+              ds_candidates <= ds_shift;
+              expected <= ds_expected;
+            end else if (take || missing) begin
+              copy <= take ? take_copy + 2'd1 : copy + 2'd1;
+              expected <= anchor + AM_TO_AM;
             end else begin
               expected <= expected - 11'sd6;
             end
@@ -244,6 +329,10 @@ module sync_detect_last_missing (
               block <= 7'd1;
               fails <= '0;
               expected <= anchor + BLOCK_TO_RESYNC;
+            end else if (missing && ds_candidates != 2'd0) begin
+              // Try the DS where the next copy shift puts it
+              ds_candidates <= ds_candidates - 2'd1;
+              expected <= expected - 11'sd6 + AM_TO_AM;
             end else if (missing) begin
               sector_begin <= 1'b1;
               sector_end <= 1'b1;
