@@ -91,9 +91,13 @@ module spi_regs (
   logic [3:0]  window;
   logic [3:0]  coast_limit;
   logic [2:0]  clear_mask;
-  logic        read_update;
-  logic        core_update;
   logic        clear_update;
+  logic        clear_synced;
+  logic        clear_seen;
+  logic        clear_change;
+  logic [2:0]  clear_startup;
+  logic        read_select_idle;
+  logic        core_select_idle;
 
   logic        snapshot_track;
   logic        snapshot_coasted;
@@ -199,23 +203,7 @@ module spi_regs (
     end
   end
 
-  // Toggle an update bit for each destination domain
-  always_ff @(posedge spi_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_update <= 1'b0;
-    end else if (write_strobe && address >= ADDRESS_CONTROL && address <= ADDRESS_FLYWHEEL) begin
-      read_update <= ~read_update;
-    end
-  end
-
-  always_ff @(posedge spi_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      core_update <= 1'b0;
-    end else if (write_strobe && address == ADDRESS_CONTROL) begin
-      core_update <= ~core_update;
-    end
-  end
-
+  // Toggle the clear bit once per IRQ_CLEAR write
   always_ff @(posedge spi_clk or negedge rst_n) begin
     if (!rst_n) begin
       clear_update <= 1'b0;
@@ -268,67 +256,86 @@ module spi_regs (
   assign rd_reset_request_n = rst_n & ~(soft_reset_read & ~test_mode);
   assign core_reset_request_n = rst_n & ~(soft_reset_core & ~test_mode);
 
-  // Copy the read configuration
-  config_sync #(
-    .WIDTH (31)
-  ) u_read_config (
-    .clk           (rd_clk),
-    .rst_n         (rd_rst_n),
-    .update_toggle (read_update),
-    .config_in     ({read_enable, mark_threshold, sector_period, window, coast_limit}),
-    .config_out    ({cfg_read_enable, cfg_mark_threshold, cfg_sector_period, cfg_window, cfg_coast_limit}),
-    .changed       ()
-  );
-
-  // Copy the interrupt enables
-  config_sync #(
-    .WIDTH (3)
-  ) u_core_config (
-    .clk           (core_clk),
-    .rst_n         (core_rst_n),
-    .update_toggle (core_update),
-    .config_in     (irq_enable),
-    .config_out    (irq_enable_core),
-    .changed       ()
-  );
-
-  // Deliver interrupt clears
-  config_sync #(
-    .WIDTH (3)
-  ) u_clear_sync (
-    .clk           (core_clk),
-    .rst_n         (core_rst_n),
-    .update_toggle (clear_update),
-    .config_in     (clear_mask),
-    .config_out    (irq_clear_mask),
-    .changed       (irq_clear)
-  );
-
   // Freeze the read status during transfers
   status_snapshot #(
     .WIDTH (READ_STATUS_WIDTH)
   ) u_read_snapshot (
-    .clk      (rd_clk),
-    .rst_n    (rd_rst_n),
-    .spi_csn  (spi_csn),
-    .status   ({status_track, status_coasted, status_lock, status_miss_count, count_sectors_read,
-                count_marks_missed, last_id, count_dropped}),
-    .snapshot ({snapshot_track, snapshot_coasted, snapshot_lock, snapshot_miss_count, snapshot_sectors_read,
-                snapshot_marks_missed, snapshot_last_id, snapshot_dropped})
+    .clk         (rd_clk),
+    .rst_n       (rd_rst_n),
+    .spi_csn     (spi_csn),
+    .status      ({status_track, status_coasted, status_lock, status_miss_count, count_sectors_read,
+                   count_marks_missed, last_id, count_dropped}),
+    .snapshot    ({snapshot_track, snapshot_coasted, snapshot_lock, snapshot_miss_count, snapshot_sectors_read,
+                   snapshot_marks_missed, snapshot_last_id, snapshot_dropped}),
+    .select_idle (read_select_idle)
   );
 
   // Freeze the core status during transfers
   status_snapshot #(
     .WIDTH (CORE_STATUS_WIDTH)
   ) u_core_snapshot (
+    .clk         (core_clk),
+    .rst_n       (core_rst_n),
+    .spi_csn     (spi_csn),
+    .status      ({irq_pending, sectors_streamed, sectors_bad, corrected_bytes, last_trailer,
+                   group_cycles_max, overruns}),
+    .snapshot    ({snapshot_irq_pending, snapshot_sectors_streamed, snapshot_sectors_bad, snapshot_corrected_bytes,
+                   snapshot_last_trailer, snapshot_group_cycles_max, snapshot_overruns}),
+    .select_idle (core_select_idle)
+  );
+
+  // Copy the read configuration between transfers
+  config_sync #(
+    .WIDTH (31)
+  ) u_read_config (
+    .clk         (rd_clk),
+    .rst_n       (rd_rst_n),
+    .select_idle (read_select_idle),
+    .config_in   ({read_enable, mark_threshold, sector_period, window, coast_limit}),
+    .config_out  ({cfg_read_enable, cfg_mark_threshold, cfg_sector_period, cfg_window, cfg_coast_limit})
+  );
+
+  // Copy the interrupt enables between transfers
+  config_sync #(
+    .WIDTH (3)
+  ) u_core_config (
+    .clk         (core_clk),
+    .rst_n       (core_rst_n),
+    .select_idle (core_select_idle),
+    .config_in   (irq_enable),
+    .config_out  (irq_enable_core)
+  );
+
+  // Synchronize the clear toggle
+  synchronizer #(
+    .WIDTH (1)
+  ) u_clear_sync (
     .clk      (core_clk),
     .rst_n    (core_rst_n),
-    .spi_csn  (spi_csn),
-    .status   ({irq_pending, sectors_streamed, sectors_bad, corrected_bytes, last_trailer,
-                group_cycles_max, overruns}),
-    .snapshot ({snapshot_irq_pending, snapshot_sectors_streamed, snapshot_sectors_bad, snapshot_corrected_bytes,
-                snapshot_last_trailer, snapshot_group_cycles_max, snapshot_overruns})
+    .data_in  (clear_update),
+    .data_out (clear_synced)
   );
+
+  assign clear_change = clear_synced ^ clear_seen;
+
+  // Deliver each clear once, with its mask
+  // A change seen in the first three cycles after release only reflects clears written before the core reset,
+  // so it loads the mask but sends no clear.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      clear_seen <= 1'b0;
+      clear_startup <= '0;
+      irq_clear <= 1'b0;
+      irq_clear_mask <= '0;
+    end else begin
+      clear_seen <= clear_synced;
+      clear_startup <= {clear_startup[1:0], 1'b1};
+      irq_clear <= clear_change & clear_startup[2];
+      if (clear_change) begin
+        irq_clear_mask <= clear_mask;
+      end
+    end
+  end
 
   // Drive irq from a register without reset, so that after a reset it falls on a core_clk edge
   always_ff @(posedge core_clk) begin

@@ -6,10 +6,9 @@ module status_snapshot #(
   input  logic             rst_n,
   input  logic             spi_csn,
   input  logic [WIDTH-1:0] status,
-  output logic [WIDTH-1:0] snapshot
+  output logic [WIDTH-1:0] snapshot,
+  output logic             select_idle
 );
-
-  logic select_idle;
 
   // Synchronize the SPI select
   synchronizer #(

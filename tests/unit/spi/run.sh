@@ -11,12 +11,12 @@ bench=tests/unit/spi/spi_regs_tb.sv
 loader=rtl/config_sync.sv
 name=spi_regs_tb
 
-# Build against a config_sync without the load at release, which the bench must reject
+# Build against a config_sync that also loads during transfers, which the bench must reject
 if [ "${1:-}" = "--broken" ]; then
   name=spi_regs_tb_broken
   loader=$build/config_sync_broken.sv
-  echo "spi: writing a config_sync without the first load to $loader"
-  sed 's/if (first_load || update_change)/if (update_change)/' rtl/config_sync.sv > "$loader"
+  echo "spi: writing a config_sync that ignores the SPI select to $loader"
+  sed 's/end else if (select_idle) begin/end else begin/' rtl/config_sync.sv > "$loader"
   if cmp -s rtl/config_sync.sv "$loader"; then
     echo "spi: the broken copy is unchanged"
     exit 1

@@ -336,8 +336,10 @@ module spi_regs_tb;
     wait_core(1);
   endtask
 
-  // Watch the copy: it changes only as a whole, to the last written configuration
+  // Watch the copy: it changes only as a whole, to the last written configuration, and only after spi_csn has
+  // been high at the two edges before
   logic [30:0] read_config_last;
+  logic [2:0] select_seen = 3'b000;
   always @(posedge rd_clk) begin
     #0.1;
     if (!rd_rst_n) begin
@@ -346,8 +348,17 @@ module spi_regs_tb;
       read_loads++;
       check(read_config() === expected_read_config(),
             $sformatf("read copy changed to 0x%08h, expected 0x%08h", read_config(), expected_read_config()));
+      check(select_seen[2:1] === 2'b11, "read copy changed before spi_csn had been high for two read cycles");
     end
     read_config_last = read_config();
+  end
+
+  // Sample spi_csn as it was just before the edge, since the bench may move it on an edge
+  logic select_before;
+  assign #0.01 select_before = spi_csn;
+
+  always @(posedge rd_clk) begin
+    select_seen <= {select_seen[1:0], select_before};
   end
 
   // Watch interrupt clears: one cycle each, with the written mask
@@ -517,6 +528,35 @@ module spi_regs_tb;
     wait_rd(6);
     check_read_copy("after the read clock restarts");
 
+    $display("spi: two and three writes while the read clock is stopped");
+    for (int writes = 2; writes <= 3; writes++) begin
+      rd_clock_run = 1'b0;
+      #(RD_PERIOD * 2);
+      spi_write(7'h02, 16'(writes));
+      spi_write(7'h04, 16'h0055 + 16'(writes));
+      if (writes == 3) begin
+        spi_write(7'h03, 16'd5399);
+      end
+      #(RD_PERIOD * 10);
+      rd_clock_run = 1'b1;
+      wait_rd(6);
+      check_read_copy($sformatf("after %0d writes with the read clock stopped", writes));
+    end
+
+    $display("spi: two CONTROL writes while the read clock is stopped");
+    rd_clock_run = 1'b0;
+    #(RD_PERIOD * 2);
+    spi_write(7'h01, 16'h0000);
+    spi_write(7'h01, 16'h0008);
+    #(RD_PERIOD * 10);
+    rd_clock_run = 1'b1;
+    wait_rd(6);
+    check_read_copy("after two CONTROL writes with the read clock stopped");
+    check(cfg_read_enable === 1'b0, "read_enable written low while the read clock was stopped");
+    spi_write(7'h01, 16'h0001);
+    wait_rd(6);
+    check_read_copy("after enabling the read path again");
+
     $display("spi: two writes after rst_n with the read clock stopped");
     rd_clock_run = 1'b0;
     #(RD_PERIOD * 2);
@@ -527,7 +567,6 @@ module spi_regs_tb;
     #(RESET_TO_SELECT);
     spi_write(7'h02, 16'h0021);
     spi_write(7'h04, 16'h0013);
-    check(dut.read_update === 1'b0, "update toggle should be back at its reset value");
     check(rd_rst_n === 1'b0, "read domain should still be in reset");
     #(RD_PERIOD * 10);
     rd_clock_run = 1'b1;
@@ -597,7 +636,6 @@ module spi_regs_tb;
     spi_write(7'h01, 16'h003D);
     check(core_rst_n === 1'b0, "core domain should be in reset");
     spi_write(7'h01, 16'h0039);
-    check(dut.core_update === 1'b0, "core update toggle should be back at its reset value");
     wait_core(6);
     fire_event(3'b100);
     check(irq === 1'b1, "overrun enable lost across a core soft reset");
