@@ -16,19 +16,22 @@ module rd_fifo (
   input  logic        test_enable
 );
 
-  logic        fifo_reset_n;
-  logic        write_rst_n;
-  logic        read_rst_n;
-  logic        write_open;
+  logic        write_held;
+  logic        write_hold;
+  logic        read_ready;
+  logic        read_ready_synced;
   logic [3:0]  write_pointer;
   logic [3:0]  write_pointer_next;
   logic [3:0]  write_gray;
   logic [3:0]  read_gray_synced;
   logic        full;
   logic        accept;
+  logic        read_hold;
+  logic        write_held_synced;
   logic [3:0]  read_pointer;
   logic [3:0]  read_pointer_next;
   logic [3:0]  read_gray;
+  logic [3:0]  write_gray_crossed;
   logic [3:0]  write_gray_synced;
   logic [3:0]  read_gray_next;
   logic        head_ready;
@@ -41,42 +44,47 @@ module rd_fifo (
   logic [33:0] read_word;
   logic [33:0] entry_word [8];
 
-  // Hold both pointers in reset while either domain is in reset
-  assign fifo_reset_n = wr_rst_n & core_rst_n;
-
-  reset_synchronizer u_write_reset (
-    .clk         (wr_clk),
-    .async_rst_n (fifo_reset_n),
-    .test_mode   (test_mode),
-    .rst_n       (write_rst_n)
-  );
-
-  reset_synchronizer u_read_reset (
-    .clk         (core_clk),
-    .async_rst_n (fifo_reset_n),
-    .test_mode   (test_mode),
-    .rst_n       (read_rst_n)
-  );
-
   // Write side
-  synchronizer #(.WIDTH(4)) u_read_gray_sync (
+
+  // Hold the write side while the read side is not ready
+  // Each side is reset by its own domain alone and sees the other side's reset only through a synchronizer in
+  // its own clock, so that its registers change on its own clock edges. Test mode leaves rst_n in sole control.
+  synchronizer #(
+    .WIDTH (1)
+  ) u_read_ready_sync (
     .clk      (wr_clk),
-    .rst_n    (write_rst_n),
+    .rst_n    (wr_rst_n),
+    .data_in  (read_ready),
+    .data_out (read_ready_synced)
+  );
+
+  assign write_hold = ~read_ready_synced & ~test_mode;
+
+  synchronizer #(
+    .WIDTH (4)
+  ) u_read_gray_sync (
+    .clk      (wr_clk),
+    .rst_n    (wr_rst_n),
     .data_in  (read_gray),
     .data_out (read_gray_synced)
   );
 
   assign full = (write_gray == {~read_gray_synced[3:2], read_gray_synced[1:0]});
-  assign accept = fifo_write & write_open & ~full;
+  assign accept = fifo_write & ~write_held & ~full;
   assign write_pointer_next = write_pointer + 4'd1;
 
-  always_ff @(posedge wr_clk or negedge write_rst_n) begin
-    if (!write_rst_n) begin
-      write_open <= 1'b0;
+  // Advance the write pointer
+  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+    if (!wr_rst_n) begin
+      write_held <= 1'b1;
+      write_pointer <= 4'd0;
+      write_gray <= 4'd0;
+    end else if (write_hold) begin
+      write_held <= 1'b1;
       write_pointer <= 4'd0;
       write_gray <= 4'd0;
     end else begin
-      write_open <= 1'b1;
+      write_held <= 1'b0;
       if (accept) begin
         write_pointer <= write_pointer_next;
         write_gray <= write_pointer_next ^ (write_pointer_next >> 1);
@@ -84,7 +92,7 @@ module rd_fifo (
     end
   end
 
-  // Count words refused while full or in reset
+  // Count words refused while full or held
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
       count_dropped <= 16'd0;
@@ -113,12 +121,46 @@ module rd_fifo (
   end
 
   // Read side
-  synchronizer #(.WIDTH(4)) u_write_gray_sync (
+
+  // Become ready once the write side has been seen held after a core reset
+  synchronizer #(
+    .WIDTH (1)
+  ) u_write_held_sync (
     .clk      (core_clk),
-    .rst_n    (read_rst_n),
-    .data_in  (write_gray),
-    .data_out (write_gray_synced)
+    .rst_n    (core_rst_n),
+    .data_in  (write_held),
+    .data_out (write_held_synced)
   );
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      read_ready <= 1'b0;
+    end else if (write_held_synced) begin
+      read_ready <= 1'b1;
+    end
+  end
+
+  assign read_hold = (~read_ready | write_held_synced) & ~test_mode;
+
+  // Cross the write pointer
+  // The extra stage makes a write side reset reach read_hold no later than its pointer's jump to zero, which can
+  // arrive torn. The read side therefore never loads a word on a pointer taken across that jump.
+  synchronizer #(
+    .WIDTH (4)
+  ) u_write_gray_sync (
+    .clk      (core_clk),
+    .rst_n    (core_rst_n),
+    .data_in  (write_gray),
+    .data_out (write_gray_crossed)
+  );
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      write_gray_synced <= 4'd0;
+    end else begin
+      write_gray_synced <= write_gray_crossed;
+    end
+  end
 
   assign read_pointer_next = read_pointer + 4'd1;
   assign read_gray_next = read_pointer_next ^ (read_pointer_next >> 1);
@@ -127,7 +169,7 @@ module rd_fifo (
   assign read_advance = fifo_pop & fifo_valid;
 
   // Copy the head entry into the output register; a pop frees its slot and brings the next entry
-  assign output_load = read_advance ? next_ready : (~fifo_valid & head_ready);
+  assign output_load = ~read_hold & (read_advance ? next_ready : (~fifo_valid & head_ready));
   assign load_select = read_advance ? {read_select[6:0], read_select[7]} : read_select;
 
   // Select the entry by a one-hot copy of the read pointer to keep each select at 34 loads
@@ -138,8 +180,13 @@ module rd_fifo (
     end
   end
 
-  always_ff @(posedge core_clk or negedge read_rst_n) begin
-    if (!read_rst_n) begin
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      read_pointer <= 4'd0;
+      read_gray <= 4'd0;
+      read_select <= 8'd1;
+      fifo_valid <= 1'b0;
+    end else if (read_hold) begin
       read_pointer <= 4'd0;
       read_gray <= 4'd0;
       read_select <= 8'd1;

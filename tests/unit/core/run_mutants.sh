@@ -8,7 +8,9 @@ failed=0
 
 # Name, file, bench, Perl substitution
 mutants=(
-  "r4_write_reset_alone|rd_fifo.sv|tb_rd_fifo|s/\.async_rst_n \(fifo_reset_n\),(\s+\.test_mode\s+\(test_mode\),\s+\.rst_n\s+\(write_rst_n\))/.async_rst_n (wr_rst_n),\$1/"
+  "ready_without_handshake|rd_fifo.sv|tb_rd_fifo|s/end else if \(write_held_synced\) begin\n      read_ready <= 1'b1;/end else begin\n      read_ready <= 1'b1;/"
+  "read_side_async_read_reset|rd_fifo.sv|tb_rd_fifo|s/always_ff \@\(posedge core_clk or negedge core_rst_n\) begin\n    if \(!core_rst_n\) begin\n      read_pointer/always_ff \@(posedge core_clk or negedge core_rst_n or negedge wr_rst_n) begin\n    if (!core_rst_n || !wr_rst_n) begin\n      read_pointer/"
+  "write_side_async_core_reset|rd_fifo.sv|tb_rd_fifo|s/always_ff \@\(posedge wr_clk or negedge wr_rst_n\) begin\n    if \(!wr_rst_n\) begin\n      write_held/always_ff \@(posedge wr_clk or negedge wr_rst_n or negedge core_rst_n) begin\n    if (!wr_rst_n || !core_rst_n) begin\n      write_held/"
   "correction_all_lanes|buffer_ctl.sv|tb_core|s/assign correct_lanes = 4'b0001 << correct_lane;/assign correct_lanes = 4'b1111;/"
   "arbitration_per_buffer|buffer_ctl.sv|tb_core|s/assign feed_grant = feed_request && !\(correct_request && correct_word\[9:8\] == feed_word\[9:8\]\);/assign feed_grant = feed_request && !correct_request;/"
   "fill_not_erased|receive_writer.sv|tb_core|s/assign erased = fill_write \|\| fifo_kind == KIND_ERASED;/assign erased = fifo_kind == KIND_ERASED;/"

@@ -6,6 +6,7 @@ module tb_rd_fifo;
   localparam real CORE_PERIOD = 7.299;
 
   logic        wr_clk = 1'b0;
+  logic        wr_clock_run = 1'b1;
   logic        core_clk = 1'b0;
   logic        read_reset_request = 1'b1;
   logic        core_reset_request = 1'b1;
@@ -26,9 +27,16 @@ module tb_rd_fifo;
   int          words_read = 0;
   int          dropped_expected = 0;
   int          stale_limit = 0;
+  bit          flush_pending = 1'b0;
+  realtime     core_edge_time = 0;
+  realtime     write_edge_time = 0;
   logic [31:0] accepted [$];
 
-  always #(WRITE_PERIOD / 2.0) wr_clk = ~wr_clk;
+  // The write clock can stop low, as rd_clk may
+  always begin
+    #(WRITE_PERIOD / 2.0);
+    wr_clk = wr_clock_run ? ~wr_clk : 1'b0;
+  end
 
   initial begin
     #3.1;
@@ -70,23 +78,49 @@ module tb_rd_fifo;
   assign fifo_pop = pop_enable & fifo_valid;
 
   // Record accepted words and count refused ones
+  // A hold of the write side clears its pointer, so the words still in the FIFO are lost.
   always @(posedge wr_clk) begin
+    if (dut.write_hold) begin
+      flush_pending = 1'b1;
+    end
     if (fifo_write && wr_rst_n) begin
-      if (dut.accept) begin
+      if (dut.accept && !dut.write_hold) begin
         accepted.push_back(write_data);
-      end else begin
+      end else if (!dut.accept) begin
         dropped_expected++;
       end
     end
   end
 
-  // Forget words that a reset removes
-  always @(negedge dut.write_rst_n or negedge dut.read_rst_n) begin
-    accepted.delete();
+  // Forget the lost words when the read side clears, which comes before any word written after the reset
+  // (in the word check below)
+  always @(negedge wr_rst_n) begin
+    flush_pending = 1'b1;
+    dropped_expected = 0;
   end
 
-  always @(negedge wr_rst_n) begin
-    dropped_expected = 0;
+  // Check that fifo_valid changes only on core_clk edges and the write side only on write clock edges,
+  // apart from their own domain's reset
+  always @(posedge core_clk) begin
+    core_edge_time = $realtime;
+  end
+
+  always @(posedge wr_clk) begin
+    write_edge_time = $realtime;
+  end
+
+  always @(fifo_valid) begin
+    if (core_rst_n && $realtime != core_edge_time) begin
+      $display("ERROR %0t: fifo_valid changed to %b between core_clk edges", $time, fifo_valid);
+      errors++;
+    end
+  end
+
+  always @(dut.write_pointer or dut.write_gray or dut.write_held or count_dropped) begin
+    if (wr_rst_n && $realtime != write_edge_time) begin
+      $display("ERROR %0t: write side changed between write clock edges", $time);
+      errors++;
+    end
   end
 
   // Check every word taken by the core against the accepted order
@@ -104,6 +138,11 @@ module tb_rd_fifo;
           errors++;
         end
       end
+    end
+    // A word popped at the edge that clears the read side was still taken, so forget the lost words after it
+    if (flush_pending && (dut.read_hold || !core_rst_n)) begin
+      accepted.delete();
+      flush_pending = 1'b0;
     end
   end
 
@@ -146,7 +185,7 @@ module tb_rd_fifo;
         repeat (10) write_word(0);
       end
       begin
-        @(posedge wr_clk);
+        repeat (4) @(posedge wr_clk);
         #(offset);
         if (core_side) begin
           core_reset_request = 1'b0;
@@ -222,6 +261,32 @@ module tb_rd_fifo;
     for (real offset = 0.25; offset < 2.0 * WRITE_PERIOD; offset += 0.5) begin
       pop_enable = (trial % 3) != 2;
       reset_during_traffic(1'b1, offset);
+      trial++;
+    end
+
+    // A core reset while the write clock is stopped completes when it runs again
+    $display("rd_fifo: core reset while the write clock is stopped");
+    pop_enable = 1'b1;
+    for (int stop = 0; stop < 4; stop++) begin
+      repeat (3 + stop) write_word(0);
+      repeat (2) @(posedge wr_clk);
+      #2;
+      wr_clock_run = 1'b0;
+      #(3 * WRITE_PERIOD);
+      core_reset_request = 1'b0;
+      repeat (4 + stop) @(posedge core_clk);
+      #0.7;
+      core_reset_request = 1'b1;
+      repeat (20) @(posedge core_clk);
+      if (fifo_valid || !dut.read_hold) begin
+        $display("ERROR %0t: read side released while the write clock is stopped", $time);
+        errors++;
+      end
+      #(stop * 3.3);
+      wr_clock_run = 1'b1;
+      repeat (stop) write_word(0);
+      repeat (6) write_word(0);
+      drain_and_check("core reset with the write clock stopped");
       trial++;
     end
 
