@@ -87,9 +87,9 @@ reason = "in test mode rst_n reaches every register directly through the bypasse
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "u_core.u_spi_regs.soft_reset_read", "u_core.u_spi_regs.soft_reset_core", "u_core.u_rd_reset_sync.stage2", "u_core.u_core_reset_sync.stage2"]
-to = ["u_core.u_rd_reset_sync.stage*", "u_core.u_core_reset_sync.stage*", "u_core.u_rd_fifo.u_write_reset.stage*", "u_core.u_rd_fifo.u_read_reset.stage*"]
+to = ["u_core.u_rd_reset_sync.stage*", "u_core.u_core_reset_sync.stage*"]
 modes = ["func"]
-reason = "rst_n and the soft resets assert asynchronously and release through a two-stage reset synchronizer in the rd_clk and core_clk domains, and each rd_fifo side takes the other side's reset through a reset synchronizer of its own"
+reason = "rst_n and the soft resets assert asynchronously and release through a two-stage reset synchronizer in the rd_clk and core_clk domains"
 
 [[crossing]]
 scheme = "other"
@@ -98,7 +98,7 @@ to = ["u_core.u_spi_regs.*"]
 modes = ["func"]
 reason = "the SPI domain is reset by rst_n alone, asserted and released asynchronously because spi_sck runs only during a transfer, and rst_n must rise while spi_csn is high and at least 100 ns before the first spi_csn fall"
 
-# Gray pointers and update toggles
+# Gray pointers, reset handshake and the interrupt clear toggle
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core.u_rd_fifo.u_write_gray_sync.data_in", "u_core.u_rd_fifo.read_gray"]
@@ -106,8 +106,13 @@ reason = "the rd_fifo write and read pointers cross as Gray codes through two-st
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_spi_regs.read_update", "u_core.u_spi_regs.core_update", "u_core.u_spi_regs.clear_update"]
-reason = "each configuration write toggles an update bit that crosses into the read or core domain through a two-stage synchronizer"
+from = ["u_core.u_rd_fifo.write_held", "u_core.u_rd_fifo.read_ready"]
+reason = "each rd_fifo side sees the other side's reset only as a hold flag through a two-stage synchronizer in its own clock, and a core reset keeps the read side held until the write side has been seen held and released"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_spi_regs.clear_update"]
+reason = "each IRQ_CLEAR write toggles an update bit that crosses into the core domain through a two-stage synchronizer"
 
 # SPI select
 [[crossing]]
@@ -126,7 +131,7 @@ reason = "the core loads a FIFO word only when the synchronized write Gray point
 [[crossing]]
 scheme = "qualified"
 from = ["u_core.u_spi_regs.read_enable", "u_core.u_spi_regs.mark_threshold", "u_core.u_spi_regs.sector_period", "u_core.u_spi_regs.u_read_config.config_in", "u_core.u_spi_regs.coast_limit", "u_core.u_spi_regs.irq_enable", "u_core.u_spi_regs.clear_mask"]
-reason = "the read and core domains load their configuration copies on a change of the synchronized update toggle, and once after their own release from reset"
+reason = "the read and core domains load their configuration copies in every cycle in which their synchronized spi_csn is high, and the SPI registers change only while spi_csn is low; the interrupt clear mask loads on a change of its synchronized toggle"
 
 # status snapshots
 [[crossing]]

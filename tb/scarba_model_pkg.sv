@@ -1126,9 +1126,11 @@ package scarba_model_pkg;
       open_index = -1;
 
       // words dropped at rd_fifo while only the core side is in reset
+      // The write side is held three rd_clk edges after the core reset asserts, and the words it takes
+      // before that are lost with the FIFO uncounted.
       foreach (core_from[i]) begin
         if (!in_intervals(core_from[i], read_from, read_to, 0, 0)) begin
-          drop_low_from.push_back(core_from[i] + 3);
+          drop_low_from.push_back(core_from[i] + 7);
           drop_low_to.push_back(core_to[i]);
           drop_high_from.push_back(core_from[i]);
           drop_high_to.push_back(core_to[i] + 8);
