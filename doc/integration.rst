@@ -91,6 +91,10 @@ ob_clk     forwarded by the chip, east  core_clk / 2, 68.5 MHz  0.438 ns
 
 core_clk, rd_clk and spi_sck are asynchronous to each other. rd_clk may stop
 while the read channel is idle, and spi_sck runs only while spi_csn is low.
+Start rd_clk again while spi_csn is high, or at least three rd_clk cycles
+before the end of a write transfer, because the read domain's copy of the
+configuration follows the SPI registers while its synchronized spi_csn is
+high and that synchronizer holds its last value while rd_clk is stopped.
 The setup uncertainty, 3% of each period, must cover your clock's jitter, and
 the hold uncertainty is 50 ps on every clock. ob_clk leaves a toggle
 register, so during a burst it is high for one core_clk period and low for

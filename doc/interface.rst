@@ -117,8 +117,10 @@ bits  content
 The chip samples spi_mosi on the rising edge of spi_sck. It launches each
 read bit on a rising edge, and you sample it on the next rising edge, so
 data bit 15 is launched on the edge that samples the turnaround bit. A write
-takes effect on the rising edge that samples data bit 0. Raising spi_csn
-early abandons the transfer without a write. spi_miso is 0 while spi_csn is
+is made on the rising edge that samples data bit 0, and its register's copy
+in the read or core domain takes it 2 to 3 cycles of that domain after
+spi_csn rises. Raising spi_csn early abandons the transfer without a
+write. spi_miso is 0 while spi_csn is
 high. spi_csn must stay high for at least 80 ns between transfers and must
 fall at least 40 ns before the first rising edge of spi_sck.
 
@@ -191,8 +193,9 @@ Requests that meet
 case                                         outcome
 ============================================ =================================
 SPI write to a configuration register        the domain's copy changes
-while its domain uses it                     between two of its cycles; the
-                                             read path takes a new
+while its domain uses it                     between two of its cycles, 2 to
+                                             3 cycles after spi_csn rises;
+                                             the read path takes a new
                                              SECTOR_PERIOD at the next sector
                                              start and a new threshold or
                                              window in the next cycle

@@ -355,12 +355,14 @@ Crossing to the core
 
 rd_fifo holds eight words of 34 bits. The write and read pointers cross as
 Gray codes through two-stage synchronizers, and the read side takes a word
-only when the synchronized write pointer shows it. The core drains a word
+only when the synchronized write pointer, registered once more in core_clk,
+shows it. The core drains a word
 every cycle, so the FIFO never fills in operation. The packer holds a block's five words
 until the block ends, since a defect in its last cycle still erases it, and
 then writes them and any end word back to back: at most six words in six
-cycles, once in every 44. A word offered while the FIFO is full or
-in reset is dropped and counted in the read path's status.
+cycles, once in every 44. A word offered while the FIFO is full or its
+write side is held (section Resets) is dropped and counted in the read
+path's status.
 
 Core
 ----
@@ -520,13 +522,13 @@ start.
 ============================================= ==========================
 step                                          core_clk cycles
 ============================================= ==========================
-front end: last bit to the last word written  35 at most (derived below)
+front end: last bit to the last word written  36 at most (derived below)
 erasure locator                               18 at most (f + 2)
 syndrome of group 0                           124
 solver, five groups                           5 x 208
 last group's search and corrections           200 at most (4 lanes)
 streamer start                                10
-total                                         1,427
+total                                         1,428
 ============================================= ==========================
 
 The front end takes 9 rd_clk edges of 25 ns from the edge that samples the
@@ -534,9 +536,9 @@ last bit of block 119 to the last word in the FIFO's write register: the
 input register, the realignment and RLL look-ahead of one three-bit word,
 decoding, the block's five-word hold (a defect in the block's last cycle
 still erases it) and the packer's word register. That is 30.8 core_clk
-cycles. The word then crosses two core_clk synchronizer stages on the Gray
-pointer, leaves the FIFO's output register and is written into the buffer,
-which gives at most 35. The workload measures 1,260 cycles in all, because
+cycles. The word then crosses two core_clk synchronizer stages and one more
+register on the Gray pointer, leaves the FIFO's output register and is
+written into the buffer, which gives at most 36. The workload measures 1,260 cycles in all, because
 the search and corrections of the last group take less than their bound.
 
 SPI
@@ -550,10 +552,16 @@ rising edges and launches spi_miso on rising edges, and the host samples it
 on the next rising edge. spi_csn high resets the bit counter. The register
 map is in the interface description.
 
-Configuration registers live in the SPI domain. A write to one toggles an
-update bit, which is synchronized in the read or core domain, which then
-loads its copy. A domain's release from reset also loads its copy, so no
-copy is stale after any reset. Status reaches the SPI domain as a snapshot
+Configuration registers live in the SPI domain and change only at a write,
+while spi_csn is low. The read and core domains each keep a copy, which
+loads in every cycle in which the domain's synchronized spi_csn is high and
+holds while it is low. A write therefore takes effect 2 to 3 cycles of the
+domain after spi_csn rises at the end of its transfer, whatever number of
+writes came while the domain's clock was stopped, and no copy is stale
+after a reset. From a domain's release until its first load the copy reads
+0, so read_enable is low then. IRQ_CLEAR is an event instead: each write to
+it toggles an update bit, synchronized in core_clk, and the core clears the
+pending bits of the written mask once at the change. Status reaches the SPI domain as a snapshot
 that each source domain freezes while its synchronized spi_csn is low. The
 SPI side reads it after the command byte, at least 320 ns after spi_csn
 falls, which is far more than the three cycles the slower source (rd_clk)
@@ -569,8 +577,10 @@ rd_clk to core_clk        rd_fifo: Gray pointers through two-stage
                           synchronizers, words qualified by them
 core_clk to rd_clk        rd_fifo read pointer, Gray, two-stage
                           synchronizer
-spi_clk to rd_clk,        update toggle through a two-stage synchronizer,
-core_clk                  configuration copy loaded on its change
+spi_clk to rd_clk,        configuration copy loaded while spi_csn,
+core_clk                  through a two-stage synchronizer, is high;
+                          IRQ_CLEAR toggle through a two-stage
+                          synchronizer
 rd_clk, core_clk to       spi_csn through a two-stage synchronizer into
 spi_clk                   each source, snapshot frozen while it is low
                           and read by the SPI side after the command byte
@@ -578,8 +588,9 @@ reset                     rst_n and soft resets: asynchronous assertion,
                           release through a two-stage reset synchronizer
                           in core_clk and rd_clk; the SPI domain takes
                           rst_n directly
-rd_fifo reset             each side's reset reaches the other side's
-                          pointer through a reset synchronizer
+rd_fifo reset             each side is reset by its own domain alone and
+                          held while a two-stage synchronizer in its own
+                          clock shows the other side held or in reset
 ========================= ================================================
 
 Resets
@@ -619,17 +630,27 @@ soft reset bit            4 cycles of its domain's clock; the SPI protocol
 A reset of one domain alone does the following.
 
 * Read domain: the read path stops at once, the flywheel returns to SEARCH,
-  counters clear and the configuration copy reloads at release. Both rd_fifo
-  pointers are reset. A sector that the core was receiving stays open until
-  the next sector start word, which closes it as cut short.
+  counters clear and the configuration copy reloads at release. rd_fifo's
+  write side is reset with the domain and its read side is held (below).
+  A sector that the core was receiving stays open until the next sector
+  start word, which closes it as cut short.
 * Core domain: every buffer becomes free, decoding and any burst stop, ob_clk
   goes low, status counters and the interrupt clear, and the configuration
-  copy reloads at release. Both rd_fifo pointers are reset, and the read
-  path's words are dropped until both sides have released. After release the
-  receive writer discards words until the next sector start.
-* rd_fifo: a reset of either side resets both pointers. Each side takes the
-  other's reset through a reset synchronizer, and neither side moves until
-  both have released.
+  copy reloads at release. rd_fifo's read side is reset with the domain and
+  its write side is held (below), and the read path's words are dropped
+  until both sides have released. After release the receive writer discards
+  words until the next sector start.
+* rd_fifo: a reset of either side clears both pointers. Each side is reset
+  by its own domain alone and sees the other side's reset only as a hold
+  flag, through a two-stage synchronizer in its own clock, so that its
+  registers change only on its own clock edges (fifo_valid on core_clk edges
+  across a read-domain reset). A held side clears its pointer and takes or
+  gives no word. After a core reset the read side stays held until it has
+  seen the write side held and then released, so a core reset made while
+  rd_clk is stopped completes once rd_clk runs, and neither side moves until
+  both have released. The write side is held three rd_clk edges after a
+  core reset asserts, and the words that it takes in between are lost with
+  the FIFO's contents without being counted.
 
 Test
 ----
