@@ -812,6 +812,28 @@ module read_path_tb;
         plan_sm_errors[4] = 14;
         plan_sm_errors[5] = 14;
       end
+      "coast_wide_am1": begin
+        // A coasted sector at its prediction with AM 1 damaged, at WINDOW 15, whose first wide window reaches
+        // AM 2
+        cfg_window = 4'd15;
+        add_sector(2);
+        add_sector(0);
+        add_sector(0);
+        plan_sm_errors[1] = 12;
+        plan_am_errors[1][0] = 2;
+      end
+      "coast_wide_split": begin
+        // Coasted sectors with AM 1 damaged, each a few bits later than the last, so that AM 2 ends just past
+        // AM 1's wide window, in the cycle in which that window closes
+        cfg_window = 4'd15;
+        add_sector(2);
+        for (int k = 0; k < 5; k++) begin
+          add_sector(6 + k);
+          plan_sm_errors[plan_count - 1] = 12;
+          plan_am_errors[plan_count - 1][0] = 2;
+          add_sector(0);
+        end
+      end
       "slips": begin
         add_sector(1);
         add_sector(0);
