@@ -41,7 +41,8 @@ module read_path (
   logic            start_now_late;
   logic            start_pulse;
   logic            start_coasted;
-  logic            start_delayed;
+  logic [3:0]      start_lateness;
+  logic            path_busy;
   logic [2:0]      start_align;
   logic            start_cancel;
 
@@ -100,12 +101,13 @@ module read_path (
     .cfg_window         (cfg_window),
     .cfg_coast_limit    (cfg_coast_limit),
     .am_found           (am_found),
+    .path_busy          (path_busy),
     .start_now          (start_now),
     .start_now_coasted  (start_now_coasted),
     .start_now_late     (start_now_late),
     .start_pulse        (start_pulse),
     .start_coasted      (start_coasted),
-    .start_delayed      (start_delayed),
+    .start_lateness     (start_lateness),
     .start_align        (start_align),
     .start_cancel       (start_cancel),
     .status_track       (status_track),
@@ -140,7 +142,7 @@ module read_path (
     .input_defect          (input_defect),
     .start_pulse           (start_pulse),
     .start_coasted         (start_coasted),
-    .start_delayed         (start_delayed),
+    .start_lateness        (start_lateness),
     .start_align           (start_align),
     .start_cancel          (start_cancel),
     .cfg_window            (cfg_window),
@@ -158,7 +160,8 @@ module read_path (
     .end_coasted           (end_coasted),
     .end_data_sync_missing (end_data_sync_missing),
     .end_cut_short         (end_cut_short),
-    .am_found              (am_found)
+    .am_found              (am_found),
+    .path_busy             (path_busy)
   );
 
   rll_decode u_rll_decode (

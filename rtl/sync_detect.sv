@@ -10,7 +10,7 @@ module sync_detect (
   input  logic            input_defect,
   input  logic            start_pulse,
   input  logic            start_coasted,
-  input  logic            start_delayed,
+  input  logic [3:0]      start_lateness,
   input  logic [2:0]      start_align,
   input  logic            start_cancel,
   input  logic [3:0]      cfg_window,
@@ -28,7 +28,8 @@ module sync_detect (
   output logic            end_coasted,
   output logic            end_data_sync_missing,
   output logic            end_cut_short,
-  output logic            am_found
+  output logic            am_found,
+  output logic            path_busy
 );
 
   localparam logic [1:0] MODE_SM = 2'd0;
@@ -222,8 +223,11 @@ module sync_detect (
   assign ds_expected = anchor + AM_TO_DS - (ds_shift == 2'd2 ? 11'sd192 : ds_shift == 2'd1 ? 11'sd96 : 11'sd0);
 
   // Place the sector mark's last bit two cycles back, or where the flywheel predicted it
-  assign mark_position = start_delayed ? -11'sd10 - $signed({4'd0, wide_window}) + 11'sd12 : 11'(start_align) - 11'sd12;
+  assign mark_position = 11'(start_align) - 11'sd12 - 11'sd6 * $signed({7'd0, start_lateness});
   assign start_expected = mark_position + SM_TO_AM - 11'sd6;
+
+  // Tell the flywheel that a sector is still open
+  assign path_busy = state != STATE_IDLE;
 
   // Report each found AM to the flywheel. A start pulse hides the result, because it belongs to the
   // sector that this start drops.

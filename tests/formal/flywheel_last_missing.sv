@@ -9,13 +9,14 @@ module flywheel_last_missing (
   input  logic [3:0]  cfg_window,
   input  logic [3:0]  cfg_coast_limit,
   input  logic        am_found,
+  input  logic        path_busy,
   input  logic        am_last_missing,
   output logic        start_now,
   output logic        start_now_coasted,
   output logic        start_now_late,
   output logic        start_pulse,
   output logic        start_coasted,
-  output logic        start_delayed,
+  output logic [3:0]  start_lateness,
   output logic [2:0]  start_align,
   output logic        start_cancel,
   output logic        status_track,
@@ -57,10 +58,10 @@ module flywheel_last_missing (
   assign coast_start = coast_due && status_miss_count < cfg_coast_limit;
   assign give_up = coast_due && !(status_miss_count < cfg_coast_limit);
 
-  // Start a coasted sector in the read path at the prediction itself, so that its first AM window lies
-  // ahead even when the flywheel window is wide. A mark found in the window replaces it, and a window that
-  // closes without a coast drops it.
-  assign provisional_start = cfg_read_enable && status_track && !coast_pending && !found_start &&
+  // Start a coasted sector in the read path at the prediction itself, or as soon as the read path is free
+  // of the sector before, so that its first AM window lies ahead even when the flywheel window is wide. A
+  // mark found in the window replaces it, and a window that closes without a coast drops it.
+  assign provisional_start = cfg_read_enable && status_track && !coast_pending && !found_start && !path_busy &&
                              until_prediction <= 17'sd0 && !window_closed;
   assign direct_coast = coast_start && !coast_pending;
   assign cancel = coast_pending && (!cfg_read_enable || give_up);
@@ -121,19 +122,19 @@ module flywheel_last_missing (
     end
   end
 
-  // Hand the start to the data path one cycle later. A coast whose prediction passed before TRACK starts
-  // there at once, placed WINDOW cycles after the prediction.
+  // Hand the start to the data path one cycle later, with the cycles that it comes after the prediction. A
+  // coast whose read path stays busy, or whose prediction passed before TRACK, starts at the window close.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       start_pulse <= 1'b0;
       start_coasted <= 1'b0;
-      start_delayed <= 1'b0;
+      start_lateness <= '0;
       start_align <= '0;
       start_cancel <= 1'b0;
     end else begin
       start_pulse <= found_start || provisional_start || direct_coast;
       start_coasted <= provisional_start || direct_coast;
-      start_delayed <= direct_coast;
+      start_lateness <= provisional_start ? 4'(-until_prediction) : direct_coast ? cfg_window : 4'd0;
       start_align <= found_start ? mark_align : COAST_ALIGN;
       start_cancel <= cancel;
     end

@@ -41,7 +41,8 @@ module read_path_last_missing (
   logic            start_now_late;
   logic            start_pulse;
   logic            start_coasted;
-  logic            start_delayed;
+  logic [3:0]      start_lateness;
+  logic            path_busy;
   logic [2:0]      start_align;
   logic            start_cancel;
 
@@ -101,13 +102,14 @@ module read_path_last_missing (
     .cfg_window         (cfg_window),
     .cfg_coast_limit    (cfg_coast_limit),
     .am_found           (am_found),
+    .path_busy          (path_busy),
     .am_last_missing    (am_last_missing),
     .start_now          (start_now),
     .start_now_coasted  (start_now_coasted),
     .start_now_late     (start_now_late),
     .start_pulse        (start_pulse),
     .start_coasted      (start_coasted),
-    .start_delayed      (start_delayed),
+    .start_lateness     (start_lateness),
     .start_align        (start_align),
     .start_cancel       (start_cancel),
     .status_track       (status_track),
@@ -142,7 +144,7 @@ module read_path_last_missing (
     .input_defect          (input_defect),
     .start_pulse           (start_pulse),
     .start_coasted         (start_coasted),
-    .start_delayed         (start_delayed),
+    .start_lateness        (start_lateness),
     .start_align           (start_align),
     .start_cancel          (start_cancel),
     .cfg_window            (cfg_window),
@@ -161,6 +163,7 @@ module read_path_last_missing (
     .end_data_sync_missing (end_data_sync_missing),
     .end_cut_short         (end_cut_short),
     .am_found              (am_found),
+    .path_busy             (path_busy),
     .am_last_missing       (am_last_missing)
   );
 

@@ -146,7 +146,7 @@ module read_path_miter (
       `SAME(u_flywheel.coast_pending)
       `SAME(u_flywheel.start_pulse)
       `SAME(u_flywheel.start_coasted)
-      `SAME(u_flywheel.start_delayed)
+      `SAME(u_flywheel.start_lateness)
       `SAME(u_flywheel.start_align)
       `SAME(u_flywheel.start_cancel)
 
