@@ -8,9 +8,9 @@ kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 out=${TB_OUT:-build/tb}
 mkdir -p $out
 
-# The macro pin monitor binds into the SRAM macros. A sign-off bench may not reach inside the design,
-# so the monitor is built only here and each run is told to expect it.
-monitor=tb/macro_pin_monitor.sv
+# The macro pin monitor binds into the SRAM macros and the reset monitor into rd_fifo. A sign-off bench
+# may not reach inside the design, so the monitors are built only here and each run is told to expect them.
+monitor="tb/macro_pin_monitor.sv tb/rd_fifo_reset_monitor.sv"
 
 if [ -z "$NOBUILD" ]; then
   echo "building the testbench in $out/obj"
@@ -34,7 +34,8 @@ if [ $# -gt 0 ]; then
   runs="$*"
 else
   runs="workload limits coast,false_mark slip,open spi config reset_read reset_core reset_all defect,id_copies \
-model_case+case=clean,limit,beyond model_case+case=slip,cut,coast"
+model_case+case=clean,limit,beyond model_case+case=slip,cut,coast \
+config_stopped coast_early coast_am1_damaged am_split_cycle resync_mark fifo_reset_phase"
 fi
 
 failed=0
@@ -46,7 +47,7 @@ for run in $runs; do
   esac
   log=$out/$(echo "$run" | tr '+=,' '___').log
   start=$(date +%s.%N)
-  $out/obj/scarba_tb +verilator+seed+1 +test=$test $extra +macro_pins +period_ns=7.299 > $log 2>&1 || true
+  $out/obj/scarba_tb +verilator+seed+1 +test=$test $extra +macro_pins +fifo_monitor +period_ns=7.299 > $log 2>&1 || true
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   verdict=$(grep -v -e '^- ' -e '^FIGURE ' -e '^\s*$' $log | tail -n 1)
   printf '%-36s %-11s %5.1f s  %s\n' "$run" "$verdict" "$seconds" "$(grep -m 1 ' passed, ' $log)"

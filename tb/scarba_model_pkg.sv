@@ -589,9 +589,16 @@ package scarba_model_pkg;
       int wide;
       int expected;
       int failures;
+      int first_label;
+      int first_offset;
+      int last_label;
+      int shifts;
       byte_t decoded [];
 
       reference = s.first_bit;
+      first_label = -1;
+      first_offset = 0;
+      last_label = -1;
       reference_offset = 0;
       wide = s.coasted ? window_bits : 12;
       s.good_copies = 0;
@@ -616,6 +623,11 @@ package scarba_model_pkg;
         if (s.am_found[c]) begin
           byte_t id4 [4];
           logic [15:0] crc;
+          if (first_label < 0) begin
+            first_label = c;
+            first_offset = s.am_position[c] - expected;
+          end
+          last_label = c;
           reference = s.am_position[c];
           reference_offset = 168 + 96 * c;
           wide = 12;
@@ -634,19 +646,27 @@ package scarba_model_pkg;
         end
       end
 
-      // data sync
-      expected = reference + 552 - reference_offset;
+      // A wide window can take a later copy for the one it searched, so count the copies it may be off by
+      shifts = 0;
+      if (s.coasted && first_label >= 0)
+        while (first_offset + window_bits >= 96 * (shifts + 1) && last_label + shifts + 2 <= 3)
+          shifts++;
+
+      // data sync, 96 bits earlier for each copy that the found AMs may be off by, earliest first
       s.ds_missing = 1;
-      for (int p = expected - wide; p <= expected + wide; p++) begin
-        if (distance48(p, DS_PATTERN) <= 3 && lock_over(p, p + 47)) begin
-          s.ds_missing = 0;
-          s.ds_position = p;
-          break;
+      s.sync_from[3] = reference + 552 - reference_offset - 96 * shifts - wide + 47;
+      for (int k = shifts; k >= 0 && s.ds_missing; k--) begin
+        expected = reference + 552 - reference_offset - 96 * k;
+        for (int p = expected - wide; p <= expected + wide; p++) begin
+          if (distance48(p, DS_PATTERN) <= 3 && lock_over(p, p + 47)) begin
+            s.ds_missing = 0;
+            s.ds_position = p;
+            break;
+          end
         end
       end
-      s.sync_from[3] = expected - wide + 47;
       s.sync_to[3] = (s.ds_missing ? expected + wide : s.ds_position) + 47;
-      s.start_word_cycle = (reference + 552 - reference_offset + wide + 48) / 6;
+      s.start_word_cycle = (expected + wide + 48) / 6;
       if (s.ds_missing) begin
         s.end_cycle = (expected + wide + 47) / 6;
         s.blocks = 0;
@@ -1363,6 +1383,28 @@ package scarba_model_pkg;
       if (fill_next[buffer] != SECTOR_WORDS)
         pin_error(buffer, macro, $sformatf("read of word %0d while the buffer holds no whole sector (word %0d next)", word, fill_next[buffer]));
     end
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // rd_fifo reset crossings, followed by one bound monitor that only tb/run.sh builds
+
+  bit fifo_watch = 0;
+  int fifo_monitors = 0;
+  int fifo_errors = 0;
+  int fifo_read_resets = 0;
+  int fifo_read_resets_valid = 0;
+  int fifo_core_resets = 0;
+  int fifo_core_resets_open = 0;
+  int fifo_kind_errors [3] = '{0, 0, 0};
+
+  // Print the first failures of each kind: fifo_valid, the other read-side registers, the write side
+  function automatic void fifo_error(int kind, string text);
+    fifo_errors++;
+    fifo_kind_errors[kind]++;
+    if (fifo_kind_errors[kind] <= 8)
+      $display("CHECK FAILED at %0.3f ns: rd_fifo: %s", $realtime, text);
+    else if (fifo_kind_errors[kind] == 9)
+      $display("CHECK FAILED: further rd_fifo failures of this kind not printed");
   endfunction
 
 endpackage

@@ -1137,6 +1137,12 @@ module scarba_tb;
         "id_copies": test_id_copies();
         "false_mark": test_false_mark();
         "model_case": test_model_case();
+        "config_stopped": test_config_stopped();
+        "coast_early": test_coast_early();
+        "coast_am1_damaged": test_coast_am1_damaged();
+        "am_split_cycle": test_am_split_cycle();
+        "resync_mark": test_resync_mark();
+        "fifo_reset_phase": test_fifo_reset_phase();
         default: check(0, {"unknown test ", test_names[i]});
       endcase
     end

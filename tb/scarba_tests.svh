@@ -1384,3 +1384,422 @@
           spi_expect(case_status[i][23:16], case_status[i][15:0], {"after case ", name});
     end
   endtask
+
+  // ---------------------------------------------------------------------
+  // Read-path placement helpers
+
+  // Place a sector at a stream bit, cutting the postamble before it short where it is in the way
+  function automatic void place_at_bit(sector_plan p, int first_bit);
+    int excess;
+    excess = model.stream_bits.size() - first_bit;
+    check(excess <= 144, $sformatf("stream plan: only postamble removed before bit %0d (%0d bits)", first_bit, excess));
+    while (model.stream_bits.size() > first_bit)
+      void'(model.stream_bits.pop_back());
+    p.gap_bits = first_bit - model.stream_bits.size();
+    p.phase = -1;
+    model.place_sector(p);
+  endfunction
+
+  // Check the burst of a sector by the ID copy it should carry and its whole trailer
+  function automatic void check_sector_burst(int first, sector_plan p, int copy, logic [15:0] trailer, string what);
+    int seen;
+    string text;
+    seen = find_burst(first, {p.id[copy][1], p.id[copy][3]});
+    text = $sformatf("%s: header %h trailer %h, expected %h (%0s)", what, {p.id[copy][1], p.id[copy][3]},
+                     (seen >= 0) ? seen_trailer[seen] : 16'hxxxx, trailer, (seen >= 0) ? "seen" : "no such burst");
+    progress(text);
+    check(seen >= 0 && seen_trailer[seen] == trailer, text);
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // Configuration written while rd_clk is stopped
+
+  task automatic stop_rd_clk(int cycles);
+    repeat (cycles) @(posedge rd_clk);
+    rd_clk_run = 0;
+    @(negedge rd_clk);
+    #1000.0;
+    progress("config_stopped: rd_clk stopped low");
+  endtask
+
+  task automatic restart_rd_clk(int cycles);
+    #1000.0;
+    rd_clk_run = 1;
+    repeat (cycles) @(posedge rd_clk);
+    progress("config_stopped: rd_clk running again");
+  endtask
+
+  // A burst of the sector must or must not be seen, by its header and a valid ID
+  function automatic void check_streamed(int first, sector_plan p, bit expected, string what);
+    int seen;
+    string text;
+    seen = find_burst(first, {p.id[0][1], p.id[0][3]});
+    text = $sformatf("%s (header %h %s)", what, {p.id[0][1], p.id[0][3]}, (seen >= 0) ? "seen" : "not seen");
+    progress(text);
+    check((seen >= 0) == expected, text);
+  endfunction
+
+  task automatic test_config_stopped();
+    sector_plan p;
+    sector_plan s [$];
+    int first;
+
+    start_chip();
+    progress("config_stopped: two writes with rd_clk stopped, then marks three bits off and a mark five cycles late");
+    spi_write(FLYWHEEL, 16'h0004);
+    spi_expect(FLYWHEEL, 16'h0004);
+    stop_rd_clk(100);
+    spi_write(MARK_THRESHOLD, 16'h0002);
+    spi_write(FLYWHEEL, 16'h0005);
+    spi_expect(MARK_THRESHOLD, 16'h0002, "with rd_clk stopped");
+    spi_expect(FLYWHEEL, 16'h0005, "with rd_clk stopped");
+    restart_rd_clk(100);
+
+    // three marks three bits off, each between 300 cycles of VFO, which threshold 2 ignores
+    begin_stream(20);
+    for (int i = 0; i < 3; i++) begin
+      model.push_vfo(600);
+      p = short_sector();
+      p.sm_flips = 3;
+      model.place_sector(p);
+      s.push_back(p);
+    end
+    model.push_vfo(600);
+
+    // a found mark, then one five cycles after its prediction, inside WINDOW 5 only
+    p = short_sector();
+    model.place_sector(p);
+    s.push_back(p);
+    p = short_sector();
+    place_at(p, first_cycle(s[3]) + 5405, s[3].first_bit % 6);
+    s.push_back(p);
+    end_stream(1200);
+    first = bursts_done;
+    run_stream("two writes with rd_clk stopped");
+    for (int i = 0; i < 3; i++)
+      check_streamed(first, s[i], 0, $sformatf("config_stopped: no sector at mark %0d, three bits off, under MARK_THRESHOLD 2", i));
+    check_streamed(first, s[4], 1, "config_stopped: a mark five cycles late is found under WINDOW 5");
+
+    // read_enable low and a threshold write
+    progress("config_stopped: read_enable low, then a threshold write, with rd_clk stopped");
+    spi_write(CONTROL, 16'h0001);
+    auto_disabled = 0;
+    stop_rd_clk(100);
+    spi_write(CONTROL, 16'h0000);
+    spi_write(MARK_THRESHOLD, 16'h0004);
+    spi_expect(CONTROL, 16'h0000, "with rd_clk stopped");
+    restart_rd_clk(100);
+    s.delete();
+    begin_stream(20);
+    p = short_sector();
+    place_at(p, 30, 2);
+    s.push_back(p);
+    end_stream(1200);
+    first = bursts_done;
+    run_stream("read_enable low with rd_clk stopped");
+    check_streamed(first, s[0], 0, "config_stopped: no sector with read_enable low");
+
+    // four writes
+    progress("config_stopped: four writes with rd_clk stopped, then a mark three bits off and a period of 700");
+    stop_rd_clk(100);
+    spi_write(CONTROL, 16'h0001);
+    spi_write(SECTOR_PERIOD, 16'd700);
+    spi_write(FLYWHEEL, 16'h0004);
+    spi_write(MARK_THRESHOLD, 16'h0003);
+    restart_rd_clk(100);
+    s.delete();
+    begin_stream(20);
+    p = short_sector();
+    p.sm_flips = 3;
+    place_at(p, 30, 1);
+    s.push_back(p);
+    for (int i = 0; i < 2; i++) begin
+      p = short_sector();
+      place_at(p, first_cycle(s[s.size() - 1]) + 700, 1);
+      s.push_back(p);
+    end
+    end_stream(1200);
+    first = bursts_done;
+    run_stream("four writes with rd_clk stopped");
+    check_streamed(first, s[0], 1, "config_stopped: a mark three bits off is found under MARK_THRESHOLD 3");
+    for (int i = 1; i < 3; i++)
+      check_streamed(first, s[i], 1, $sformatf("config_stopped: sector %0d at a SECTOR_PERIOD of 700 is found", i));
+    spi_write(SECTOR_PERIOD, 16'd5400);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Coasted sectors that arrive early, at large windows
+
+  task automatic test_coast_early();
+    int flywheel [3] = '{'h00ff, 'h00fc, 'h00fa};
+    int offsets [3][$] = '{'{36, 66, 96}, '{48, 66}, '{60, 66}};
+    sector_plan coasted [$];
+    int early [$];
+    sector_plan p;
+    int predicted;
+    int first;
+
+    start_chip();
+    progress("coast_early: coasted sectors 36 to 96 bits early at WINDOW 15, 12 and 10");
+    spi_write(FLYWHEEL, flywheel[0]);
+    first = bursts_done;
+    begin_stream(20);
+    foreach (flywheel[g]) begin
+      // a found sector whose mark ends in bit 3, where the flywheel places a coasted one
+      p = new_sector();
+      if (g == 0)
+        place_at(p, 30, 4);
+      else
+        place_at_bit(p, predicted);
+      if (g > 0)
+        schedule_write(first_cycle(p) + 300, FLYWHEEL, flywheel[g]);
+      predicted = p.first_bit + 6 * 5400;
+      foreach (offsets[g][i]) begin
+        p = new_sector();
+        p.sm_destroy = 1;
+        place_at_bit(p, predicted - offsets[g][i]);
+        coasted.push_back(p);
+        early.push_back(offsets[g][i]);
+        predicted += 6 * 5400;
+      end
+    end
+    end_stream(1500);
+    run_stream("coast early");
+
+    foreach (coasted[i])
+      check_sector_burst(first, coasted[i], 0, 16'he400,
+                         $sformatf("coast_early: coasted sector %0d bits early at WINDOW %0d reads whole", early[i],
+                                   (i < 3) ? 15 : (i < 5) ? 12 : 10));
+    spi_write(FLYWHEEL, 16'h0024);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Coasted sectors whose first AM is damaged
+
+  task automatic test_coast_am1_damaged();
+    int flywheel [4] = '{'h00ff, 'h00fe, 'h00fa, 'h00f7};
+    int early [4] = '{0, 0, 24, 42};
+    sector_plan coasted [$];
+    sector_plan p;
+    int predicted;
+    int first;
+
+    start_chip();
+    progress("coast_am1_damaged: coasted sectors with AM1 two bits off, at WINDOW 15 and 14, and early at 10 and 7");
+    spi_write(FLYWHEEL, flywheel[0]);
+    first = bursts_done;
+    begin_stream(20);
+    foreach (flywheel[g]) begin
+      p = new_sector();
+      if (g == 0)
+        place_at(p, 30, 4);
+      else
+        place_at_bit(p, predicted);
+      if (g > 0)
+        schedule_write(first_cycle(p) + 300, FLYWHEEL, flywheel[g]);
+      predicted = p.first_bit + 6 * 5400;
+
+      // copy 1 carries another ID, so the header shows which copy was read
+      p = new_sector();
+      p.sm_destroy = 1;
+      p.am_flips[0] = 2;
+      p.id[0][3] = p.id[0][3] + 8'd50;
+      place_at_bit(p, predicted - early[g]);
+      coasted.push_back(p);
+      predicted += 6 * 5400;
+    end
+    end_stream(1500);
+    run_stream("coast am1 damaged");
+
+    foreach (coasted[g])
+      check_sector_burst(first, coasted[g], 1, 16'hc400,
+                         $sformatf("coast_am1_damaged: coasted sector %0d bits early at WINDOW %0d reads whole with the ID of copies 2 and 3",
+                                   early[g], flywheel[g] & 'hf));
+    spi_write(FLYWHEEL, 16'h0024);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // An AM just past the wide window of a damaged one, in the same cycle
+
+  task automatic test_am_split_cycle();
+    int flywheel [2] = '{'h00ff, 'h00fa};
+    sector_plan coasted [$];
+    int past [$];
+    int window [$];
+    sector_plan p;
+    int predicted;
+    int first;
+
+    start_chip();
+    progress("am_split_cycle: AM2 and AM3 one to three bits past the wide windows of the AMs before them");
+    spi_write(FLYWHEEL, flywheel[0]);
+    first = bursts_done;
+    begin_stream(20);
+    foreach (flywheel[g]) begin
+      int reach;
+      p = new_sector();
+      if (g == 0)
+        place_at(p, 30, 4);
+      else
+        place_at_bit(p, predicted);
+      if (g > 0)
+        schedule_write(first_cycle(p) + 300, FLYWHEEL, flywheel[g]);
+      predicted = p.first_bit + 6 * 5400;
+
+      // AM2 lies d bits past AM1's window, which reaches 6 x WINDOW + 12 bits either side of AM1
+      reach = 6 * (flywheel[g] & 'hf) + 12;
+      for (int d = 1; d <= 3; d++) begin
+        p = new_sector();
+        p.sm_destroy = 1;
+        p.am_flips[0] = 2;
+        p.id[0][3] = p.id[0][3] + 8'd50;
+        place_at_bit(p, predicted + reach + d - 96);
+        coasted.push_back(p);
+        past.push_back(d);
+        window.push_back(flywheel[g] & 'hf);
+        predicted += 6 * 5400;
+      end
+    end
+    end_stream(1500);
+    run_stream("am split cycle");
+
+    foreach (coasted[i])
+      check_sector_burst(first, coasted[i], 1, 16'hc400,
+                         $sformatf("am_split_cycle: AM2 %0d bits past AM1's window at WINDOW %0d, AM2 and AM3 found",
+                                   past[i], window[i]));
+    spi_write(FLYWHEEL, 16'h0024);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // A mark that ends in a resync window of an unconfirmed sector
+
+  task automatic test_resync_mark();
+    sector_plan marked [$];
+    int into [$];
+    sector_plan p;
+    int cycle;
+    int first;
+
+    start_chip();
+    progress("resync_mark: a sector mark ending 12 to 29 bits into the resync before block 20 of a sector without an AM");
+    watchdog_end += 3.0e6;
+    spi_write(FLYWHEEL, 16'h0004);
+    first = bursts_done;
+    begin_stream(20);
+    cycle = 30;
+    for (int offset = 12; offset <= 29; offset++) begin
+      int resync;
+
+      // Every AM is two bits off, so the flywheel stays out of TRACK. The data stops after block 18, and the
+      // phase changes with the offset, so the resync window falls differently across its cycles.
+      p = new_sector();
+      for (int c = 0; c < 3; c++)
+        p.am_flips[c] = 2;
+      p.end_block = 19;
+      place_at(p, cycle, offset % 6);
+
+      // the resync before block 20 starts 24 bits before the block
+      resync = p.block_first_bit[0] + 264 * 20 - 24;
+      p = new_sector();
+      place_at_bit(p, resync + offset - 47);
+      marked.push_back(p);
+      into.push_back(offset);
+      cycle = first_cycle(p) + 5500;
+    end
+    end_stream(1500);
+    run_stream("resync mark");
+
+    foreach (marked[i])
+      check_sector_burst(first, marked[i], 0, 16'he000,
+                         $sformatf("resync_mark: sector whose mark ends %0d bits into the resync streams whole", into[i]));
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Soft resets at every phase of a word crossing rd_fifo
+
+  task automatic test_fifo_reset_phase();
+    sector_plan p;
+    sector_plan q;
+    sector_plan after [$];
+    int domain_of [$];
+    int first;
+    int cycle;
+    int steps;
+    bit monitored;
+
+    start_chip();
+    progress("fifo_reset_phase: read and core soft resets swept over three rd_clk cycles of a word crossing");
+    watchdog_end += 8.0e6;
+    monitored = $test$plusargs("fifo_monitor");
+    if (monitored)
+      check(fifo_monitors == 1, $sformatf("an rd_fifo reset monitor in the build (%0d)", fifo_monitors));
+    else
+      progress("fifo_reset_phase: no rd_fifo reset monitor in this build, so only the streams are checked");
+    fifo_watch = 1;
+    fifo_errors = 0;
+    fifo_kind_errors = '{0, 0, 0};
+    spi_write(CONTROL, 16'h0019);
+    spi_write(SECTOR_PERIOD, 16'd1200);
+    spi_write(FLYWHEEL, 16'h0004);
+    first = bursts_done;
+    steps = int'($ceil(75.0 / (core_period / 4.0)));
+
+    begin_stream(20);
+    cycle = 30;
+    for (int domain = 0; domain < 2; domain++) begin
+      for (int step = 0; step < steps; step++) begin
+        int crossing;
+        int assert_cycle;
+        real offset;
+
+        // Block 2 crosses rd_fifo as five words, from about four cycles after its last bit
+        p = new_sector();
+        p.end_block = 5;
+        p.expect_exact = 0;
+        p.add_errors(1);
+        place_at(p, cycle, step % 6);
+        crossing = (p.block_first_bit[2] + 240) / 6 + 4;
+
+        // a quarter core_clk period a step, over the first three words
+        offset = step * core_period / 4.0;
+        assert_cycle = crossing + int'($floor(offset / 25.0));
+        schedule_write(assert_cycle, CONTROL, (domain == 0) ? 16'h001b : 16'h001d, offset - 25.0 * $floor(offset / 25.0));
+        schedule_write(assert_cycle + 50, CONTROL, 16'h0019, 5.0);
+
+        // The next sector stands at the prediction, after the sector before it is cut short. A coast limit of 0
+        // starts no coasted sector after it, and its burst ends before the next step's reset.
+        q = new_sector();
+        q.end_block = 5;
+        q.expect_exact = 0;
+        place_at(q, first_cycle(p) + 1200, p.first_bit % 6);
+        after.push_back(q);
+        domain_of.push_back(domain);
+        cycle = first_cycle(q) + 2500;
+      end
+    end
+    end_stream(2500);
+    run_stream("fifo reset phase");
+    fifo_watch = 0;
+
+    foreach (after[i]) begin
+      int seen;
+      seen = find_burst(first, {after[i].id[0][1], after[i].id[0][3]});
+      check(seen >= 0 && seen_trailer[seen][14:13] == 3,
+            $sformatf("fifo_reset_phase: the sector after %s reset %0d streams with its ID and three good copies",
+                      domain_of[i] ? "core" : "read", i % steps));
+    end
+    $display("- fifo_reset_phase: %0d read resets, %0d with fifo_valid high; %0d core resets, %0d with the write side open",
+             fifo_read_resets, fifo_read_resets_valid, fifo_core_resets, fifo_core_resets_open);
+    if (monitored) begin
+      check(fifo_kind_errors[0] == 0, $sformatf("fifo_reset_phase: fifo_valid changes only on core_clk edges across a read reset (%0d violations)",
+                                                fifo_kind_errors[0]));
+      check(fifo_kind_errors[1] == 0, $sformatf("fifo_reset_phase: the read pointer changes only on core_clk edges across a read reset (%0d violations)",
+                                                fifo_kind_errors[1]));
+      check(fifo_kind_errors[2] == 0, $sformatf("fifo_reset_phase: the write side changes only on rd_clk edges across a core reset (%0d violations)",
+                                                fifo_kind_errors[2]));
+      check(fifo_read_resets_valid > 0, "fifo_reset_phase: a read reset met fifo_valid high");
+      check(fifo_core_resets_open >= steps, "fifo_reset_phase: every core reset met the write side open");
+    end
+    spi_write(SECTOR_PERIOD, 16'd5400);
+    spi_write(FLYWHEEL, 16'h0024);
+  endtask
