@@ -211,6 +211,7 @@ module scarba_tb;
   realtime burst_end_time = 0;
   logic [15:0] seen_header [$];
   logic [15:0] seen_trailer [$];
+  logic [15:0] every_header [$];
 
   // scoreboard of the core registers
   int score_streamed = 0;
@@ -353,6 +354,9 @@ module scarba_tb;
     int first_difference;
     int difference_word;
 
+    // every whole burst, expected or not
+    if (!truncated && burst_buffer.size() > 0)
+      every_header.push_back(burst_buffer[0]);
     if (burst_next >= model.bursts.size()) begin
       check(0, $sformatf("unexpected burst of %0d words, header %h", burst_buffer.size(),
                          burst_buffer.size() > 0 ? burst_buffer[0] : 16'h0));

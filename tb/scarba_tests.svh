@@ -1429,11 +1429,14 @@
     progress("config_stopped: rd_clk running again");
   endtask
 
-  // A burst of the sector must or must not be seen, by its header and a valid ID
+  // A burst of the sector must or must not be seen, by its header, among every burst since the given one
   function automatic void check_streamed(int first, sector_plan p, bit expected, string what);
     int seen;
     string text;
-    seen = find_burst(first, {p.id[0][1], p.id[0][3]});
+    seen = -1;
+    for (int i = first; i < every_header.size(); i++)
+      if (every_header[i] == {p.id[0][1], p.id[0][3]})
+        seen = i;
     text = $sformatf("%s (header %h %s)", what, {p.id[0][1], p.id[0][3]}, (seen >= 0) ? "seen" : "not seen");
     progress(text);
     check((seen >= 0) == expected, text);
@@ -1443,16 +1446,20 @@
     sector_plan p;
     sector_plan s [$];
     int first;
+    int first_all;
 
     start_chip();
     progress("config_stopped: two writes with rd_clk stopped, then marks three bits off and a mark five cycles late");
-    spi_write(FLYWHEEL, 16'h0004);
-    spi_expect(FLYWHEEL, 16'h0004);
+
+    // A coast limit of 1 makes WINDOW 4 coast a sector before the late mark, where a limit of 0 would give up
+    // and find the mark in SEARCH.
+    spi_write(FLYWHEEL, 16'h0014);
+    spi_expect(FLYWHEEL, 16'h0014);
     stop_rd_clk(100);
     spi_write(MARK_THRESHOLD, 16'h0002);
-    spi_write(FLYWHEEL, 16'h0005);
+    spi_write(FLYWHEEL, 16'h0015);
     spi_expect(MARK_THRESHOLD, 16'h0002, "with rd_clk stopped");
-    spi_expect(FLYWHEEL, 16'h0005, "with rd_clk stopped");
+    spi_expect(FLYWHEEL, 16'h0015, "with rd_clk stopped");
     restart_rd_clk(100);
 
     // three marks three bits off, each between 300 cycles of VFO, which threshold 2 ignores
@@ -1475,10 +1482,11 @@
     s.push_back(p);
     end_stream(1200);
     first = bursts_done;
+    first_all = every_header.size();
     run_stream("two writes with rd_clk stopped");
     for (int i = 0; i < 3; i++)
-      check_streamed(first, s[i], 0, $sformatf("config_stopped: no sector at mark %0d, three bits off, under MARK_THRESHOLD 2", i));
-    check_streamed(first, s[4], 1, "config_stopped: a mark five cycles late is found under WINDOW 5");
+      check_streamed(first_all, s[i], 0, $sformatf("config_stopped: no sector at mark %0d, three bits off, under MARK_THRESHOLD 2", i));
+    check_sector_burst(first, s[4], 0, 16'hfa9f, "config_stopped: a mark five cycles late starts its sector under WINDOW 5");
 
     // read_enable low and a threshold write
     progress("config_stopped: read_enable low, then a threshold write, with rd_clk stopped");
@@ -1496,8 +1504,9 @@
     s.push_back(p);
     end_stream(1200);
     first = bursts_done;
+    first_all = every_header.size();
     run_stream("read_enable low with rd_clk stopped");
-    check_streamed(first, s[0], 0, "config_stopped: no sector with read_enable low");
+    check_streamed(first_all, s[0], 0, "config_stopped: no sector with read_enable low");
 
     // four writes
     progress("config_stopped: four writes with rd_clk stopped, then a mark three bits off and a period of 700");
@@ -1520,10 +1529,33 @@
     end
     end_stream(1200);
     first = bursts_done;
+    first_all = every_header.size();
     run_stream("four writes with rd_clk stopped");
-    check_streamed(first, s[0], 1, "config_stopped: a mark three bits off is found under MARK_THRESHOLD 3");
+    check_streamed(first_all, s[0], 1, "config_stopped: a mark three bits off is found under MARK_THRESHOLD 3");
     for (int i = 1; i < 3; i++)
-      check_streamed(first, s[i], 1, $sformatf("config_stopped: sector %0d at a SECTOR_PERIOD of 700 is found", i));
+      check_streamed(first_all, s[i], 1, $sformatf("config_stopped: sector %0d at a SECTOR_PERIOD of 700 is found", i));
+
+    // the window alone, after a write with rd_clk running
+    progress("config_stopped: WINDOW 5 and an unchanged threshold written with rd_clk stopped, then a mark five cycles late");
+    spi_write(CONTROL, 16'h0001);
+    auto_disabled = 0;
+    spi_write(FLYWHEEL, 16'h0014);
+    stop_rd_clk(100);
+    spi_write(FLYWHEEL, 16'h0015);
+    spi_write(MARK_THRESHOLD, 16'h0003);
+    restart_rd_clk(100);
+    s.delete();
+    begin_stream(20);
+    p = short_sector();
+    place_at(p, 30, 2);
+    s.push_back(p);
+    p = short_sector();
+    place_at(p, first_cycle(s[0]) + 705, 2);
+    s.push_back(p);
+    end_stream(1200);
+    first = bursts_done;
+    run_stream("window written with rd_clk stopped");
+    check_sector_burst(first, s[1], 0, 16'hfa9f, "config_stopped: a mark five cycles late starts its sector under WINDOW 5");
     spi_write(SECTOR_PERIOD, 16'd5400);
   endtask
 
