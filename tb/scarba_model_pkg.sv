@@ -1413,4 +1413,26 @@ package scarba_model_pkg;
     end
   endfunction
 
+  // ---------------------------------------------------------------------
+  // rd_fifo reset crossings, followed by one bound monitor that only tb/run.sh builds
+
+  bit fifo_watch = 0;
+  int fifo_monitors = 0;
+  int fifo_errors = 0;
+  int fifo_read_resets = 0;
+  int fifo_read_resets_valid = 0;
+  int fifo_core_resets = 0;
+  int fifo_core_resets_open = 0;
+  int fifo_kind_errors [3] = '{0, 0, 0};
+
+  // Print the first failures of each kind: fifo_valid, the other read-side registers, the write side
+  function automatic void fifo_error(int kind, string text);
+    fifo_errors++;
+    fifo_kind_errors[kind]++;
+    if (fifo_kind_errors[kind] <= 8)
+      $display("CHECK FAILED at %0.3f ns: rd_fifo: %s", $realtime, text);
+    else if (fifo_kind_errors[kind] == 9)
+      $display("CHECK FAILED: further rd_fifo failures of this kind not printed");
+  endfunction
+
 endpackage

@@ -211,6 +211,7 @@ module scarba_tb;
   realtime burst_end_time = 0;
   logic [15:0] seen_header [$];
   logic [15:0] seen_trailer [$];
+  logic [15:0] every_header [$];
 
   // scoreboard of the core registers
   int score_streamed = 0;
@@ -353,6 +354,9 @@ module scarba_tb;
     int first_difference;
     int difference_word;
 
+    // every whole burst, expected or not
+    if (!truncated && burst_buffer.size() > 0)
+      every_header.push_back(burst_buffer[0]);
     if (burst_next >= model.bursts.size()) begin
       check(0, $sformatf("unexpected burst of %0d words, header %h", burst_buffer.size(),
                          burst_buffer.size() > 0 ? burst_buffer[0] : 16'h0));
@@ -1137,6 +1141,12 @@ module scarba_tb;
         "id_copies": test_id_copies();
         "false_mark": test_false_mark();
         "model_case": test_model_case();
+        "config_stopped": test_config_stopped();
+        "coast_early": test_coast_early();
+        "coast_am1_damaged": test_coast_am1_damaged();
+        "am_split_cycle": test_am_split_cycle();
+        "resync_mark": test_resync_mark();
+        "fifo_reset_phase": test_fifo_reset_phase();
         default: check(0, {"unknown test ", test_names[i]});
       endcase
     end
