@@ -216,9 +216,14 @@ class ReadPath:
     def start_cycle(self, start):
         return (start + len(layout.SECTOR_MARK) - 1) // layout.CYCLE_BITS + START_DELAY
 
-    def coast_cycle(self, placed, coasting):
-        # start the coasted sector where a mark at the prediction would have started it
-        return self.start_cycle(placed)
+    def coast_cycle(self, placed, latest):
+        # start the coasted sector where a mark at the prediction would have started it, or once the sector
+        # before has closed; one still open when the window closes is cut there
+        provisional = self.start_cycle(placed)
+        closing = provisional + self.config.window
+        if latest is not None and latest.close_cycle is not None and latest.close_cycle >= provisional:
+            provisional = min(latest.close_cycle + 1, closing)
+        return provisional, closing
 
     def run(self):
         self.starts = 0
@@ -250,12 +255,8 @@ class ReadPath:
                     start, distance = found
                     coasted = False
                     misses = 0
-                    pulse = self.start_cycle(start)
-                    provisional = self.coast_cycle(placed, True)
-                    cut = pulse if provisional is None else min(pulse, provisional)
+                    pulse = cut = self.start_cycle(start)
                 elif misses + 1 > self.config.coast_limit:
-                    # the provisional sector still closed the open one
-                    self.interrupt(latest, self.coast_cycle(placed, False), sectors)
                     tracking = False
                     misses = 0
                     search_from = closing_cycle + 1
@@ -263,7 +264,7 @@ class ReadPath:
                 else:
                     misses += 1
                     start, distance = placed, None
-                    pulse = cut = self.coast_cycle(placed, True)
+                    pulse, cut = self.coast_cycle(placed, latest)
                     coasted = True
             except StreamEnded:
                 break

@@ -88,7 +88,7 @@ bind rd_fifo rd_fifo_reset_monitor u_reset_monitor (
   .output_valid     (fifo_valid),
   .read_pointer     (read_pointer),
   .read_gray        (read_gray),
-  .write_open       (write_open),
+  .write_open       (!write_held),
   .write_pointer    (write_pointer),
   .write_gray       (write_gray),
   .read_gray_synced (read_gray_synced)

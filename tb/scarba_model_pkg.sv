@@ -853,13 +853,8 @@ package scarba_model_pkg;
             last_first_bit = best_end - 47;
             period = config_value(SECTOR_PERIOD, c);
           end else begin
-            // The coasted sector starts internally at the prediction and cuts the open one, even if the
-            // flywheel gives up when the window closes.
-            if (c == predicted && open_at(current, c)) begin
-              current.aborted = 1;
-              current.closed_by_start = 1;
-              current.abort_cycle = c;
-            end
+            // The coasted sector starts internally at the prediction, or once the sector before has closed,
+            // so only a sector still open when the window closes is cut, and there.
             if (c == predicted + window) begin
               if (miss + 1 > ((config_value(FLYWHEEL, c) >> 4) & 'hf)) begin
                 state = SEARCH;

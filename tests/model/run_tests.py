@@ -415,7 +415,7 @@ def same_data(image, result):
 
 
 def check_coast_at_prediction(path_class):
-    # a prediction inside the open sector gives up, yet its provisional start still cuts that sector
+    # a prediction inside the open sector starts nothing there, so a give-up leaves that sector whole
     writer = layout.ChannelWriter(layout.CYCLE_BITS * cases.IDLE_CYCLES + 4)
     images = [writer.add(layout.SectorPlan(seed=910 + index, number=index)) for index in range(2)]
     config = ReadConfig(sector_period=5360, coast_limit=0)
@@ -423,10 +423,8 @@ def check_coast_at_prediction(path_class):
     sectors = prediction.sectors
     assert [sector.start for sector in sectors] == [image.start for image in images], \
         f"give-up: sectors at {[sector.start for sector in sectors]}"
-    predicted = sectors[0].start_cycle + config.sector_period
-    assert sectors[0].cut_short and sectors[0].close_cycle == predicted + 8 + START_DELAY, \
-        f"give-up: first sector closed at cycle {sectors[0].close_cycle}, prediction at {predicted}"
-    assert prediction.results[0].trailer & 0x1000, "give-up: the first burst is marked cut short"
+    assert not sectors[0].cut_short and not prediction.results[0].trailer & 0x1000, \
+        f"give-up: first sector closed at cycle {sectors[0].close_cycle} as cut short"
 
     # a coasted sector 48 bits early at WINDOW 15 still finds AM1
     stream, _, second = coast_pair_stream(1, -48)
@@ -468,9 +466,10 @@ class SharedCorrelatorReadPath(ReadPath):
 
 
 class LateCoastReadPath(ReadPath):
-    # the coasted sector starts when the window closes, and a give-up starts nothing
-    def coast_cycle(self, placed, coasting):
-        return self.start_cycle(placed) + self.config.window if coasting else None
+    # the coasted sector starts when the window closes
+    def coast_cycle(self, placed, latest):
+        closing = self.start_cycle(placed) + self.config.window
+        return closing, closing
 
 
 class UnshiftedReadPath(ReadPath):
@@ -596,7 +595,7 @@ CHECKS = [
      FirstAddressMarkReadPath),
     ("flywheel CONFIRM, all three AMs lost", check_no_address_mark, ReadPath, TwoStateReadPath),
     ("mark search during AM and resync windows", check_correlator_sharing, ReadPath, SharedCorrelatorReadPath),
-    ("coasted sector started at the prediction", check_coast_at_prediction, ReadPath, LateCoastReadPath),
+    ("coasted sector started at the prediction when the read path is free", check_coast_at_prediction, ReadPath, LateCoastReadPath),
     ("later copy in a wide AM window", check_copy_aliasing, ReadPath, UnshiftedReadPath),
     ("AM windows that meet in one cycle", check_meeting_windows, ReadPath, NextCycleWindowReadPath),
     ("trailer good-copy count", check_trailer_copies, core.SectorResult, FlagTrailerResult),
