@@ -229,9 +229,10 @@ sector already in the cycle in which a mark at the predicted position would
 be found, so that its first AM window lies ahead at any WINDOW. A mark found
 later in the window replaces it before any of its words is written, and if
 the flywheel returns to SEARCH when the window closes (below), or
-CONTROL.read_enable is low then, the sector is dropped without words. A
-sector that the read path is still receiving at the predicted cycle is cut
-short there by the coasted sector. A coasted sector is placed with
+CONTROL.read_enable is low then, the sector is dropped without words. If
+the read path is still receiving the sector before at the predicted cycle,
+the coasted sector starts when that sector ends, or when the window closes
+if it has not ended by then, cutting it short. A coasted sector is placed with
 its first bit at bit 3 of the predicted cycle (rd_data[2]), and its windows,
 rd_gate and rd_acq count from that bit. A mark is in the window when the
 cycle that holds its first bit lies within WINDOW cycles of the cycle that
