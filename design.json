@@ -84,7 +84,10 @@
       "+test=reset_all",
       "+test=defect,id_copies",
       "+test=model_case +case=clean,limit,beyond",
-      "+test=model_case +case=slip,cut,coast"
+      "+test=model_case +case=slip,cut,coast",
+      "+test=config_stopped",
+      "+test=coast_early,coast_am1_damaged,am_split_cycle",
+      "+test=resync_mark"
     ]
   },
   "spec": "doc/spec.rst",

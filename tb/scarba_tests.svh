@@ -536,6 +536,9 @@
       s.push_back(p);
     end
     schedule_write(first_cycle(p) + 200, CONTROL, 16'h0020);
+
+    // overrun still pending with its enable cleared again, so irq must fall
+    schedule_write(first_cycle(p) + 1500, CONTROL, 16'h0000);
     cycle = first_cycle(p) + 2600;
     cycle = schedule_reads(cycle, '{'h26, 'h20, 'h21, 'h22, 'h11, 'h12, 'h10});
     end_stream(cycle - first_cycle(p) + 40);
