@@ -76,18 +76,15 @@
       "+test=workload",
       "+test=limits",
       "+test=coast,false_mark",
-      "+test=slip,open",
+      "+test=slip,open,coast_early,coast_am1_damaged,am_split_cycle",
       "+test=spi",
-      "+test=config",
+      "+test=config,config_stopped",
       "+test=reset_read",
       "+test=reset_core",
       "+test=reset_all",
-      "+test=defect,id_copies",
+      "+test=defect,id_copies,resync_mark",
       "+test=model_case +case=clean,limit,beyond",
-      "+test=model_case +case=slip,cut,coast",
-      "+test=config_stopped",
-      "+test=coast_early,coast_am1_damaged,am_split_cycle",
-      "+test=resync_mark"
+      "+test=model_case +case=slip,cut,coast"
     ]
   },
   "spec": "doc/spec.rst",
