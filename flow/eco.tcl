@@ -177,6 +177,39 @@ puts "eco: $index delay cells on shift-mode hold misses"
 # 0.1 ns or more, the 0.065 ns bounce allowance with room for that routing. In release 1.1 the
 # register of ob_data[0], which the middle SRAM's keep-out holds 141 um from its pad, set the
 # window's setup side at +0.089 ns.
+# The larger master is one site wider. The register keeps its place, locked, and the cells that the
+# wider master covers are freed for the legalizer to move aside, because a register moved away from
+# its pad loses more than the master gains: the recovery run's legalizer moved one 86 um, which took
+# its setup from +0.143 ns on the estimate to +0.034 ns routed. A register whose wider master would
+# cover another bus register or an end cap, or leave the rows, keeps its master.
+set neighbours [list]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isCore] && ![$master isEndCap]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set name [expr {[$master isEndCap] ? "fixed:[$inst getName]" : [$inst getName]}]
+  lappend neighbours $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+proc covered_cells {inst neighbours} {
+  set own [$inst getName]
+  set box [$inst getBBox]
+  set left [$box xMin]
+  set bottom [$box yMin]
+  set right [$box xMax]
+  set top [$box yMax]
+  set covered [list]
+  foreach {name x0 y0 x1 y1} $neighbours {
+    if {$x0 < $right && $x1 > $left && $y0 < $top && $y1 > $bottom && $name ne $own} {
+      lappend covered $name
+    }
+  }
+  return $covered
+}
+set core_box [$block getCoreArea]
+set swapped [dict create]
+set freed [dict create]
 set faster 0
 foreach port [get_ports {ob_data[*]}] {
   set setup [get_property [find_timing_paths -to $port -path_delay max] slack]
@@ -186,6 +219,15 @@ foreach port [get_ports {ob_data[*]}] {
   set register [get_cells -of_objects [get_property [find_timing_paths -to $port -path_delay max] startpoint]]
   set master [get_property $register ref_name]
   replace_cell $register sg13g2_sdfrbpq_2
+  set inst [sta::sta_to_db_inst $register]
+  set covered [covered_cells $inst $neighbours]
+  if {[lsearch -glob $covered "u_core.u_ob_streamer.*"] >= 0 || [lsearch -glob $covered "fixed:*"] >= 0 ||
+      [[$inst getBBox] xMax] > [$core_box xMax] ||
+      [[$inst getBBox] xMin] < [$core_box xMin]} {
+    replace_cell $register $master
+    puts [format "eco: %s kept as %s, setup %.3f ns, no room beside it" [get_full_name $port] $master $setup]
+    continue
+  }
   set faster_setup [get_property [find_timing_paths -to $port -path_delay max] slack]
   set faster_hold [get_property [find_timing_paths -to $port -path_delay min] slack]
   if {$faster_hold < 0.1} {
@@ -194,8 +236,12 @@ foreach port [get_ports {ob_data[*]}] {
       [get_full_name $port] $master $setup $faster_hold]
     continue
   }
-  puts [format "eco: %s register as sg13g2_sdfrbpq_2, setup %.3f to %.3f ns, hold %.3f ns" \
-    [get_full_name $port] $setup $faster_setup $faster_hold]
+  puts [format "eco: %s register as sg13g2_sdfrbpq_2, setup %.3f to %.3f ns, hold %.3f ns, %d cells moved aside" \
+    [get_full_name $port] $setup $faster_setup $faster_hold [llength $covered]]
+  dict set swapped [$inst getName] 1
+  foreach name $covered {
+    dict set freed $name 1
+  }
   incr faster
 }
 puts "eco: $faster bus registers sped up"
@@ -204,7 +250,10 @@ repair_antennas -iterations 3
 # Free the resized cells and legalize the new ones
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} {
+  if {[dict exists $swapped $name]} {
+    $inst setPlacementStatus LOCKED
+  } elseif {[dict exists $freed $name] ||
+            ([dict exists $before $name] && [lindex [dict get $before $name] 1] ne [[$inst getMaster] getName])} {
     $inst setPlacementStatus PLACED
   }
 }
