@@ -13,7 +13,9 @@ done before its floorplan was run. K1 to K5 come from a review of release
 1.1.1 (runs/13) and T1 to T5 from a review of the plan that followed it; U1
 to U12 come from the review of the changed clock plan, wire estimate and
 transition limit, done before the trial of runs/14. V1 to V5 come from the
-run of the release 1.2 candidate (runs/15) and the trials beside it. The last column names the
+run of the release 1.2 candidate (runs/15) and the trials beside it. W1 to W6
+come from simulations of the RTL at the chip's ports with inputs that the
+specification allows, and from reading the RTL, after that run. The last column names the
 bench run (``+test=NAME``) or the sign-off or flow run that covers the row.
 
 .. list-table::
@@ -662,6 +664,59 @@ bench run (``+test=NAME``) or the sign-off or flow run that covers the row.
        moved the larger cell, its Q net carried 42 fF once routed again,
        and the window's setup side fell to +0.034 ns, under the 0.065 ns
        bounce allowance.
-     - Open. The ECO's bus window check on its own database reports it
-       (FAIL), so the miss cannot pass unseen.
-     - runs/15 (recovery trial)
+     - The swapped register is locked at its place, and the cells that the
+       wider master covers move aside (flow/eco.tcl). A register whose
+       wider master would cover another bus register or an end cap keeps
+       its master.
+     - runs/16
+   * - W1
+     - serious
+     - Two configuration writes while rd_clk is stopped toggle the read
+       domain's update bit twice, so the copy never loads and the read path
+       keeps the old MARK_THRESHOLD, WINDOW or read_enable while SPI reads
+       back the new ones. The same holds for any even number of writes.
+     - The read and core copies load in every cycle in which their
+       synchronized spi_csn is high (doc/spec.rst, SPI).
+     - bench ``config_stopped``
+   * - W2
+     - serious
+     - From WINDOW 10 up, a coasted sector that arrives early loses AM1,
+       because the coast was decided, and AM1's wide window opened, only
+       when the flywheel window closed, after its first positions had
+       passed. The data sync was then searched 96 bits late and the sector
+       streamed as erased words.
+     - The read path starts a coasted sector at the prediction, while the
+       flywheel still waits for a mark, and AM and RS have a correlator of
+       their own so that the mark search goes on (doc/spec.rst, Flywheel).
+     - bench ``coast_early``
+   * - W3
+     - serious
+     - A wide AM window holds the next copy when WINDOW is 14 or 15, or
+       when the sector is early, so a damaged AM1 let AM2 stand in for it,
+       the data sync was searched one copy late and the sector was lost.
+     - The data sync is searched at every copy shift that the found AMs
+       leave possible, earliest first (doc/spec.rst, Sync detection).
+     - bench ``coast_am1_damaged``; model test of the copy shift
+   * - W4
+     - serious
+     - An AM that ends in the cycle in which the wide window of the AM
+       before it closes empty was compared against neither window, so a
+       coasted sector lost its ID.
+     - The rest of that cycle is searched for the next AM.
+     - bench ``am_split_cycle``; unit case ``coast_wide_split``
+   * - W5
+     - minor
+     - Every resync search borrowed the mark correlator, so a real mark that
+       ended in a resync window of an unconfirmed sector was not found.
+     - Resyncs use the AM correlator; only a DS window hides a mark.
+     - bench ``resync_mark``; unit case ``confirm_am_window``
+   * - W6
+     - serious
+     - A read-domain reset cleared rd_fifo's fifo_valid asynchronously to
+       core_clk, so registers of the receive writer and buffer control could
+       take different values in one cycle and leave a buffer that no writer
+       closes, dropping every later sector.
+     - Each rd_fifo side is reset by its own domain and held, on its own
+       clock, while a synchronizer shows the other side held, with a
+       handshake for core resets (doc/spec.rst, Resets).
+     - bench ``fifo_reset_phase`` with the rd_fifo monitor (tb/run.sh)
