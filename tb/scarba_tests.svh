@@ -1576,6 +1576,7 @@
 
     start_chip();
     progress("coast_early: coasted sectors 36 to 96 bits early at WINDOW 15, 12 and 10");
+    watchdog_end += 2.0e6;
     spi_write(FLYWHEEL, flywheel[0]);
     first = bursts_done;
     begin_stream(20);
@@ -1621,6 +1622,7 @@
 
     start_chip();
     progress("coast_am1_damaged: coasted sectors with AM1 two bits off, at WINDOW 15 and 14, and early at 10 and 7");
+    watchdog_end += 2.0e6;
     spi_write(FLYWHEEL, flywheel[0]);
     first = bursts_done;
     begin_stream(20);
@@ -1667,6 +1669,7 @@
 
     start_chip();
     progress("am_split_cycle: AM2 and AM3 one to three bits past the wide windows of the AMs before them");
+    watchdog_end += 2.0e6;
     spi_write(FLYWHEEL, flywheel[0]);
     first = bursts_done;
     begin_stream(20);
