@@ -1722,17 +1722,19 @@
     progress("resync_mark: a sector mark ending 12 to 29 bits into the resync before block 20 of a sector without an AM");
     watchdog_end += 3.0e6;
     spi_write(FLYWHEEL, 16'h0004);
+
     first = bursts_done;
     begin_stream(20);
     cycle = 30;
     for (int offset = 12; offset <= 29; offset++) begin
       int resync;
 
-      // Every AM is two bits off, so the flywheel stays out of TRACK. The data stops after block 18, and the
-      // phase changes with the offset, so the resync window falls differently across its cycles.
+      // No AM is written, so the flywheel stays out of TRACK. Two bits off at random places, as the other
+      // tests use, can leave one within a bit of the AM at a nearby alignment. The data stops after block
+      // 18, and the phase changes with the offset, so the resync window falls differently across its cycles.
       p = new_sector();
       for (int c = 0; c < 3; c++)
-        p.am_flips[c] = 2;
+        p.am_destroy[c] = 1;
       p.end_block = 19;
       place_at(p, cycle, offset % 6);
 
