@@ -539,8 +539,9 @@ decoding, the block's five-word hold (a defect in the block's last cycle
 still erases it) and the packer's word register. That is 30.8 core_clk
 cycles. The word then crosses two core_clk synchronizer stages and one more
 register on the Gray pointer, leaves the FIFO's output register and is
-written into the buffer, which gives at most 36. The workload measures 1,260 cycles in all, because
-the search and corrections of the last group take less than their bound.
+written into the buffer, which gives at most 36. The workload measures 1,261
+cycles in all, because the search and corrections of the last group take
+less than their bound.
 
 SPI
 ---

@@ -198,6 +198,30 @@ Release 1.1 changes the RTL twice more (doc/design_review.rst, P1 and P3):
   prediction again. Its cells served no function. `make formal` proves that
   the read path's outputs are the same with and without it.
 
+After the release 1.2 candidate the RTL changes again for six defects that
+simulations at the chip's ports and a reading of the RTL showed
+(doc/design_review.rst, W1 to W6). Each has a bench test that fails on the
+RTL before its mend:
+- W1: the read and core domains' configuration copies load while their
+  synchronized spi_csn is high, so no number of writes made while rd_clk is
+  stopped is lost (`config_stopped`). A write now takes effect 2 to 3 cycles
+  of the domain after spi_csn rises.
+- W2 and W5: AM and resync searches have a 24-bit correlator of their own,
+  so only a DS window hides a sector mark (`resync_mark`), and the read
+  path starts a coasted sector at the prediction, while the flywheel still
+  waits for a mark, so that its first AM window lies ahead at any WINDOW
+  (`coast_early`).
+- W3 and W4: after a wide AM window the data sync is searched at every copy
+  shift that the found AMs leave possible, and a cycle in which a wide
+  window closes empty is searched for the next AM (`coast_am1_damaged`,
+  `am_split_cycle`).
+- W6: each rd_fifo side is reset by its own domain and held, on its own
+  clock, while a synchronizer shows the other side held, so fifo_valid
+  changes only on core_clk edges across a read-domain reset
+  (`fifo_reset_phase` with the rd_fifo monitor, in tb/run.sh only). The
+  write pointer takes one more core_clk register, which adds a cycle to the
+  front end.
+
 The closure of the routed chip (runs/08, runs/09) fixed the review findings C1
 to C6 and the open sign-off items at their causes: balanced reset trees, an
 ECO that times the nets it changes and buffers drivers near their limits,
@@ -209,9 +233,20 @@ the RTL:
 - In SEARCH, random data comes within 4 bits of the sector mark about once
   in 40 sectors, so a false sector can start there (doc/spec.rst, Sector
   format). It ends with data_sync_missing and streams as erased words.
-- While such a false sector looks for its address marks or data sync, a real
-  sector mark that ends in one of those windows (about 24 rd_clk cycles) is
-  missed, and the next sector is taken.
+- While such a false sector looks for its data sync, a real sector mark that
+  ends in that window (about 5 rd_clk cycles) is missed, and the next sector
+  is taken.
+- At WINDOW 13 or more, a coasted sector whose only found AM lies 90 bits or
+  more past its window's centre has its data sync searched two copies early
+  first, over its third ID copy, which random IDs brought within 4 bits of
+  DS (threshold 3) in 20,000 trials of the reference model's encoder.
+- When rd_clk starts again, the read domain's spi_csn synchronizer still
+  holds its value from before the stop for two edges, so a write whose last
+  spi_sck edge falls in those edges can leave a torn copy until spi_csn
+  rises (doc/integration.rst, Clocks).
+- During a core reset the write side of rd_fifo takes words for three more
+  rd_clk edges; they are lost with the FIFO and not counted in
+  FIFO_DROPPED.
 - In test mode spi_csn does not clear the SPI transfer state, so only one
   transfer works after each rst_n.
 - bm_solver takes sector_begin only while the decoder is idle, which
