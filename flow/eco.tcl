@@ -172,11 +172,19 @@ puts "eco: $index delay cells on shift-mode hold misses"
 
 # Speed the bus registers short of setup
 # The nets from the bus registers to their pads are kept from repair. A data register whose output
-# setup slack at slow is under 0.13 ns (the 0.1 ns margin and 0.03 ns for the routing below) is
-# tried as an sg13g2_sdfrbpq_2. It keeps the larger master only while its hold slack stays at
-# 0.1 ns or more, the 0.065 ns bounce allowance with room for that routing. In release 1.1 the
-# register of ob_data[0], which the middle SRAM's keep-out holds 141 um from its pad, set the
-# window's setup side at +0.089 ns.
+# setup slack at slow is under 0.11 ns (the 0.1 ns margin and 0.01 ns for the routing below) is
+# tried as an sg13g2_sdfrbpq_2. It keeps the larger master only while its own hold slack stays at
+# 0.1 ns or more and the worst hold slack of the bus at 0.075 ns or more, the 0.065 ns bounce
+# allowance with room for that routing, because the larger master's clock pin loads the bus clock
+# branch and makes the ob_clk register's clock later too. In the recovery run the threshold of
+# 0.13 ns swapped seven registers, and the window's hold side fell from +0.080 to +0.062 ns at
+# ob_data[10], which was not swapped. In release 1.1 the register of ob_data[0], which the middle
+# SRAM's keep-out holds 141 um from its pad, set the window's setup side at +0.089 ns.
+proc worst_bus_hold {} {
+  set paths [find_timing_paths -to [get_ports {ob_data[*]}] -path_delay min -group_path_count 100 \
+    -endpoint_path_count 1]
+  return [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]
+}
 # The larger master is one site wider. The register keeps its place, locked, and the cells that the
 # wider master covers are freed for the legalizer to move aside, because a register moved away from
 # its pad loses more than the master gains: the recovery run's legalizer moved one 86 um, which took
@@ -213,7 +221,7 @@ set freed [dict create]
 set faster 0
 foreach port [get_ports {ob_data[*]}] {
   set setup [get_property [find_timing_paths -to $port -path_delay max] slack]
-  if {$setup >= 0.13} {
+  if {$setup >= 0.11} {
     continue
   }
   set register [get_cells -of_objects [get_property [find_timing_paths -to $port -path_delay max] startpoint]]
@@ -230,14 +238,15 @@ foreach port [get_ports {ob_data[*]}] {
   }
   set faster_setup [get_property [find_timing_paths -to $port -path_delay max] slack]
   set faster_hold [get_property [find_timing_paths -to $port -path_delay min] slack]
-  if {$faster_hold < 0.1} {
+  set bus_hold [worst_bus_hold]
+  if {$faster_hold < 0.1 || $bus_hold < 0.075} {
     replace_cell $register $master
-    puts [format "eco: %s kept as %s, setup %.3f ns, hold as sg13g2_sdfrbpq_2 %.3f ns" \
-      [get_full_name $port] $master $setup $faster_hold]
+    puts [format "eco: %s kept as %s, setup %.3f ns, hold as sg13g2_sdfrbpq_2 %.3f ns, bus hold %.3f ns" \
+      [get_full_name $port] $master $setup $faster_hold $bus_hold]
     continue
   }
-  puts [format "eco: %s register as sg13g2_sdfrbpq_2, setup %.3f to %.3f ns, hold %.3f ns, %d cells moved aside" \
-    [get_full_name $port] $setup $faster_setup $faster_hold [llength $covered]]
+  puts [format "eco: %s register as sg13g2_sdfrbpq_2, setup %.3f to %.3f ns, hold %.3f ns, bus hold %.3f ns, %d cells moved aside" \
+    [get_full_name $port] $setup $faster_setup $faster_hold $bus_hold [llength $covered]]
   dict set swapped [$inst getName] 1
   foreach name $covered {
     dict set freed $name 1
@@ -270,6 +279,9 @@ foreach inst [$block getInsts] {
 # on a macro or pad pin, because a router started on a saved database had stopped on their
 # off-grid jogs (DRT-1010); 83 nets rerouted on release 1.1.1's routed database with those nets
 # kept routed in 10 minutes without it.
+# A sped-up bus register keeps its place, and the wider master differs from the smaller one only in
+# its Q pin, so its other nets keep their wires. Routing the bus clock net again moved the arrival at
+# the bus registers in the recovery run and took the window's hold side from +0.08 to +0.062 ns.
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -277,7 +289,19 @@ foreach inst [$block getInsts] {
   if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [$master getName]]} {
     continue
   }
+  set old_master "NULL"
+  if {[dict exists $swapped $name]} {
+    set old_master [[ord::get_db] findMaster [lindex [dict get $before $name] 1]]
+  }
   foreach iterm [$inst getITerms] {
+    if {$old_master ne "NULL"} {
+      set shape [[$iterm getMTerm] getBBox]
+      set old_term [$old_master findMTerm [[$iterm getMTerm] getName]]
+      if {$old_term ne "NULL" && [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] eq
+          [list [[$old_term getBBox] xMin] [[$old_term getBBox] yMin] [[$old_term getBBox] xMax] [[$old_term getBBox] yMax]]} {
+        continue
+      }
+    }
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
       dict set touched [$net getName] $net
