@@ -254,7 +254,6 @@ foreach port [get_ports {ob_data[*]}] {
   incr faster
 }
 puts "eco: $faster bus registers sped up"
-repair_antennas -iterations 3
 
 # Free the resized cells and legalize the new ones
 foreach inst [$block getInsts] {
@@ -326,7 +325,10 @@ detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
 
 # Repair the antennas of the routed again nets
 # Each round puts diodes beside the gates that check_antennas names and routes again, in this
-# session, three rounds at most.
+# session, three rounds at most. No antenna repair runs before this routing: it would judge the nets
+# that the repairs above changed on their old wires, and on the first run of the mended read path it
+# put 333 diodes where those wires had gone, one of them 283 um from the buffer that now drives its
+# net, which cost 0.2 ns of setup into a data gate and stopped the trim stage (RSZ-0074).
 set antenna_nets [check_antennas]
 puts "eco: $antenna_nets nets with antenna violations after the repair"
 set round 0
