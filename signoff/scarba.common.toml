@@ -86,7 +86,7 @@ reason = "in test mode rst_n reaches every register directly through the bypasse
 # resets
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "u_core.u_spi_regs.soft_reset_read", "u_core.u_spi_regs.soft_reset_core", "u_core.u_rd_reset_sync.stage2", "u_core.u_core_reset_sync.stage2"]
+from = ["rst_n", "u_core.u_spi_regs.soft_reset_read", "u_core.u_spi_regs.soft_reset_core"]
 to = ["u_core.u_rd_reset_sync.stage*", "u_core.u_core_reset_sync.stage*"]
 modes = ["func"]
 reason = "rst_n and the soft resets assert asynchronously and release through a two-stage reset synchronizer in the rd_clk and core_clk domains"
@@ -106,7 +106,7 @@ reason = "the rd_fifo write and read pointers cross as Gray codes through two-st
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_rd_fifo.write_held", "u_core.u_rd_fifo.read_ready"]
+from = ["u_core.u_rd_fifo.u_write_held_sync.data_in", "u_core.u_rd_fifo.read_ready"]
 reason = "each rd_fifo side sees the other side's reset only as a hold flag through a two-stage synchronizer in its own clock, and a core reset keeps the read side held until the write side has been seen held and released"
 
 [[crossing]]
@@ -130,8 +130,13 @@ reason = "the core loads a FIFO word only when the synchronized write Gray point
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_core.u_spi_regs.read_enable", "u_core.u_spi_regs.mark_threshold", "u_core.u_spi_regs.sector_period", "u_core.u_spi_regs.u_read_config.config_in", "u_core.u_spi_regs.coast_limit", "u_core.u_spi_regs.irq_enable", "u_core.u_spi_regs.clear_mask"]
-reason = "the read and core domains load their configuration copies in every cycle in which their synchronized spi_csn is high, and the SPI registers change only while spi_csn is low; the interrupt clear mask loads on a change of its synchronized toggle"
+from = ["u_core.u_spi_regs.clear_mask"]
+reason = "the core loads the interrupt clear mask on a change of the synchronized IRQ_CLEAR update toggle"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_spi_regs.read_enable", "u_core.u_spi_regs.mark_threshold", "u_core.u_spi_regs.sector_period", "u_core.u_spi_regs.u_read_config.config_in", "u_core.u_spi_regs.coast_limit", "u_core.u_spi_regs.irq_enable"]
+reason = "the read and core domains load their configuration copies in every cycle in which their synchronized spi_csn is high, and the SPI registers change only at a write, on an spi_sck edge while spi_csn is low; the load enable comes from the spi_csn synchronizer, not from a synchronizer out of spi_clk, so its structure is taken on this reason, and the bench's config_stopped test and the SPI unit bench exercise it"
 
 # status snapshots
 [[crossing]]
