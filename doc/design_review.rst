@@ -13,7 +13,8 @@ done before its floorplan was run. K1 to K5 come from a review of release
 1.1.1 (runs/13) and T1 to T5 from a review of the plan that followed it; U1
 to U12 come from the review of the changed clock plan, wire estimate and
 transition limit, done before the trial of runs/14. V1 to V5 come from the
-run of the release 1.2 candidate (runs/15) and the trials beside it. W1 to W6
+run of the release 1.2 candidate (runs/15) and the trials beside it, V6 and
+V7 from the ECO replays of runs/16. W1 to W6
 come from simulations of the RTL at the chip's ports with inputs that the
 specification allows, and from reading the RTL, after that run. The last column names the
 bench run (``+test=NAME``) or the sign-off or flow run that covers the row.
@@ -628,7 +629,7 @@ bench run (``+test=NAME``) or the sign-off or flow run that covers the row.
        own extraction where it is under 0.13 ns and routes again only the
        nets whose pins changed.
      - runs/15 (replay on the candidate's database: one sizing, four nets,
-       sign-off's slack check +0.114 ns); not yet run in a whole flow
+       sign-off's slack check +0.114 ns); runs/16
    * - V2
      - moderate
      - The ECO's near-limit rule buffers drivers that its own repair_design
@@ -720,3 +721,27 @@ bench run (``+test=NAME``) or the sign-off or flow run that covers the row.
        clock, while a synchronizer shows the other side held, with a
        handshake for core resets (doc/spec.rst, Resets).
      - bench ``fifo_reset_phase`` with the rd_fifo monitor (tb/run.sh)
+   * - V6
+     - serious
+     - The ECO ran an antenna repair on the routed database after its own
+       buffering and sizing, so it judged the nets that those repairs had
+       changed on their old wires. On the first run of the mended read path
+       it put 333 diodes where those wires had gone; one stayed on a
+       buffer's output net 283 um from the buffer, which cost 0.2 ns of setup
+       into a data gate (-0.196 ns), and the trim stage then stopped on that
+       net (RSZ-0074).
+     - The ECO repairs antennas only after its own detailed route, on the
+       real wires (flow/eco.tcl).
+     - runs/16 (ECO replay: 39 nets repaired after routing, trim finds
+       +0.216 ns and nothing to repair)
+   * - V7
+     - moderate
+     - The ECO swapped every bus register under 0.13 ns of setup. In a
+       replay seven swaps took the window's hold side from +0.080 to
+       +0.062 ns at ob_data[10], which was not swapped: the router reworked
+       the bus clock nets beside the swapped registers and the ob_clk
+       register's clock came 0.024 ns later.
+     - A register is swapped only under 0.11 ns and while the worst bus hold
+       stays at 0.075 ns or more on the estimate; a swapped register's nets
+       other than Q keep their wires.
+     - runs/16
