@@ -224,13 +224,35 @@ there. Each run that decided something has a record beside this file.
      - -0.205
      - 831,443, 52.13%
      - 0
+   * - release 1.2 flow, clean clone of commit c0786ef, flow only (record 16)
+     - GDS, no sign-off
+     - 34,855
+     - not read
+     - +0.034 (the ECO's bus window check)
+     - not read
+     - 0
+     - -0.205
+     - not read
+     - not run
+   * - release 1.1.2 candidate, clean checkout of commit 176e140 (record 16)
+     - GDS
+     - 34,488
+     - +0.216 / 0
+     - +0.101
+     - +0.059 (shift, slow)
+     - 0
+     - -0.038
+     - 832,835, 52.22%
+     - 0
 
 Hold is read with ideal clocks before the clock tree; its worst paths are
 SRAM write data, which hold repair after the tree takes up.
 
 Record 01 gives the first synthesis and the choice of CHIEN_LANES = 4.
 runs/clock_arrival.png is drawn by ``make clock-picture`` from the final
-database of the release 1.2 candidate (record 15). runs/layout.png is drawn by ``make
-picture`` from the final GDS of release 1.1.1, with pads, bond pads, seal ring, macros and the bands of placed cells,
-and without wires or fill. runs/signoff.csv holds the main figures of
-release 1.1.1's sign-off run, written by ``signoff run --record``.
+database of the release 1.1.2 candidate (record 16). runs/layout.png is drawn
+by ``make picture`` from the final GDS of the release 1.1.2 candidate, with
+pads, bond pads, seal ring, macros and the bands of placed cells, and
+without wires or fill. runs/signoff.csv holds the main figures of the
+release 1.1.2 candidate's sign-off run, written by ``signoff run --record``;
+release 1.1.1's are at its commit.

@@ -8,18 +8,29 @@ interleaved RS(120,104) codewords in place in nine 256x32 SRAMs, and streams
 the corrected sector on a 16-bit bus with a forwarded clock. It is one flat
 level, `scarba`, with 66 pads, timed at 137 MHz at the slow corner.
 
-![Scarba-ODC: pad ring with bond pads, seal ring, the nine SRAMs and the bands of placed cells, drawn from the final GDS of release 1.1.1](runs/layout.png)
+![Scarba-ODC: pad ring with bond pads, seal ring, the nine SRAMs and the bands of placed cells, drawn from the final GDS of the release 1.1.2 candidate](runs/layout.png)
 
 ## Releases
 
 | release | commit | signed by | verdict |
 |---|---|---|---|
+| 1.1.2 candidate | 176e140ec164274f2cb90d93579bf337be06c4bd | `make signoff SIGNOFF_FLAGS=--record` from a clean checkout, then `signoff run signoff/scarba.toml --release` on its database (runs/16-release-1.1.2-candidate.rst) | **SIGNOFF PASS**: 29 checks passed; `--release`: **SIGNOFF PASS**, 30 checks passed, record 19 of 19 (runs/16-release-check-1.1.2-candidate.txt); not released: the kit's extra DRC rules on its GDS had not finished |
 | 1.2 candidate | 4c7a366a72ec4d754c915f8f5bfc6f67c040a839 | `make signoff SIGNOFF_FLAGS=--record` from a clean checkout, then `signoff run signoff/scarba.toml --release` on its database (runs/15-release-1.2-candidate.rst) | **SIGNOFF PASS**: 29 checks passed; `--release`: **SIGNOFF PASS**, 30 checks passed, record 19 of 19 (runs/15-release-check-1.2-candidate.txt); not released: setup +0.008 ns against the 0.1 ns margin, utilization 52.51% against 52.5%, power and area above release 1.1.1's |
 | 1.1.1 | ad343122b0578128ff4e8261266a01d638405611 | `make signoff SIGNOFF_FLAGS=--record` from a clean checkout, then `signoff run signoff/scarba.toml --release` on its database (runs/13-release-1.1.1.rst) | **SIGNOFF PASS**: 29 checks passed; `--release`: **SIGNOFF PASS**, 30 checks passed, record 19 of 19 (runs/13-release-check-1.1.1.txt) |
 | 1.1 | 29ad1e7c1860741441f274b44f39c38a26b0e81d | `make signoff SIGNOFF_FLAGS=--record` from a clean checkout, then `signoff run signoff/scarba.toml --release` on its database (runs/12-release-1.1.rst) | **SIGNOFF PASS**: 29 checks passed; `--release`: **SIGNOFF PASS**, 30 checks passed, record 19 of 19 (runs/12-release-check-1.1.txt) |
 | 1.0.1 | 7e28f3dd441aa721e5fa1d16360cfb4f1bc5b1f4 | `make signoff SIGNOFF_FLAGS=--record` from a clean checkout, then `signoff run signoff/scarba.toml --release` on its database (runs/10-release-1.0.1.rst) | **SIGNOFF PASS** in both: 29 checks passed, then 30 with the record |
 | 1.1 candidate | 0c5fa2b7fe88632f66350fd5f1e8c18d27a5afaa | `make signoff SIGNOFF_FLAGS=--record` from a clean checkout (runs/11-release-1.1-candidate.rst) | **SIGNOFF FAIL**: 28 checks passed, `slack` failed on hold in the shift mode (-0.074 ns at fast, 10 endpoints); not released |
 | 1.0 | 1f727d20794d127b5088b934b3ee8b731ee76905 | `make signoff` from a clean checkout (runs/09-release-run.rst) | SIGNOFF OPEN, one item open (the old count of port nets above Metal5); `--release` read SIGNOFF FAIL |
+
+**The release 1.1.2 candidate**, at commit
+176e140ec164274f2cb90d93579bf337be06c4bd, is the RTL on main: release 1.1.1's
+design with the six read-path and crossing mends below (Status), laid out by
+the release 1.2 flow with three ECO fixes (doc/design_review.rst, V5 to V7).
+The runs of runs/16 sign it off: **SIGNOFF PASS** with 29 checks passed,
+worst setup +0.101 ns, worst hold +0.059 ns, and every project check but the
+clock tree's register skew, a release 1.2 target. It is **not released**:
+the kit's extra DRC rules on its GDS had not finished when these files were
+written. Release 1.1.1 stays the signed-off release.
 
 **Release 1.1.1 is signed off**, at commit
 ad343122b0578128ff4e8261266a01d638405611, by the runs of runs/13. It is
@@ -44,9 +55,12 @@ ring, judged under the specification's restated routing rule, which measures
 database: 0 um on TopMetal1 and TopMetal2. Each port net ends on its bond
 pad's TopMetal2 pin, which is part of the pad cell. Tags such as `v1.0` are a
 convenience of a local checkout; a release is named by its commit. The
-documents on main (specification, integration notes, pinout, spare-cell map)
-describe release 1.1.1, whose pad order is that of release 1.1; those of
-release 1.0.1 are at its commit.
+documents on main (specification, interface, integration notes, pinout,
+spare-cell map) describe the release 1.1.2 candidate, whose pad order is
+that of releases 1.1 and 1.1.1, except the table of pad delays in the
+integration notes' Output bus timing, which was read on release 1.1.1's
+routed database and not again. Release 1.1.1's documents are at its commit,
+and release 1.0.1's at its own.
 
 A release 1.2 candidate, at commit
 4c7a366a72ec4d754c915f8f5bfc6f67c040a839, was built and judged by the runs of
@@ -61,11 +75,9 @@ to 1.249 ns. But its ECO's antenna round cost a data gate enable 0.1 ns after
 the ECO's timing, so its worst setup is +0.008 ns against the 0.1 ns margin
 that release 1.1.1 meets, and its utilization (52.51%), power and cell area
 are over release 1.1.1's. Main has moved on from it: commit b2bf8fd adds a
-trim stage that repairs setup on the ECO's own extraction (replayed on the
-candidate's database: sign-off's slack check +0.114 ns), and commit 4768678
-recovers area at placement (doc/spec.rst, Area recovery). The two together
-have not been through a whole run; the recovery alone has, and failed the
-bus window at slow through an ECO register swap (runs/15, V5).
+trim stage that repairs setup on the ECO's own extraction, and commit 4768678
+recovers area at placement (doc/spec.rst, Area recovery). Both ran whole in
+the release 1.1.2 candidate (runs/16).
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the design review is in
@@ -78,100 +90,93 @@ integration is [doc/integration.rst](doc/integration.rst), with the pinout in
 
 Timing is sign-off's, with extracted parasitics, 5% OCV and the locked
 uncertainty, in both modes at the slow, typical and fast corners. Figures
-are those of release 1.1.1, from the `make signoff` of runs/13 at commit
-ad34312, unless the row names another run.
+are those of the release 1.1.2 candidate, from the `make signoff` of runs/16
+at commit 176e140, unless the row names another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | decoder rate, worst interval between group starts | 256 core cycles | 205 | sign-off `bench` (`+test=workload`) |
-| latency, last channel bit to first ob_clk edge of the burst | 1,600 core cycles | 1,260 | sign-off `bench` |
+| latency, last channel bit to first ob_clk edge of the burst | 1,600 core cycles | 1,261 | sign-off `bench` |
 | sector mark to rd_acq at its pad | 5 read cycles | 4 at all six phases | sign-off `bench` |
-| setup, every mode and corner | 0 ns or better (+0.1 ns asked for release 1.1) | +0.102 ns (func, slow, the bus window's setup side at ob_data[15]); core_clk +0.254 ns | sign-off `slack` |
-| hold, every mode and corner | 0 ns or better | +0.044 ns (shift, fast); +0.055 ns (shift, typical), +0.104 ns (shift, slow), +0.054 ns (func, fast) | sign-off `slack` |
+| setup, every mode and corner | 0 ns or better (+0.1 ns asked for release 1.1) | +0.101 ns (func, slow, the bus window's setup side at ob_data[0]); core_clk +0.216 ns | sign-off `slack` |
+| hold, every mode and corner | 0 ns or better | +0.059 ns (shift, slow); +0.084 ns (shift and func, fast), +0.069 ns (func, slow), +0.149 ns (typical) | sign-off `slack` |
 | recovery and removal | 0 ns or better | met | sign-off `slack` |
-| output bus window at the pads, +/-1 ns of ob_clk | met at slow and fast | slow +0.102 / +0.110 ns, fast +0.365 / +0.365 ns (setup / hold) | sign-off `slack` |
-| bus window against the supply-bounce allowance, and bus clock spread | 0.065 ns each side at slow, 0.135 ns at fast; spread 0.065 ns | met; spread 0.018 ns at slow, 0.004 ns at fast | `make project-checks` (bus_window) |
-| insertion delay, pad to every sink, slow | 3.5 ns | 2.303 ns (core_clk) | `make project-checks` |
-| clock slew at typical | 150 ps | 93.7 ps | sign-off `clocks` |
+| output bus window at the pads, +/-1 ns of ob_clk | met at slow and fast | slow +0.101 / +0.069 ns, fast +0.369 / +0.352 ns (setup / hold) | sign-off `slack` |
+| bus window against the supply-bounce allowance, and bus clock spread | 0.065 ns each side at slow, 0.135 ns at fast; spread 0.065 ns | met, the hold side by 0.004 ns at slow; spread 0.044 ns at slow, 0.016 ns at fast | `make project-checks` (bus_window) |
+| insertion delay, pad to every sink, slow | 3.5 ns | 2.462 ns (core_clk); 2.668 ns (scan_clk in shift) | `make project-checks` |
+| clock slew at typical | 150 ps | 67.9 ps | sign-off `clocks` |
 | slew and capacitance | Liberty's limits | no pin over in either mode | sign-off `electrical` |
 | parasitics | every net annotated | every net, at every corner | sign-off `parasitics` |
-| static IR drop at the workload's power | 1.6% (2% at 1.25 times) | 0.18% (2.2 mV at 24.9 mW) | sign-off `ir`, `power` |
+| static IR drop at the workload's power | 1.6% (2% at 1.25 times) | 0.18% (2.2 mV at 24.95 mW) | sign-off `ir`, `power` |
 | DRC on the merged GDS with pads, seal ring and fill, main rules with density | no marker | 0 (838 Pad.fR markers where the kit's bond pad meets its I/O cell are noted by the command and not counted) | sign-off `drc` |
 | DRC, the kit's extra rules with the main ones, on the release GDS | no marker | 0 on release 1.1.1's GDS, 2 h 34 min; 0 also on the ECO replay's GDS, which differs from it only in the dates of its library and cell headers, and on release 1.1's GDS. The same 838 Pad.fR markers of the kit's bond pad and I/O cells are not counted | `make extra-drc` (runs/13-extra-drc-1.1.1.txt, runs/12-extra-drc-1.1.txt) |
 | fill in every density window | the kit's density rules | pass | sign-off `drc` (density) |
 | LVS on the merged GDS | pass | pass, 25 of 25 items | sign-off `lvs` |
 | antenna | clean | clean | sign-off `antenna` |
 | signals on Metal1 to Metal5 | no signal wire on TopMetal1 or TopMetal2 | 0 um on each (bond pad pins on TopMetal2 are part of the pad cells) | sign-off `routing`, `goals` |
-| spare cells, no row site farther than | 150 um | 116.5 um (Manhattan), 144 groups of 9 cells | `make project-checks` |
+| spare cells, no row site farther than | 150 um | 115.6 um (Manhattan), 144 groups of 9 cells | `make project-checks` |
 | decap | 5% of row area | 6.00% | `make project-checks` |
-| utilization of the core that macros, halos and pads leave | 52% (51.5% to 52.5%) | 52.33% | `make project-checks` |
+| utilization of the core that macros, halos and pads leave | 52% (51.5% to 52.5%) | 52.22% | `make project-checks` |
 | die area | 4,941,729 um2 | 4,910,656 um2 (2,216 um square) | sign-off `goals` |
-| scan shift through four chains | every chain | 1,590, 1,590, 1,589 and 1,589 flops, 0 wrong bits | `make scan-sim` |
+| scan shift through four chains | every chain | 1,593, 1,593, 1,592 and 1,592 flops, 0 wrong bits | `make scan-sim` |
 | no control output unknown after reset | RTL and netlist | pass on both | `make xprop-sim` |
-| coverage | 90% of lines and branches | 99.9% and 99.2% | sign-off `coverage` |
-| mutants over all modules | 26 of 30 | 28 of 30 | sign-off `mutants` |
-| mutants in control logic | 14 of 20 | 17 of 20 | sign-off `mutants` |
-| size | about 32,000 cells (bar 96,000) | 34,855 synthesized, 47,153 placed with trees, repair and spares | sign-off `size`, `placement` |
-| power at the workload | none set | 24.9 mW | sign-off `power` |
+| coverage | 90% of lines and branches | 99.7% and 99.1% | sign-off `coverage` |
+| mutants over all modules | 26 of 30 | 28 of 30 (survivors 16 and 26) | sign-off `mutants` |
+| mutants in control logic | 14 of 20 | 17 of 20 (survivors 94, 105 and 106) | sign-off `mutants` |
+| size | about 32,000 cells (bar 96,000) | 34,488 synthesized, 47,431 placed with trees, repair and spares | sign-off `size`, `placement` |
+| power at the workload | none set | 24.95 mW | sign-off `power` |
 
 ## Open items
 
-Release 1.2's targets, as its candidate at commit 4c7a366 reads them
-(runs/15-release-1.2-candidate.rst), with the review findings K1 to K5, T1
-to T5, U1 to U12 and V1 to V5 in doc/design_review.rst. Each miss has a row
-in signoff/pending (keys `project:...`, the project's own):
-- **Setup margin (V1)**: +0.008 ns at slow, against 0.1 ns. The trim stage
-  of commit b2bf8fd fixes it in a replay on the candidate's database
-  (+0.114 ns), not yet in a whole run.
-- **Utilization (V2)**: 52.51% against the 51.5% to 52.5% band, from 106
-  near-limit buffers in the ECO (17 in the trial of runs/14).
-- **Power and area**: 25.01 mW and 837,453 um2 against release 1.1.1's
-  24.95 mW and 834,615 um2. Recovery at placement (commit 4768678), run as
-  a whole without the trim stage, reads 831,443 um2 (52.13%), 24.99 mW and
-  -0.089 ns before the ECO, and SIGNOFF PASS, but the ECO's swap of one bus register then left the bus
-  window's setup side at +0.034 ns against its 0.065 ns allowance (V5,
-  runs/15).
-- **Clock skew (K1)**: core_clk registers spread 0.404 ns and rd_clk's
-  0.292 ns at slow, against 0.30 and 0.20 ns; eight of nine SRAMs lead their
-  registers by less than the 0.90 ns floor (0.748 to 0.999 ns). Four forms
-  of the balance were tried (runs/14); the late tail of a few long leaves
-  sets the figure.
-- **Wire estimate (K2, V4)**: 6 endpoints differ from extraction by more
-  than 0.15 ns on the candidate's routed database (25 with the platform's
-  values), and one endpoint reads -0.522 ns before the ECO against the
-  -0.10 ns target (the next reads -0.004 ns).
-- Met in the candidate: core data transition 1.249 ns against 1.26 ns (K3),
-  the bus window on the ECO's own database, +0.114 / +0.087 ns at slow
-  (K4), the views' bus arcs (K5), shift-mode hold +0.055 ns at fast, and
-  the kit's extra DRC rules on its GDS, no counted marker
-  (runs/15-extra-drc-1.2-candidate.txt).
+Release 1.2's targets (doc/design_review.rst, K1 to K5, T1 to T5, U1 to U12
+and V1 to V7), as the release 1.1.2 candidate reads them (runs/16), with the
+release 1.2 candidate's figures (runs/15) beside them. Each miss has a row in
+signoff/pending (keys `project:...`, the project's own):
+- **Power**: 24.952 mW at the workload against release 1.1.1's 24.946 mW,
+  0.006 mW over (release 1.2 candidate: 25.006 mW). Cell area is under
+  release 1.1.1's: 832,835 um2 against 834,615 um2 (candidate: 837,453 um2).
+- **Clock skew (K1)**: core_clk registers spread 0.311 ns and rd_clk's
+  0.230 ns at slow, against 0.30 and 0.20 ns, and four of nine SRAMs lead
+  their registers by less than the 0.90 ns floor (candidate: 0.404 ns,
+  0.292 ns, eight SRAMs). Four forms of the balance were tried (runs/14).
+- **Wire estimate (K2, V4)**: not measured on this run. Before the ECO,
+  core_clk reads -0.175 ns at slow on the extracted wires (its ECO's log),
+  against the -0.10 ns target; the candidate read -0.522 ns at one endpoint,
+  and 6 endpoints differed from extraction by more than 0.15 ns.
+- Met in the 1.1.2 candidate: setup +0.101 ns against the 0.1 ns margin (by
+  0.001 ns, at the bus window's setup side), utilization 52.22% (V2), core
+  data transition 1.257 ns against 1.26 ns (K3), the bus window on its own
+  database at slow, +0.101 / +0.069 ns against 0.065 ns (K4, V5, V7; the
+  hold side by 0.004 ns), and the views' bus arcs (K5, `make views` read
+  back in the run). V2 stays a finding: the ECO buffered 152 drivers near
+  their limits.
 
-Release 1.1.1 has no open sign-off item; signoff/pending holds only the
-project's own rows for release 1.2's targets, above. These
-remain open (runs/13-release-1.1.1.rst):
-- **Setup margin**: met by 0.002 ns (+0.102 ns on the bus window's setup
-  side at ob_data[15]). The ECO's rerouting moves the window by about
-  0.02 ns either way, and the ECO judges its register swaps on the estimate
-  before that rerouting, so a later change to the ECO can lose the margin
-  again. core_clk keeps +0.254 ns.
-- **Bus window against the bounce allowance**: met, with +0.102 / +0.110 ns
-  at slow against 0.065 ns on each side.
-- **Routed database before the ECO**: core_clk reads -0.962 ns at slow on
-  the extracted wires of the detailed route, and -0.289 ns on the global
-  router's estimate of the same database. The estimate reads the long nets
-  of the worst paths 1.3 to 1.7 times too light (159 fF estimated against
-  250 fF extracted on an sg13g2_buf_1 fanout net), and the ECO's 0.35 ns
-  margin makes up for it. Keeping sg13g2_buf_1 out of placement's fanout
-  repair would need about 5,500 um2 where the utilization band leaves
-  2,750 um2, and calibrating the estimate against extraction was not tried.
-- **Clock skew**: sign-off's clock_skew_ns of 1.057 ns is the shift mode's
-  spread over every register. core_clk alone spreads by 1.055 ns at slow,
-  because gated branches arrive up to about 1 ns after free ones. Not fixed.
+The 1.1.2 candidate has no open sign-off item. These remain open or thin
+(runs/16):
+- **Extra DRC**: the kit's extra DRC rules with the main ones were started
+  on the candidate's GDS at 12:42 UTC and had not finished when these files
+  were written, so no result is claimed and the candidate is not released.
+  Release 1.1.1's GDS passed them (runs/13).
+- **Bus window**: no bus register was swapped, because the bus hold before
+  the swaps, +0.067 ns on the estimate, was under the swap rule's 0.075 ns,
+  so ob_data[0] keeps +0.101 ns of setup. The ECO's rerouting moves the
+  window by about 0.02 ns either way.
+- **Clock skew over every register**: sign-off's clock_skew_ns of 0.749 ns
+  is the shift mode's spread over every register; core_clk alone spreads
+  0.311 ns (above).
+- **Mutants**: five survive, 16 and 26 of the 30 over all modules and 94,
+  105 and 106 of the 20 in control logic (the same counts as release
+  1.1.1). The same five sites survive on the RTL of commit c0786ef, before
+  this work (sign-off's mutants check run there numbers them 16, 26, 95,
+  107 and 108); none lies in code that the read-path and crossing mends
+  changed, and no new test was written for them in this work.
+- **RTL equivalence**: sign-off's rtl check rests 30 of 20,532 compare
+  points, the read path's correlator distances, on 20,000 random cycles
+  instead of a proof, as its note says.
 - Release 1.0.1's flow and views scaled resistance and capacitance both by
   1.11 and 0.89, where sign-off scales capacitance alone by 1.12 and 0.88;
-  sign-off's own timing was not affected. Releases 1.1 and 1.1.1 scale as
-  sign-off does, and the final report and sign-off read the same worst
-  setup (+0.102 ns in release 1.1.1).
+  sign-off's own timing was not affected. Later releases scale as sign-off
+  does.
 
 ## Status
 
@@ -251,10 +256,11 @@ the RTL:
   transfer works after each rst_n.
 - bm_solver takes sector_begin only while the decoder is idle, which
   decode_ctl guarantees; a start in mid-codeword is not handled.
-- The output bus window keeps only +0.102 / +0.110 ns at slow in
-  release 1.1.1, because 5% OCV on the pads' 4.3 ns into the 10 pF board load
-  takes most of it, and the supply bounce of a full bus word can take up to
-  0.063 ns more with double-bonded I/O supply pads.
+- The output bus window keeps only +0.101 / +0.069 ns at slow in the
+  release 1.1.2 candidate (+0.102 / +0.110 ns in release 1.1.1), because 5%
+  OCV on the pads' 4.3 ns into the 10 pF board load takes most of it, and
+  the supply bounce of a full bus word can take up to 0.063 ns more with
+  double-bonded I/O supply pads.
 - The window moves by about 0.02 ns between stages that the flow cannot
   judge ahead: the ECO's rerouting moved it toward setup by 0.02 ns in
   release 1.1, and toward hold in release 1.1.1, whose ECO moved the ob_clk
@@ -267,9 +273,9 @@ the RTL:
   port. From commit 9aa1254 the views time the bus against core_clk at its
   pad (doc/integration.rst, Output bus timing); each arc holds one nominal
   delay, so the window comes from the table there, not from derating the
-  arcs against each other. The release 1.2 candidate's views carry them
-  (its `make views` read-back passed, runs/15); release 1.1.1's views are
-  not rebuilt.
+  arcs against each other. The views of the release 1.2 candidate and of the
+  release 1.1.2 candidate carry them (their `make views` read-backs passed,
+  runs/15 and runs/16); release 1.1.1's views are not rebuilt.
 - The flow repairs hold with both corners loaded, where the bus clocks read
   wrong latencies, so the bus registers' inputs are kept from that repair,
   with their hold checks cut while it runs, and judged in sessions of one
@@ -293,9 +299,11 @@ committed.
 | SDC of each mode as the database reads it | scarba_chip_func.sdc, scarba_chip_shift.sdc | OpenROAD (read and written back) |
 
 `make pinout` writes doc/pinout.rst and doc/pinout.png, and `make
-pinout-check` compares the table with the database. The committed pinout
-and spare-cell map come from release 1.1.1's database (runs/13); the pinout
-read the same as from the databases of release 1.1 and the 1.1 candidate. Release 1.0.1's are at its
+pinout-check` compares the table with the database. The committed
+spare-cell map comes from the release 1.1.2 candidate's database (runs/16).
+The committed pinout was written from release 1.1.1's database (runs/13),
+and `make pinout` on the 1.1.2 candidate's database wrote it again
+unchanged, with `make pinout-check` passing. Release 1.0.1's are at its
 commit. `make spares-doc` writes
 doc/spares.rst and doc/spares.png.
 
