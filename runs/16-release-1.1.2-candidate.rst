@@ -186,6 +186,14 @@ when this record was written, so no result is claimed here, and the
 candidate is not released.
 
 The release 1.2 targets that runs/15 left open stay open (signoff/pending):
-register skew (above), the wire estimate's agreement with extraction, which
-this run did not measure, and power, at 24.952 mW against release 1.1.1's
-24.95 mW.
+register skew (above), power, at 24.952 mW against release 1.1.1's
+24.946 mW, and the wire estimate's agreement with extraction. Read after
+the run on its routed database with scripts/check_wire_estimate.tcl (its
+own build folder)::
+
+  check: estimate, 17894 endpoints, worst setup slack -0.038 ns
+  check: extracted, 17894 endpoints, worst setup slack -0.175 ns
+  check wire_estimate: 23 endpoints differ by more than 0.15 ns FAIL
+
+against 6 endpoints on the release 1.2 candidate; before the ECO core_clk
+reads -0.175 ns, against the -0.10 ns target.

@@ -139,10 +139,11 @@ signoff/pending (keys `project:...`, the project's own):
   0.230 ns at slow, against 0.30 and 0.20 ns, and four of nine SRAMs lead
   their registers by less than the 0.90 ns floor (candidate: 0.404 ns,
   0.292 ns, eight SRAMs). Four forms of the balance were tried (runs/14).
-- **Wire estimate (K2, V4)**: not measured on this run. Before the ECO,
-  core_clk reads -0.175 ns at slow on the extracted wires (its ECO's log),
-  against the -0.10 ns target; the candidate read -0.522 ns at one endpoint,
-  and 6 endpoints differed from extraction by more than 0.15 ns.
+- **Wire estimate (K2, V4)**: on the routed database, 23 endpoints differ
+  from extraction by more than 0.15 ns at slow (the release 1.2 candidate:
+  6), read by scripts/check_wire_estimate.tcl after the run; the estimate
+  reads -0.038 ns and the extraction -0.175 ns before the ECO, against the
+  -0.10 ns target (the candidate: -0.522 ns at one endpoint).
 - Met in the 1.1.2 candidate: setup +0.101 ns against the 0.1 ns margin (by
   0.001 ns, at the bus window's setup side), utilization 52.22% (V2), core
   data transition 1.257 ns against 1.26 ns (K3), the bus window on its own
