@@ -28,7 +28,8 @@ design with the six read-path and crossing mends below (Status), laid out by
 the release 1.2 flow with three ECO fixes (doc/design_review.rst, V5 to V7).
 The runs of runs/16 sign it off: **SIGNOFF PASS** with 29 checks passed,
 worst setup +0.101 ns, worst hold +0.059 ns, and every project check but the
-clock tree's register skew, a release 1.2 target. It is **not released**:
+clock tree's register skew, a release 1.2 target (core_clk 0.311 ns,
+[runs/clock_arrival.png](runs/clock_arrival.png)). It is **not released**:
 the kit's extra DRC rules on its GDS had not finished when these files were
 written. Release 1.1.1 stays the signed-off release.
 
@@ -69,8 +70,7 @@ the tree builder, times on a wire estimate fitted to the design's own
 extraction, holds core data nets to 1.26 ns at slow and keeps routed pad
 nets through the ECO (doc/spec.rst, Clock trees, Data net transition and
 Wire estimate). It reads **SIGNOFF PASS** in both runs, core_clk's register
-skew falls from 0.877 to 0.404 ns ([runs/clock_arrival.png](runs/clock_arrival.png)),
-hold cells from 1,509 to 1,171 and the worst core data transition from 2.164
+skew falls from 0.877 to 0.404 ns, hold cells from 1,509 to 1,171 and the worst core data transition from 2.164
 to 1.249 ns. But its ECO's antenna round cost a data gate enable 0.1 ns after
 the ECO's timing, so its worst setup is +0.008 ns against the 0.1 ns margin
 that release 1.1.1 meets, and its utilization (52.51%), power and cell area
