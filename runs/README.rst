@@ -234,7 +234,7 @@ there. Each run that decided something has a record beside this file.
      - -0.205
      - not read
      - not run
-   * - release 1.1.2 candidate, clean checkout of commit 176e140 (record 16)
+   * - release 1.1.2, clean checkout of commit 176e140 (record 16)
      - GDS
      - 34,488
      - +0.216 / 0
@@ -250,9 +250,9 @@ SRAM write data, which hold repair after the tree takes up.
 
 Record 01 gives the first synthesis and the choice of CHIEN_LANES = 4.
 runs/clock_arrival.png is drawn by ``make clock-picture`` from the final
-database of the release 1.1.2 candidate (record 16). runs/layout.png is drawn
-by ``make picture`` from the final GDS of the release 1.1.2 candidate, with
+database of release 1.1.2 (record 16). runs/layout.png is drawn
+by ``make picture`` from the final GDS of release 1.1.2, with
 pads, bond pads, seal ring, macros and the bands of placed cells, and
 without wires or fill. runs/signoff.csv holds the main figures of the
-release 1.1.2 candidate's sign-off run, written by ``signoff run --record``;
+release 1.1.2's sign-off run, written by ``signoff run --record``;
 release 1.1.1's are at its commit.

@@ -1,7 +1,7 @@
-Release 1.1.2 candidate
-=======================
+Release 1.1.2
+=============
 
-The candidate for release 1.1.2 is the RTL with the six read-path and
+Release 1.1.2 is the RTL with the six read-path and
 crossing mends (doc/design_review.rst, W1 to W6) on the flow of release 1.2's
 work (balanced clock branches, fitted wire estimate, 1.26 ns data net limit,
 area recovery at placement and the trim stage), with three changes to the
@@ -12,15 +12,25 @@ One ``make signoff SIGNOFF_FLAGS=--record`` ran in a clean clone of commit
 176e140 with build/ a new, empty folder, on 8 threads, from 11:35 UTC. The
 flow reached GDS at 12:38 UTC (63 min; detailed routing 1,692 s, the ECO
 1,244 s, the trim stage 38 s). The command reads **SIGNOFF PASS** with 29
-checks passed (runs/16-signoff-1.1.2-candidate.txt). The scan shift
+checks passed (runs/16-signoff-1.1.2.txt). The scan shift
 simulation, the four-state simulation and the views passed. Of the
 project's checks, only the clock tree check failed (register skew, a
 release 1.2 target), so ``make signoff`` ended with an error.
 ``signoff run signoff/scarba.toml --release`` on the same database, with
 runs/signoff.csv as that run's ``--record`` wrote it in the clean checkout,
 reads **SIGNOFF PASS** with 30 checks passed and the record 19 of 19, from
-13:01 to 13:20 UTC (runs/16-release-check-1.1.2-candidate.txt). Main now
+13:01 to 13:20 UTC (runs/16-release-check-1.1.2.txt). Main now
 keeps this run's runs/signoff.csv.
+
+The kit's extra DRC rules, with the main ones (``signoff run
+signoff/scarba_extra_rules.toml --only drc`` into its own --out), ran on the
+release's final.gds from 12:42 to 14:00 UTC (4,700 s) and passed with no
+counted marker (runs/16-extra-drc-1.1.2.txt). As on earlier GDS files, 838
+Pad.fR markers where the kit's bond pad meets its I/O cell lie inside the
+kit's cells and are noted, not counted. With the release check above, every
+release bar that release 1.1.1 met is met, so this is release 1.1.2; its
+power at the workload is 0.006 mW over release 1.1.1's, a release 1.2
+target (below).
 
 Three runs came first and are not records of their own: a run of commit
 c0786ef (the release 1.2 flow before these changes) in a clean clone, to
@@ -33,7 +43,7 @@ Read-path and crossing mends
 
 Each of the six defects (W1 to W6) has a bench test in tb/, written from
 the specification and the defect's inputs, that fails on the RTL of commit
-c0786ef and passes on the candidate (``tb/run.sh``, Verilator):
+c0786ef and passes on release 1.1.2 (``tb/run.sh``, Verilator):
 
 ================== ==== =================================================
 test               row  on c0786ef
@@ -121,7 +131,7 @@ Results
 Figures from sign-off and from scripts/census.tcl on each final database:
 
 =============================== ============= ============= ==============
-figure                          1.1.1         1.2 candidate 1.1.2 candidate
+figure                          1.1.1         1.2 candidate 1.1.2
 =============================== ============= ============= ==============
 worst setup, sign-off           +0.102 ns     +0.008 ns     +0.101 ns
 core_clk setup at slow          +0.254 ns     +0.008 ns     +0.216 ns
@@ -178,12 +188,6 @@ as its note says.
 
 Open
 ----
-
-The kit's extra DRC rules, with the main ones (``signoff run
-signoff/scarba_extra_rules.toml --only drc`` into its own --out), were
-started on the candidate's final.gds at 12:42 UTC. They had not finished
-when this record was written, so no result is claimed here, and the
-candidate is not released.
 
 The release 1.2 targets that runs/15 left open stay open (signoff/pending):
 register skew (above), power, at 24.952 mW against release 1.1.1's

@@ -8,13 +8,13 @@ interleaved RS(120,104) codewords in place in nine 256x32 SRAMs, and streams
 the corrected sector on a 16-bit bus with a forwarded clock. It is one flat
 level, `scarba`, with 66 pads, timed at 137 MHz at the slow corner.
 
-![Scarba-ODC: pad ring with bond pads, seal ring, the nine SRAMs and the bands of placed cells, drawn from the final GDS of the release 1.1.2 candidate](runs/layout.png)
+![Scarba-ODC: pad ring with bond pads, seal ring, the nine SRAMs and the bands of placed cells, drawn from the final GDS of release 1.1.2](runs/layout.png)
 
 ## Releases
 
 | release | commit | signed by | verdict |
 |---|---|---|---|
-| 1.1.2 candidate | 176e140ec164274f2cb90d93579bf337be06c4bd | `make signoff SIGNOFF_FLAGS=--record` from a clean checkout, then `signoff run signoff/scarba.toml --release` on its database (runs/16-release-1.1.2-candidate.rst) | **SIGNOFF PASS**: 29 checks passed; `--release`: **SIGNOFF PASS**, 30 checks passed, record 19 of 19 (runs/16-release-check-1.1.2-candidate.txt); not released: the kit's extra DRC rules on its GDS had not finished |
+| 1.1.2 | 176e140ec164274f2cb90d93579bf337be06c4bd | `make signoff SIGNOFF_FLAGS=--record` from a clean checkout, then `signoff run signoff/scarba.toml --release` on its database (runs/16-release-1.1.2.rst) | **SIGNOFF PASS**: 29 checks passed; `--release`: **SIGNOFF PASS**, 30 checks passed, record 19 of 19 (runs/16-release-check-1.1.2.txt); the kit's extra DRC rules on its GDS: no counted marker (runs/16-extra-drc-1.1.2.txt) |
 | 1.2 candidate | 4c7a366a72ec4d754c915f8f5bfc6f67c040a839 | `make signoff SIGNOFF_FLAGS=--record` from a clean checkout, then `signoff run signoff/scarba.toml --release` on its database (runs/15-release-1.2-candidate.rst) | **SIGNOFF PASS**: 29 checks passed; `--release`: **SIGNOFF PASS**, 30 checks passed, record 19 of 19 (runs/15-release-check-1.2-candidate.txt); not released: setup +0.008 ns against the 0.1 ns margin, utilization 52.51% against 52.5%, power and area above release 1.1.1's |
 | 1.1.1 | ad343122b0578128ff4e8261266a01d638405611 | `make signoff SIGNOFF_FLAGS=--record` from a clean checkout, then `signoff run signoff/scarba.toml --release` on its database (runs/13-release-1.1.1.rst) | **SIGNOFF PASS**: 29 checks passed; `--release`: **SIGNOFF PASS**, 30 checks passed, record 19 of 19 (runs/13-release-check-1.1.1.txt) |
 | 1.1 | 29ad1e7c1860741441f274b44f39c38a26b0e81d | `make signoff SIGNOFF_FLAGS=--record` from a clean checkout, then `signoff run signoff/scarba.toml --release` on its database (runs/12-release-1.1.rst) | **SIGNOFF PASS**: 29 checks passed; `--release`: **SIGNOFF PASS**, 30 checks passed, record 19 of 19 (runs/12-release-check-1.1.txt) |
@@ -22,20 +22,19 @@ level, `scarba`, with 66 pads, timed at 137 MHz at the slow corner.
 | 1.1 candidate | 0c5fa2b7fe88632f66350fd5f1e8c18d27a5afaa | `make signoff SIGNOFF_FLAGS=--record` from a clean checkout (runs/11-release-1.1-candidate.rst) | **SIGNOFF FAIL**: 28 checks passed, `slack` failed on hold in the shift mode (-0.074 ns at fast, 10 endpoints); not released |
 | 1.0 | 1f727d20794d127b5088b934b3ee8b731ee76905 | `make signoff` from a clean checkout (runs/09-release-run.rst) | SIGNOFF OPEN, one item open (the old count of port nets above Metal5); `--release` read SIGNOFF FAIL |
 
-**The release 1.1.2 candidate**, at commit
-176e140ec164274f2cb90d93579bf337be06c4bd, is the RTL on main: release 1.1.1's
+**Release 1.1.2 is signed off**, at commit
+176e140ec164274f2cb90d93579bf337be06c4bd, the RTL on main: release 1.1.1's
 design with the six read-path and crossing mends below (Status), laid out by
 the release 1.2 flow with three ECO fixes (doc/design_review.rst, V5 to V7).
 The runs of runs/16 sign it off: **SIGNOFF PASS** with 29 checks passed,
 worst setup +0.101 ns, worst hold +0.059 ns, and every project check but the
 clock tree's register skew, a release 1.2 target (core_clk 0.311 ns,
-[runs/clock_arrival.png](runs/clock_arrival.png)). It is **not released**:
-the kit's extra DRC rules on its GDS had not finished when these files were
-written. Release 1.1.1 stays the signed-off release.
+[runs/clock_arrival.png](runs/clock_arrival.png)), and the kit's extra DRC
+rules on its GDS find no counted marker. Its power at the workload is
+0.006 mW over release 1.1.1's (Open items).
 
-**Release 1.1.1 is signed off**, at commit
-ad343122b0578128ff4e8261266a01d638405611, by the runs of runs/13. It is
-release 1.1 with one more ECO step: a bus register short of the 0.1 ns setup
+Release 1.1.1, at commit ad343122b0578128ff4e8261266a01d638405611, is
+signed off by the runs of runs/13. It is release 1.1 with one more ECO step: a bus register short of the 0.1 ns setup
 margin gets an sg13g2_sdfrbpq_2 where its hold allows, which brings the worst
 setup from +0.089 ns to +0.102 ns. Its layout is that of release 1.1 up to the
 routed and extracted database, which is the same byte for byte.
@@ -57,7 +56,7 @@ database: 0 um on TopMetal1 and TopMetal2. Each port net ends on its bond
 pad's TopMetal2 pin, which is part of the pad cell. Tags such as `v1.0` are a
 convenience of a local checkout; a release is named by its commit. The
 documents on main (specification, interface, integration notes, pinout,
-spare-cell map) describe the release 1.1.2 candidate, whose pad order is
+spare-cell map) describe release 1.1.2, whose pad order is
 that of releases 1.1 and 1.1.1, except the table of pad delays in the
 integration notes' Output bus timing, which was read on release 1.1.1's
 routed database and not again. Release 1.1.1's documents are at its commit,
@@ -77,7 +76,7 @@ that release 1.1.1 meets, and its utilization (52.51%), power and cell area
 are over release 1.1.1's. Main has moved on from it: commit b2bf8fd adds a
 trim stage that repairs setup on the ECO's own extraction, and commit 4768678
 recovers area at placement (doc/spec.rst, Area recovery). Both ran whole in
-the release 1.1.2 candidate (runs/16).
+release 1.1.2 (runs/16).
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the design review is in
@@ -90,7 +89,7 @@ integration is [doc/integration.rst](doc/integration.rst), with the pinout in
 
 Timing is sign-off's, with extracted parasitics, 5% OCV and the locked
 uncertainty, in both modes at the slow, typical and fast corners. Figures
-are those of the release 1.1.2 candidate, from the `make signoff` of runs/16
+are those of release 1.1.2, from the `make signoff` of runs/16
 at commit 176e140, unless the row names another run.
 
 | target | limit | measured | run |
@@ -109,7 +108,7 @@ at commit 176e140, unless the row names another run.
 | parasitics | every net annotated | every net, at every corner | sign-off `parasitics` |
 | static IR drop at the workload's power | 1.6% (2% at 1.25 times) | 0.18% (2.2 mV at 24.95 mW) | sign-off `ir`, `power` |
 | DRC on the merged GDS with pads, seal ring and fill, main rules with density | no marker | 0 (838 Pad.fR markers where the kit's bond pad meets its I/O cell are noted by the command and not counted) | sign-off `drc` |
-| DRC, the kit's extra rules with the main ones, on the release GDS | no marker | 0 on release 1.1.1's GDS, 2 h 34 min; 0 also on the ECO replay's GDS, which differs from it only in the dates of its library and cell headers, and on release 1.1's GDS. The same 838 Pad.fR markers of the kit's bond pad and I/O cells are not counted | `make extra-drc` (runs/13-extra-drc-1.1.1.txt, runs/12-extra-drc-1.1.txt) |
+| DRC, the kit's extra rules with the main ones, on the release GDS | no marker | 0 on release 1.1.2's GDS, 1 h 18 min; 0 also on the GDS of releases 1.1.1 and 1.1. The same 838 Pad.fR markers of the kit's bond pad and I/O cells are not counted | `signoff run signoff/scarba_extra_rules.toml --only drc` (runs/16-extra-drc-1.1.2.txt, runs/13-extra-drc-1.1.1.txt, runs/12-extra-drc-1.1.txt) |
 | fill in every density window | the kit's density rules | pass | sign-off `drc` (density) |
 | LVS on the merged GDS | pass | pass, 25 of 25 items | sign-off `lvs` |
 | antenna | clean | clean | sign-off `antenna` |
@@ -129,7 +128,7 @@ at commit 176e140, unless the row names another run.
 ## Open items
 
 Release 1.2's targets (doc/design_review.rst, K1 to K5, T1 to T5, U1 to U12
-and V1 to V7), as the release 1.1.2 candidate reads them (runs/16), with the
+and V1 to V7), as release 1.1.2 reads them (runs/16), with the
 release 1.2 candidate's figures (runs/15) beside them. Each miss has a row in
 signoff/pending (keys `project:...`, the project's own):
 - **Power**: 24.952 mW at the workload against release 1.1.1's 24.946 mW,
@@ -144,7 +143,7 @@ signoff/pending (keys `project:...`, the project's own):
   6), read by scripts/check_wire_estimate.tcl after the run; the estimate
   reads -0.038 ns and the extraction -0.175 ns before the ECO, against the
   -0.10 ns target (the candidate: -0.522 ns at one endpoint).
-- Met in the 1.1.2 candidate: setup +0.101 ns against the 0.1 ns margin (by
+- Met in release 1.1.2: setup +0.101 ns against the 0.1 ns margin (by
   0.001 ns, at the bus window's setup side), utilization 52.22% (V2), core
   data transition 1.257 ns against 1.26 ns (K3), the bus window on its own
   database at slow, +0.101 / +0.069 ns against 0.065 ns (K4, V5, V7; the
@@ -152,12 +151,8 @@ signoff/pending (keys `project:...`, the project's own):
   back in the run). V2 stays a finding: the ECO buffered 152 drivers near
   their limits.
 
-The 1.1.2 candidate has no open sign-off item. These remain open or thin
+Release 1.1.2 has no open sign-off item. These remain open or thin
 (runs/16):
-- **Extra DRC**: the kit's extra DRC rules with the main ones were started
-  on the candidate's GDS at 12:42 UTC and had not finished when these files
-  were written, so no result is claimed and the candidate is not released.
-  Release 1.1.1's GDS passed them (runs/13).
 - **Bus window**: no bus register was swapped, because the bus hold before
   the swaps, +0.067 ns on the estimate, was under the swap rule's 0.075 ns,
   so ob_data[0] keeps +0.101 ns of setup. The ECO's rerouting moves the
@@ -257,8 +252,8 @@ the RTL:
   transfer works after each rst_n.
 - bm_solver takes sector_begin only while the decoder is idle, which
   decode_ctl guarantees; a start in mid-codeword is not handled.
-- The output bus window keeps only +0.101 / +0.069 ns at slow in the
-  release 1.1.2 candidate (+0.102 / +0.110 ns in release 1.1.1), because 5%
+- The output bus window keeps only +0.101 / +0.069 ns at slow in release
+  1.1.2 (+0.102 / +0.110 ns in release 1.1.1), because 5%
   OCV on the pads' 4.3 ns into the 10 pF board load takes most of it, and
   the supply bounce of a full bus word can take up to 0.063 ns more with
   double-bonded I/O supply pads.
@@ -274,8 +269,8 @@ the RTL:
   port. From commit 9aa1254 the views time the bus against core_clk at its
   pad (doc/integration.rst, Output bus timing); each arc holds one nominal
   delay, so the window comes from the table there, not from derating the
-  arcs against each other. The views of the release 1.2 candidate and of the
-  release 1.1.2 candidate carry them (their `make views` read-backs passed,
+  arcs against each other. The views of the release 1.2 candidate and of
+  release 1.1.2 carry them (their `make views` read-backs passed,
   runs/15 and runs/16); release 1.1.1's views are not rebuilt.
 - The flow repairs hold with both corners loaded, where the bus clocks read
   wrong latencies, so the bus registers' inputs are kept from that repair,
@@ -301,9 +296,9 @@ committed.
 
 `make pinout` writes doc/pinout.rst and doc/pinout.png, and `make
 pinout-check` compares the table with the database. The committed
-spare-cell map comes from the release 1.1.2 candidate's database (runs/16).
+spare-cell map comes from release 1.1.2's database (runs/16).
 The committed pinout was written from release 1.1.1's database (runs/13),
-and `make pinout` on the 1.1.2 candidate's database wrote it again
+and `make pinout` on release 1.1.2's database wrote it again
 unchanged, with `make pinout-check` passing. Release 1.0.1's are at its
 commit. `make spares-doc` writes
 doc/spares.rst and doc/spares.png.
