@@ -288,16 +288,38 @@ For a coasted sector, until the first AM is found, each AM window is
 R = 6 x WINDOW + 12 bits either side of its expected position, and so is the
 DS window when no AM is found. From WINDOW 6 up, consecutive AM windows
 meet or overlap, and the rest of a cycle in which one closes empty is
-searched for the next AM. A window wider than 48 bits can hold the next
-copy, so the found AMs may lie k copies later than their windows say. With
-x the first found AM's offset from the centre of its window, every k of 0 to
-2 is possible for which x + R is at least 96k and the last found AM stays
-within copy 3. The DS is then searched 12 bits either side of its position
-for each possible k, the largest k first, and the first DS found places the
-sector. The sector ends with data_sync_missing only when the last of these
-windows closes. With WINDOW 5 or less, R is under 48 and only k = 0 is
-possible. The ID is taken from the found copies whatever their number, and
-the good-copy count is the same.
+searched for the next AM. A window wider than 48 bits can hold a later copy,
+so the first found AM may be the AM of k copies later than its window says.
+With c the copy of its window (1 to 3) and x its offset from the centre of
+that window, every shift k from 1 to 3 - c for which x + R is at least 96k
+is possible. With shift k, the window of copy 3 - k holds the real AM3, and
+VFO2 follows that copy's ID bytes.
+
+Sync detection tells the shifts apart by VFO2, largest shift first. For each
+possible shift k, it compares the 96 bits from 73 to 168 bits after the AM
+of copy 3 - k (the found AM's last bit, or the expected one when that window
+closed empty) with the VFO pattern, whose ones then lie 1, 4, 7 and so on
+bits after that AM's last bit. If at most 3 of the 96 bits differ, shift k
+is taken: no further AM window is searched, and the DS is searched 12 bits
+either side of its place 216 bits after that AM. Otherwise k is dropped and
+the next smaller possible shift is judged on the following 96 bits. The
+window of the next copy lies inside these 96 bits, so an AM found there
+drops k at once, and the next shift is judged from that AM. Until a shift
+is taken, the AM windows after the first find are placed as for no shift,
+and when no shift is taken, the DS is searched at its place for no shift.
+Each shift is judged before any window that it moves opens, so every AM and
+DS window is searched whole and for one placement of the sector.
+
+No pattern inside the ID copies can place a sector. For a wrong shift, the
+96 bits judged begin with an AM, which differs from the VFO pattern there
+in 7 bits, so that AM alone would need 4 wrong bits, all towards VFO2, before
+the ID bytes count. An AM differs from every 24-bit window of VFO2 in at
+least 7 bits too, so no AM is found in VFO2. A shifted sector whose VFO2 has
+more than 3 wrong bits in the 96 is searched as unshifted and ends with
+data_sync_missing. The 96 bits are counted from the AM, so a bit slip
+between that AM and VFO2 has the same effect. With WINDOW 5 or less, R is
+under 48 and no shift is possible. The ID is taken from the found copies
+whatever their number, and the good-copy count is the same.
 
 The resync before block k (k >= 1) is expected where block k - 1 ends,
 counted from the position where block k - 1 was found to start. It is
