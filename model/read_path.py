@@ -13,6 +13,7 @@ KIND_END = 0b11
 
 ADDRESS_MARK_THRESHOLD = 1
 SYNC_THRESHOLD = 3
+VFO_THRESHOLD = 3
 RESYNC_THRESHOLD = 1
 SYNC_REACH = 12
 RESYNC_REACH = 3
@@ -298,12 +299,17 @@ class ReadPath:
         # the next AM window compares the positions past a closed one in the same cycle
         return closed_last + 1
 
-    def copy_shift_limit(self, offset, reach, last_copy):
-        # a wide window can hold a later copy, so the found AMs may be shifted by whole copies
+    def copy_shift_limit(self, offset, reach, copy):
+        # a wide window can hold a later copy, so the first found AM may be shifted by whole copies
         shift = 0
-        while offset + reach >= layout.COPY_BITS * (shift + 1) and last_copy + shift + 1 <= layout.ID_COPIES:
+        while shift < layout.ID_COPIES - copy and offset + reach >= layout.COPY_BITS * (shift + 1):
             shift += 1
         return shift
+
+    def vfo_errors(self, address_mark):
+        # compare the 96 bits after the ID bytes that follow this AM with VFO2
+        first = address_mark + len(layout.ADDRESS_MARK) + layout.ID_BITS
+        return self.distance(first, layout.vfo(layout.VFO2_BITS))
 
     def note_search(self, record, pattern, expected_last, reach, found_last, earliest_last=None):
         # sync detection owns the window from the cycle of its first position to the result
@@ -326,18 +332,32 @@ class ReadPath:
             record.complete = False
         return record
 
+    def search_sync(self, record, expected, reach):
+        size = len(layout.DATA_SYNC)
+        record.sync = self.find(layout.DATA_SYNC, expected, reach, SYNC_THRESHOLD)
+        record.begin_cycle = self.note_search(record, layout.DATA_SYNC, expected + size - 1, reach,
+                                              None if record.sync is None else record.sync + size - 1)
+
     def read_fields(self, record):
         anchor, anchor_offset = record.start, 0
         reach = layout.CYCLE_BITS * self.config.window + SYNC_REACH if record.coasted else SYNC_REACH
         size = len(layout.ADDRESS_MARK)
+        last_nominal = layout.COPY_START + layout.COPY_BITS * (layout.ID_COPIES - 1)
 
         # sync detection compares from its start pulse on, in last-bit positions
         floor = None if record.pulse is None else layout.CYCLE_BITS * record.pulse
-        first_found = None
-        last_copy = None
+        shifts = None
+        judged = None
+        taken = False
 
         # find the three ID copies
         for copy in range(layout.ID_COPIES):
+            # search no window after a taken shift
+            if taken:
+                record.address_mark_events.append(None)
+                record.address_marks.append(None)
+                record.copies_good.append(False)
+                continue
             nominal = layout.COPY_START + layout.COPY_BITS * copy
             expected = anchor + nominal - anchor_offset
             earliest = None if floor is None else floor - size + 1
@@ -346,34 +366,37 @@ class ReadPath:
                                      None if position is None else position + size - 1, floor)
             record.address_mark_events.append(event)
             record.address_marks.append(position)
+
+            # judge the shift that makes the last slot AM3, which an AM in this window drops at once
+            if judged is not None and position is None and self.vfo_errors(judged) <= VFO_THRESHOLD:
+                anchor, anchor_offset = judged, last_nominal
+                taken = True
+            judged = None
+
+            # read the ID copy behind a found AM
             if position is None:
                 record.copies_good.append(False)
                 floor = self.next_window_floor(expected + size - 1 + reach)
-                continue
-            if first_found is None:
-                first_found = (position - expected, reach)
-            last_copy = copy + 1
-            floor = position + size
-            anchor, anchor_offset, reach = position, nominal, SYNC_REACH
-            first = position + size
-            fields = rll.decode(self.bits[first:first + layout.ID_BITS])
-            good = crc.crc16(fields[:4]) == (fields[4] << 8 | fields[5])
-            record.copies_good.append(good)
-            if good and sum(record.copies_good) == 1:
-                record.id_fields = fields[:4]
+            else:
+                if shifts is None:
+                    shifts = self.copy_shift_limit(position - expected, reach, copy + 1)
+                floor = position + size
+                anchor, anchor_offset = position, nominal
+                reach = SYNC_REACH
+                first = position + size
+                fields = rll.decode(self.bits[first:first + layout.ID_BITS])
+                good = crc.crc16(fields[:4]) == (fields[4] << 8 | fields[5])
+                record.copies_good.append(good)
+                if good and sum(record.copies_good) == 1:
+                    record.id_fields = fields[:4]
+
+            # keep this slot for the shift that makes it AM3
+            if not taken and shifts is not None and 1 <= layout.ID_COPIES - 1 - copy <= shifts:
+                judged = expected if position is None else position
         record.words.append((KIND_START, record.id_word))
 
-        # find the data sync, earliest candidate window first
-        size = len(layout.DATA_SYNC)
-        expected = anchor + layout.SYNC_START - anchor_offset
-        shifts = 0 if first_found is None else self.copy_shift_limit(*first_found, last_copy)
-        for shift in range(shifts, -1, -1):
-            candidate = expected - layout.COPY_BITS * shift
-            record.sync = self.find(layout.DATA_SYNC, candidate, reach, SYNC_THRESHOLD)
-            record.begin_cycle = self.note_search(record, layout.DATA_SYNC, candidate + size - 1, reach,
-                                                  None if record.sync is None else record.sync + size - 1)
-            if record.sync is not None:
-                break
+        # find the data sync where the taken shift or the last found AM puts it
+        self.search_sync(record, anchor + layout.SYNC_START - anchor_offset, reach)
         if record.sync is None:
             record.sync_missing = True
             record.words.append((KIND_END, record.status))

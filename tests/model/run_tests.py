@@ -22,6 +22,7 @@ import crc
 import gf
 import rll
 import rs
+import read_path
 import scarba_model
 from read_path import (COAST_PHASE, FOUND_DELAY, KIND_DATA, KIND_END, KIND_ERASED, KIND_START, START_DELAY, ReadConfig,
                        ReadPath)
@@ -402,12 +403,28 @@ def check_correlator_sharing(path_class):
     assert prediction.results[1].trailer == 0xE000, "the sector after it is read whole"
 
 
-def coast_pair_stream(phase, drift, **damage):
+def coast_pair_stream(phase, drift, inverted=(), **settings):
     # a sector read normally, then one placed drift bits after the coasted sector's position
     writer = layout.ChannelWriter(layout.CYCLE_BITS * cases.IDLE_CYCLES + phase)
     first = writer.add(layout.SectorPlan(seed=900, number=0, drift=COAST_PHASE - phase + drift))
-    second = writer.add(layout.SectorPlan(seed=901, number=1, mark_damaged=True, **damage))
+    second = writer.add(layout.SectorPlan(**dict(dict(seed=901, number=1, mark_damaged=True), **settings)))
+
+    # invert the listed bits, counted from the second sector's first bit
+    for position in inverted:
+        writer.bits[second.start + position] ^= 1
     return writer.finish(), first, second
+
+
+def address_mark_errors(copy):
+    # two wrong bits, one more than an AM search accepts
+    first = layout.COPY_START + layout.COPY_BITS * copy
+    return (first + 13, first + 20)
+
+
+def data_sync_window(position):
+    # cycles of the one narrow DS window around a DS found at this position
+    last = position + len(layout.DATA_SYNC) - 1
+    return set(range((last - 12) // layout.CYCLE_BITS, last // layout.CYCLE_BITS + 2))
 
 
 def same_data(image, result):
@@ -436,13 +453,67 @@ def check_coast_at_prediction(path_class):
 
 
 def check_copy_aliasing(path_class):
-    # AM1 lost, so AM1's wide window takes AM2 and the data sync is found one copy earlier
+    # AM1 lost, so AM1's wide window takes AM2, and VFO2 after the AM taken as copy 2 moves the DS one copy earlier
     stream, _, second = coast_pair_stream(2, 0, address_mark_damaged=[0])
     prediction = predict_with(path_class, stream, ReadConfig(window=15, coast_limit=15))
     record, result = prediction.sectors[1], prediction.results[1]
     assert record.coasted and record.copies_good == [True, True, False], f"labels: {record.copies_good}"
     assert record.sync == second.start + layout.SYNC_START, f"data sync at {record.sync}, written at {second.start + layout.SYNC_START}"
     assert result.trailer == 0xC400 and same_data(second, result), f"trailer {result.trailer:04x}"
+
+
+def check_shift_over_damaged_copy(path_class):
+    # a coasted sector 96 bits late whose AM3 and ID copy 3 lie within 3 bits of DS, where shift 2 would put it
+    for track, inverted in ((0x8862, (375, 377, 396)), (0x9918, (363, 376))):
+        stream, _, second = coast_pair_stream(2, 96, address_mark_errors(1) + inverted, track=track, head=0, number=0)
+        prediction = predict_with(path_class, stream, ReadConfig(window=15, coast_limit=15))
+        record, result = prediction.sectors[1], prediction.results[1]
+        sync = second.start + layout.SYNC_START
+        assert record.coasted and record.sync == sync, \
+            f"track {track:04x}: data sync at {record.sync}, written at {sync}"
+        assert record.copies_good == [True, False, False] and record.id_word == track << 16, \
+            f"track {track:04x}: copies {record.copies_good}, ID {record.id_word:08x}"
+        assert result.trailer == 0xA400 and same_data(second, result), \
+            f"track {track:04x}: trailer {result.trailer:04x}"
+        assert record.borrowed == data_sync_window(sync), \
+            f"track {track:04x}: correlator borrowed in {sorted(record.borrowed)}"
+
+
+def check_shift_judged_on_vfo(path_class):
+    # a coasted sector about 96 bits early with AM1 and AM2 lost, so AM1's wide window takes AM3
+    for window, drift in ((15, -96), (15, -90), (15, -102), (14, -96)):
+        where = f"WINDOW {window}, {-drift} bits early"
+        stream, _, second = coast_pair_stream(2, drift, address_mark_errors(0) + address_mark_errors(1))
+        prediction = predict_with(path_class, stream, ReadConfig(window=window, coast_limit=15))
+        record, result = prediction.sectors[1], prediction.results[1]
+        sync = second.start + layout.SYNC_START
+        assert record.coasted and record.address_marks[0] == second.start + layout.COPY_START + 2 * layout.COPY_BITS, \
+            f"{where}: AMs at {record.address_marks}, sector at {second.start}"
+        assert record.sync == sync, f"{where}: data sync at {record.sync}, written at {sync}"
+        assert result.trailer == 0xA400 and same_data(second, result), f"{where}: trailer {result.trailer:04x}"
+        assert record.borrowed == data_sync_window(sync), f"{where}: correlator borrowed in {sorted(record.borrowed)}"
+
+
+def vfo_damaged_prediction(path_class, inverted):
+    # the early coasted sector of the check above, with VFO2 bits inverted
+    damage = address_mark_errors(0) + address_mark_errors(1) + inverted
+    stream, _, second = coast_pair_stream(2, -96, damage)
+    prediction = predict_with(path_class, stream, ReadConfig(window=15, coast_limit=15))
+    return prediction.sectors[1], prediction.results[1], second
+
+
+def check_vfo_three_wrong(path_class):
+    # three wrong bits in VFO2 still take shift 2
+    record, result, second = vfo_damaged_prediction(path_class, (458, 490, 520))
+    assert record.sync == second.start + layout.SYNC_START, f"data sync at {record.sync}"
+    assert result.trailer == 0xA400 and same_data(second, result), f"trailer {result.trailer:04x}"
+
+
+def check_vfo_four_wrong(path_class):
+    # four wrong bits in VFO2 drop every shift, so the DS is searched unshifted and missed
+    record, result, second = vfo_damaged_prediction(path_class, (458, 490, 520, 549))
+    assert record.sync is None and record.sync_missing, f"data sync at {record.sync}"
+    assert len(record.words) == 2 and result.trailer & 0xFC00 == 0xBC00, f"trailer {result.trailer:04x}"
 
 
 def check_meeting_windows(path_class):
@@ -474,8 +545,41 @@ class LateCoastReadPath(ReadPath):
 
 class UnshiftedReadPath(ReadPath):
     # the found AMs are taken at their labels
-    def copy_shift_limit(self, offset, reach, last_copy):
+    def copy_shift_limit(self, offset, reach, copy):
         return 0
+
+
+class SyncCandidatesReadPath(ReadPath):
+    # the rule before VFO2 judging, with a DS window for every possible shift, largest shift first
+    def vfo_errors(self, address_mark):
+        return layout.VFO2_BITS
+
+    def search_sync(self, record, expected, reach):
+        found = [copy for copy, position in enumerate(record.address_marks) if position is not None]
+        shifts = 0
+        if record.coasted and found:
+            offset = record.address_marks[found[0]] - record.start - layout.COPY_START - layout.COPY_BITS * found[0]
+            wide = layout.CYCLE_BITS * self.config.window + read_path.SYNC_REACH
+            while offset + wide >= layout.COPY_BITS * (shifts + 1) and found[-1] + shifts + 2 <= layout.ID_COPIES:
+                shifts += 1
+        for shift in range(shifts, -1, -1):
+            super().search_sync(record, expected - layout.COPY_BITS * shift, reach)
+            if record.sync is not None:
+                return
+
+
+class StrictVfoReadPath(ReadPath):
+    # a shift is taken with at most 2 wrong VFO2 bits
+    def read_fields(self, record):
+        with patched(read_path, "VFO_THRESHOLD", 2):
+            super().read_fields(record)
+
+
+class LooseVfoReadPath(ReadPath):
+    # a shift is taken with at most 4 wrong VFO2 bits
+    def read_fields(self, record):
+        with patched(read_path, "VFO_THRESHOLD", 4):
+            super().read_fields(record)
 
 
 class NextCycleWindowReadPath(ReadPath):
@@ -597,6 +701,11 @@ CHECKS = [
     ("mark search during AM and resync windows", check_correlator_sharing, ReadPath, SharedCorrelatorReadPath),
     ("coasted sector started at the prediction when the read path is free", check_coast_at_prediction, ReadPath, LateCoastReadPath),
     ("later copy in a wide AM window", check_copy_aliasing, ReadPath, UnshiftedReadPath),
+    ("copy shift 2 over an AM3 and ID copy 3 that look like DS", check_shift_over_damaged_copy, ReadPath,
+     SyncCandidatesReadPath),
+    ("copy shift 2 judged on VFO2 before AM3's window", check_shift_judged_on_vfo, ReadPath, SyncCandidatesReadPath),
+    ("copy shift taken with 3 wrong VFO2 bits", check_vfo_three_wrong, ReadPath, StrictVfoReadPath),
+    ("copy shift dropped with 4 wrong VFO2 bits", check_vfo_four_wrong, ReadPath, LooseVfoReadPath),
     ("AM windows that meet in one cycle", check_meeting_windows, ReadPath, NextCycleWindowReadPath),
     ("trailer good-copy count", check_trailer_copies, core.SectorResult, FlagTrailerResult),
     ("receive writer", check_receive_writer, core.Core, UnfilledCore),
