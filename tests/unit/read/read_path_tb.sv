@@ -65,6 +65,7 @@ module read_path_tb;
   int          plan_false_gap [MAX_SECTORS];
   int          plan_vfo1_cut [MAX_SECTORS];
   bit          plan_inner_false [MAX_SECTORS];
+  bit          plan_ds_lookalike [MAX_SECTORS];
 
   typedef struct {
     int sector;
@@ -75,6 +76,13 @@ module read_path_tb;
   } event_t;
 
   event_t      events [$];
+
+  typedef struct {
+    int sector;
+    int offset;
+  } flip_t;
+
+  flip_t       flips [$];
 
   // Positions of the fields as built, in channel bits
   int          sm_last [MAX_SECTORS];
@@ -260,6 +268,11 @@ module read_path_tb;
     int block_origin;
     push_vfo(plan_gap[sector]);
 
+    // Take a negative gap off the postamble before, so that the sector comes early
+    for (int i = 0; i < -plan_gap[sector]; i++) begin
+      void'(stream.pop_back());
+    end
+
     // Put a whole mark pattern ahead of the sector, as random data can
     if (plan_false_gap[sector] >= 0) begin
       push_bits(SM_PATTERN, 48, 0);
@@ -310,6 +323,13 @@ module read_path_tb;
       block_end[sector][k] = stream.size() - 1;
     end
 
+    // Invert the planned bits, counted from the sector's first bit
+    foreach (flips[i]) begin
+      if (flips[i].sector == sector) begin
+        stream[sm_last[sector] - 47 + flips[i].offset] = ~stream[sm_last[sector] - 47 + flips[i].offset];
+      end
+    end
+
     // A sector broken off is followed at once by the next mark
     if (plan_last_block[sector] == BLOCKS - 1) begin
       push_vfo(144);
@@ -319,11 +339,13 @@ module read_path_tb;
   function automatic void clear_plans();
     plan_count = 0;
     events = {};
+    flips = {};
     for (int s = 0; s < MAX_SECTORS; s++) begin
       plan_gap[s] = 0;
       plan_false_gap[s] = -1;
       plan_vfo1_cut[s] = 0;
       plan_inner_false[s] = 1'b0;
+      plan_ds_lookalike[s] = 1'b0;
       plan_sm_errors[s] = 0;
       plan_sm[s] = SM_PATTERN;
       plan_last_block[s] = BLOCKS - 1;
@@ -358,6 +380,22 @@ module read_path_tb;
     e.offset = offset;
     e.cycles = cycles;
     events.push_back(e);
+  endfunction
+
+  function automatic void add_flip(input int sector, input int offset);
+    flip_t f;
+    f.sector = sector;
+    f.offset = offset;
+    flips.push_back(f);
+  endfunction
+
+  // Tell whether an AM as built is within the search threshold of its pattern
+  function automatic bit am_intact(input int s, input int c);
+    logic [23:0] window;
+    for (int i = 0; i < 24; i++) begin
+      window[23 - i] = stream[am_last[s][c] - 23 + i];
+    end
+    return $countones(window ^ AM_PATTERN) <= 1;
   endfunction
 
   function automatic bit any_bad(input int first_bit, input int last_bit);
@@ -438,7 +476,7 @@ module read_path_tb;
     id_valid = 1'b0;
     good = 0;
     for (int c = 0; c < 3; c++) begin
-      if (plan_am_errors[s][c] <= 1 && !plan_crc_bad[s][c] && all_locked(am_last[s][c] - 23, am_last[s][c])) begin
+      if (am_intact(s, c) && !plan_crc_bad[s][c] && all_locked(am_last[s][c] - 23, am_last[s][c])) begin
         if (!id_valid) begin
           id = plan_id[s][c];
         end
@@ -479,7 +517,7 @@ module read_path_tb;
     end else begin
       anchor = sm_last[s] + 552;
       for (int c = 0; c < 3; c++) begin
-        if (plan_am_errors[s][c] <= 1) begin
+        if (am_intact(s, c)) begin
           anchor = am_last[s][c] + 96 * (2 - c) + 216;
         end
       end
@@ -525,6 +563,22 @@ module read_path_tb;
     end
   endfunction
 
+  // Fail unless AM 3 and ID copy 3 hold a DS within its threshold where a shift of two copies from AM 1 puts the
+  // DS, so that the sector tells the two copy-shift rules apart
+  function automatic void check_ds_lookalike(input int s);
+    logic [47:0] window;
+    for (int last = am_last[s][0] + 204; last <= am_last[s][0] + 228; last++) begin
+      for (int i = 0; i < 48; i++) begin
+        window[47 - i] = stream[last - 47 + i];
+      end
+      if ($countones(window ^ DS_PATTERN) <= 3) begin
+        $display("plan: sector %0d holds a DS at distance %0d ending %0d bits after AM 1", s, $countones(window ^ DS_PATTERN), last - am_last[s][0]);
+        return;
+      end
+    end
+    fail($sformatf("plan: sector %0d holds no DS where a shift of two copies puts it; change the test", s));
+  endfunction
+
   function automatic void check_track(input int cycle, input bit value);
     track_check_cycle.push_back(cycle);
     track_check_value.push_back(value);
@@ -533,7 +587,7 @@ module read_path_tb;
   // Find the first AM of a sector that sync detection will find, or -1
   function automatic int first_found_copy(input int s);
     for (int c = 0; c < 3; c++) begin
-      if (plan_am_errors[s][c] <= 1 && all_locked(am_last[s][c] - 23, am_last[s][c])) begin
+      if (am_intact(s, c) && all_locked(am_last[s][c] - 23, am_last[s][c])) begin
         return c;
       end
     end
@@ -727,6 +781,13 @@ module read_path_tb;
         end
       end
     end
+
+    // Check the sectors planned to hold a DS lookalike
+    for (int s = 0; s < plan_count; s++) begin
+      if (plan_ds_lookalike[s]) begin
+        check_ds_lookalike(s);
+      end
+    end
     plan_expectations();
 
     // Nothing is expected from a sector that a reset cuts off until the next mark
@@ -832,6 +893,46 @@ module read_path_tb;
           plan_sm_errors[plan_count - 1] = 12;
           plan_am_errors[plan_count - 1][0] = 2;
           add_sector(0);
+        end
+      end
+      "coast_wide_late": begin
+        // Coasted sectors 96 bits after their prediction at WINDOW 15 with AM 2 damaged, whose AM 3 and ID copy 3
+        // are damaged into a DS where a shift of two copies from AM 1 would put it. The sector after each comes
+        // back to the prediction.
+        cfg_window = 4'd15;
+        add_sector(3);
+        for (int k = 0; k < 2; k++) begin
+          add_sector(96);
+          plan_sm_errors[plan_count - 1] = 12;
+          plan_am_errors[plan_count - 1][1] = 2;
+          plan_ds_lookalike[plan_count - 1] = 1'b1;
+          for (int c = 0; c < 3; c++) begin
+            plan_id[plan_count - 1][c] = k == 0 ? 32'h88620000 : 32'h99180000;
+          end
+          if (k == 0) begin
+            add_flip(plan_count - 1, 375);
+            add_flip(plan_count - 1, 377);
+            add_flip(plan_count - 1, 396);
+          end else begin
+            add_flip(plan_count - 1, 363);
+            add_flip(plan_count - 1, 376);
+          end
+          add_sector(-96);
+        end
+      end
+      "coast_wide_early", "coast_wide_early_14": begin
+        // Coasted sectors before their prediction with AM 1 and AM 2 damaged, so that AM 1's wide window takes
+        // AM 3. The sector after each comes back to the prediction.
+        int early [$];
+        cfg_window = name == "coast_wide_early" ? 4'd15 : 4'd14;
+        early = name == "coast_wide_early" ? '{96, 90, 102} : '{96};
+        add_sector(3);
+        foreach (early[k]) begin
+          add_sector(-early[k]);
+          plan_sm_errors[plan_count - 1] = 12;
+          plan_am_errors[plan_count - 1][0] = 2;
+          plan_am_errors[plan_count - 1][1] = 2;
+          add_sector(early[k]);
         end
       end
       "slips": begin

@@ -36,7 +36,7 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
   exit 1
 }
 
-tests=(${READ_TESTS:-phases ids erasures coast slips cut nods tie abort reset confirm confirm_late confirm_blocked confirm_am_window confirm_race damaged damaged_two damaged_all coast_wide_am1 coast_wide_split})
+tests=(${READ_TESTS:-phases ids erasures coast slips cut nods tie abort reset confirm confirm_late confirm_blocked confirm_am_window confirm_race damaged damaged_two damaged_all coast_wide_am1 coast_wide_split coast_wide_late coast_wide_early coast_wide_early_14})
 failed=0
 for test in "${tests[@]}"; do
   echo "running $test"
