@@ -9,6 +9,7 @@ module mark_search (
   input  logic [1:0]      search_mode,
   input  logic            short_resync,
   output logic [16:0]     stream_bits,
+  output logic [5:0]      cycle_bits,
   output logic            input_lock,
   output logic            input_defect,
   output logic [5:0][5:0] distance,
@@ -79,6 +80,9 @@ module mark_search (
   // Bit j is the j-th newest channel bit
   assign bits = {history, input_data};
   assign stream_bits = bits[19:3];
+
+  // Hand sync detection the bits of the cycle that its distances belong to
+  assign cycle_bits = history[5:0];
 
   // Tell whether a 24-bit vector has at most one bit set
   function automatic logic at_most_one(input logic [23:0] value);

@@ -25,6 +25,7 @@ module read_path_last_missing (
 );
 
   logic [16:0]     stream_bits;
+  logic [5:0]      cycle_bits;
   logic            input_lock;
   logic            input_defect;
   logic [5:0][5:0] distance;
@@ -82,6 +83,7 @@ module read_path_last_missing (
     .search_mode        (search_mode),
     .short_resync       (short_resync),
     .stream_bits        (stream_bits),
+    .cycle_bits         (cycle_bits),
     .input_lock         (input_lock),
     .input_defect       (input_defect),
     .distance           (distance),
@@ -140,6 +142,7 @@ module read_path_last_missing (
     .distance_mode         (distance_mode),
     .short_hit             (short_hit),
     .short_hit_resync      (short_hit_resync),
+    .cycle_bits            (cycle_bits),
     .input_lock            (input_lock),
     .input_defect          (input_defect),
     .start_pulse           (start_pulse),

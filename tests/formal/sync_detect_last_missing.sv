@@ -6,6 +6,7 @@ module sync_detect_last_missing (
   input  logic [1:0]      distance_mode,
   input  logic [5:0]      short_hit,
   input  logic            short_hit_resync,
+  input  logic [5:0]      cycle_bits,
   input  logic            input_lock,
   input  logic            input_defect,
   input  logic            start_pulse,
@@ -44,12 +45,16 @@ module sync_detect_last_missing (
 
   localparam logic [6:0] LAST_BLOCK = 7'd119;
   localparam logic [4:0] FAIL_LIMIT = 5'd17;
+  localparam logic [3:0] VFO_THRESHOLD = 4'd3;
 
   // Distances in channel bits between the last bits of consecutive patterns
   localparam logic signed [10:0] AM_TO_AM = 11'sd96;
   localparam logic signed [10:0] AM_TO_DS = 11'sd216;
   localparam logic signed [10:0] BLOCK_TO_RESYNC = 11'sd264;
   localparam logic signed [10:0] SM_TO_AM = 11'sd144;
+  localparam logic signed [10:0] AM_TO_VFO_END = 11'sd168;
+  localparam logic signed [10:0] VFO_TO_DS = 11'sd48;
+  localparam logic signed [10:0] VFO_BITS = 11'sd96;
 
   logic [2:0]         state;
   logic [1:0]         copy;
@@ -58,8 +63,12 @@ module sync_detect_last_missing (
   logic               wide;
   logic               coasted;
   logic [1:0]         alias_room;
-  logic [1:0]         last_found;
-  logic [1:0]         ds_candidates;
+  logic [5:0]         found_ones;
+  logic               vfo_active;
+  logic               vfo_last_copy;
+  logic signed [10:0] vfo_last;
+  logic [5:0]         vfo_ones;
+  logic [2:0]         vfo_errors;
   logic [9:1]         lock_history;
   logic [5:1]         defect_history;
 
@@ -87,9 +96,16 @@ module sync_detect_last_missing (
   logic [2:0]         take_align;
   logic signed [10:0] take_offset;
   logic [1:0]         take_room;
-  logic [1:0]         shift_limit;
-  logic [1:0]         ds_room;
-  logic [1:0]         ds_shift;
+  logic [1:0]         shift_room;
+  logic               slot_close;
+  logic [1:0]         slot_copy;
+  logic signed [10:0] slot_end;
+  logic [5:0]         take_ones;
+  logic               vfo_start;
+  logic [5:0]         vfo_mismatch;
+  logic [3:0]         vfo_total;
+  logic               vfo_close;
+  logic               vfo_pass;
   logic signed [10:0] ds_expected;
   logic               resync_defect;
   logic signed [10:0] anchor;
@@ -212,16 +228,43 @@ module sync_detect_last_missing (
     end
   end
 
-  // Search the DS first where the earliest copy shift puts it
-  assign shift_limit = 2'd2 - (take ? take_copy : last_found);
-  assign ds_room = wide && take ? take_room : alias_room;
-  assign ds_shift = ds_room < shift_limit ? ds_room : shift_limit;
+  // Judge a copy shift on the VFO2 bits after each AM that it makes the real AM3, largest shift first. A
+  // found AM replaces the judgement in progress, since VFO2 holds no AM. An empty window starts one only when
+  // none is in progress, because the one in progress hands on to the next copy's bits when it fails.
+  assign shift_room = wide && take ? take_room : alias_room;
+  assign slot_close = state == STATE_AM && (take || missing);
+  assign slot_copy = take ? take_copy : copy;
+  assign slot_end = take ? 11'(take_align) : expected;
+  assign vfo_start = slot_close && slot_copy != 2'd2 && {1'b0, slot_copy} + {1'b0, shift_room} >= 3'd2 &&
+                     (take || !vfo_active);
+
+  // Expect the VFO ones 1, 4, 7 and so on bits after the AM
+  always_comb begin
+    case (take_align)
+      3'd0, 3'd3: take_ones = 6'b010010;
+      3'd1, 3'd4: take_ones = 6'b100100;
+      default:    take_ones = 6'b001001;
+    endcase
+  end
+
+  // Count the VFO2 bits that differ in this cycle
+  always_comb begin
+    for (int x = 0; x < 6; x++) begin
+      vfo_mismatch[x] = vfo_active && $signed(11'(x)) >= vfo_last - VFO_BITS + 11'sd1 && $signed(11'(x)) <= vfo_last &&
+                        cycle_bits[5-x] != vfo_ones[x];
+    end
+  end
+
+  assign vfo_total = {1'b0, vfo_errors} + 4'($countones(vfo_mismatch));
+  assign vfo_close = vfo_active && !take && vfo_last <= 11'sd5;
+  assign vfo_pass = vfo_close && vfo_total <= VFO_THRESHOLD;
+
   assign resync_defect = |defect_history[4:1] || (found_align != 3'd5 && defect_history[5]);
   assign last_fail = fails == FAIL_LIMIT - 5'd1;
 
   // Count the next pattern from the found one, or from the expected one when missing
   assign anchor = take ? 11'(take_align) - 11'sd6 : found ? 11'(found_align) - 11'sd6 : expected - 11'sd6;
-  assign ds_expected = anchor + AM_TO_DS - (ds_shift == 2'd2 ? 11'sd192 : ds_shift == 2'd1 ? 11'sd96 : 11'sd0);
+  assign ds_expected = anchor + AM_TO_DS;
 
   // Place the sector mark's last bit two cycles back, or where the flywheel predicted it
   assign mark_position = 11'(start_align) - 11'sd12 - 11'sd6 * $signed({7'd0, start_lateness});
@@ -236,7 +279,7 @@ module sync_detect_last_missing (
   assign am_last_missing = !start_pulse && state == STATE_AM && copy == 2'd2 && missing;
 
   // End the sector at once when its data sync or too many resyncs are missing
-  assign stop_gate = !start_pulse && missing && ((state == STATE_DS && ds_candidates == 2'd0) || (state == STATE_RESYNC && last_fail));
+  assign stop_gate = !start_pulse && missing && (state == STATE_DS || (state == STATE_RESYNC && last_fail));
 
   // Keep lock and defect of the cycles behind the match stage
   always_ff @(posedge clk or negedge rst_n) begin
@@ -259,8 +302,12 @@ module sync_detect_last_missing (
       wide <= 1'b0;
       coasted <= 1'b0;
       alias_room <= '0;
-      last_found <= '0;
-      ds_candidates <= '0;
+      found_ones <= '0;
+      vfo_active <= 1'b0;
+      vfo_last_copy <= 1'b0;
+      vfo_last <= '0;
+      vfo_ones <= '0;
+      vfo_errors <= '0;
       expected <= '0;
       decode_start <= 1'b0;
       decode_align <= '0;
@@ -289,12 +336,12 @@ module sync_detect_last_missing (
         wide <= start_coasted;
         coasted <= start_coasted;
         alias_room <= '0;
-        last_found <= '0;
-        ds_candidates <= '0;
+        vfo_active <= 1'b0;
         expected <= start_expected;
       end else if (start_cancel) begin
         // Drop a coasted sector that the flywheel did not confirm; none of its words is out yet
         state <= STATE_IDLE;
+        vfo_active <= 1'b0;
       end else begin
         case (state)
           STATE_AM: begin
@@ -305,14 +352,13 @@ module sync_detect_last_missing (
               decode_erase <= 1'b0;
               decode_final <= 1'b0;
               wide <= 1'b0;
-              last_found <= take_copy;
+              found_ones <= take_ones;
               if (wide) begin
                 alias_room <= take_room;
               end
             end
             if (take ? take_copy == 2'd2 : missing && copy == 2'd2) begin
               state <= STATE_DS;
-              ds_candidates <= ds_shift;
               expected <= ds_expected;
             end else if (take || missing) begin
               copy <= take ? take_copy + 2'd1 : copy + 2'd1;
@@ -333,10 +379,6 @@ module sync_detect_last_missing (
               block <= 7'd1;
               fails <= '0;
               expected <= anchor + BLOCK_TO_RESYNC;
-            end else if (missing && ds_candidates != 2'd0) begin
-              // Try the DS where the next copy shift puts it
-              ds_candidates <= ds_candidates - 2'd1;
-              expected <= expected - 11'sd6 + AM_TO_AM;
             end else if (missing) begin
               sector_begin <= 1'b1;
               sector_end <= 1'b1;
@@ -386,6 +428,28 @@ module sync_detect_last_missing (
             state <= STATE_IDLE;
           end
         endcase
+
+        // Judge the copy shift in progress, and move the DS to where a passed one puts it
+        if (vfo_start) begin
+          vfo_active <= 1'b1;
+          vfo_last_copy <= slot_copy == 2'd1;
+          vfo_last <= slot_end + AM_TO_VFO_END - 11'sd6;
+          vfo_ones <= take ? take_ones : found_ones;
+          vfo_errors <= '0;
+        end else if (vfo_pass) begin
+          vfo_active <= 1'b0;
+          state <= STATE_DS;
+          expected <= vfo_last + VFO_TO_DS - 11'sd6;
+        end else if (vfo_close && !vfo_last_copy) begin
+          vfo_last_copy <= 1'b1;
+          vfo_last <= vfo_last + VFO_BITS - 11'sd6;
+          vfo_errors <= '0;
+        end else if (vfo_close || take) begin
+          vfo_active <= 1'b0;
+        end else if (vfo_active) begin
+          vfo_last <= vfo_last - 11'sd6;
+          vfo_errors <= vfo_total > 4'd4 ? 3'd4 : vfo_total[2:0];
+        end
       end
     end
   end
