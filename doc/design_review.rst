@@ -16,7 +16,8 @@ transition limit, done before the trial of runs/14. V1 to V5 come from the
 run of the release 1.2 candidate (runs/15) and the trials beside it, V6 and
 V7 from the ECO replays of runs/16. W1 to W6
 come from simulations of the RTL at the chip's ports with inputs that the
-specification allows, and from reading the RTL, after that run. The last column names the
+specification allows, and from reading the RTL, after that run, and W7 and
+W8 from the same kind of simulation of release 1.1.2's RTL. The last column names the
 bench run (``+test=NAME``) or the sign-off or flow run that covers the row.
 
 .. list-table::
@@ -696,7 +697,7 @@ bench run (``+test=NAME``) or the sign-off or flow run that covers the row.
        when the sector is early, so a damaged AM1 let AM2 stand in for it,
        the data sync was searched one copy late and the sector was lost.
      - The data sync is searched at every copy shift that the found AMs
-       leave possible, earliest first (doc/spec.rst, Sync detection).
+       leave possible, earliest first. W7 and W8 replace this rule.
      - bench ``coast_am1_damaged``; model test of the copy shift
    * - W4
      - serious
@@ -721,6 +722,28 @@ bench run (``+test=NAME``) or the sign-off or flow run that covers the row.
        clock, while a synchronizer shows the other side held, with a
        handshake for core resets (doc/spec.rst, Resets).
      - bench ``fifo_reset_phase`` with the rd_fifo monitor (tb/run.sh)
+   * - W7
+     - serious
+     - At WINDOW 14 and 15, a coasted sector whose AM1 was found 96 bits
+       past its window's centre had its DS searched two copies early first,
+       over AM3 and ID copy 3. With AM2 and AM3 damaged, a 48-bit window
+       there within 3 bits of DS placed the sector 181 bits early, and it
+       was cut short with 1,040 of 1,041 words wrong.
+     - Each possible copy shift is judged on the 96 bits where it puts VFO2,
+       largest first, and only a passed shift moves the DS window
+       (doc/spec.rst, Sync detection). An ID copy cannot pass, because its
+       AM differs from VFO2 there in 7 bits.
+     - bench ``coast_shift_id``; model and unit cases of the copy shift
+   * - W8
+     - serious
+     - A coasted sector 90 to 102 bits early at WINDOW 15 (96 at 14) with
+       AM1 and AM2 damaged had AM3 taken as its first AM. The AM windows
+       after it stayed placed for no shift, so the third one took the DS's
+       bits 3 to 26, one bit from AM, and the DS was searched 192 bits late.
+     - The shift judged on VFO2 ends the AM windows and moves the DS window
+       before either opens, so every window is searched for one placement
+       of the sector.
+     - bench ``coast_shift_vfo``; model and unit cases of the copy shift
    * - V6
      - serious
      - The ECO ran an antenna repair on the routed database after its own

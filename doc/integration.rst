@@ -257,12 +257,14 @@ Known weaknesses
   missed. The flywheel then stays in SEARCH and locks on the next sector's
   mark, so that sector is lost (see the specification's section Sector
   format).
-* With WINDOW 13 or more, a coasted sector whose only found AM lies 90 bits
-  or more past the centre of its window has its DS searched two copies
-  earlier first, where the window holds the sector's third AM and ID copy.
-  Over 20,000 random IDs that region came within 4 bits of DS, one bit
-  above the DS threshold, so a rare ID could place such a sector 192 bits
-  early, so that its blocks are erased.
+* With WINDOW 6 or more, a coasted sector whose first AMs are damaged can
+  have its first found AM in the wide window of an earlier copy. Such a
+  sector is read only while its VFO2 has at most 3 wrong bits among the 96
+  that sync detection judges, with no bit slip between that AM and VFO2.
+  Otherwise its DS is searched at the place for no shift, and it ends with
+  data_sync_missing and streams as erased words (see the specification's
+  section Sync detection). For a sector to be taken as shifted when it is
+  not, an AM would need 4 or more wrong bits, all towards the VFO pattern.
 * A core soft reset during a burst cuts it off, and its sector is lost.
   Discard a burst that ends before 1,042 words.
 * A sector that starts when no buffer is free is dropped and counted in

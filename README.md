@@ -176,58 +176,23 @@ Release 1.1.2 has no open sign-off item. These remain open or thin
 
 ## Status
 
-The RTL is frozen at commit a47e146, and an RTL change needs a reason from
-a report, a review finding or a failing test. Two review findings of the
-routed chip changed it since (doc/design_review.rst, C4 and C5):
-- C4: the trailer's bits 14:13 now carry the good ID copy count, which the
-  sector end status held but the core dropped, so that a fault in the ID
-  check shows outside the chip. The uncorrectable and erasure-overflow flags
-  that those bits held follow from bits 9:5 and 4:0.
-- C5: a mark found in SEARCH moves the flywheel to CONFIRM, and only an
-  address mark found at its place moves it on to TRACK, because a false mark
-  in data used to lock the flywheel onto the wrong position and lose up to
-  three real sectors.
+The RTL is complete, and a change to it needs a reason from a report, a
+review finding or a failing test. doc/design_review.rst lists every finding
+with its fix and the test that covers it. Beyond the plan, the design
+behaves as follows, and the run beside each behaviour exercises it (bench
+runs are `+test=NAME`):
 
-Release 1.1 changes the RTL twice more (doc/design_review.rst, P1 and P3):
-- P1: the chip top's pad order places the five I/O supply pairs by the
-  output bus's switching current, with one pair round ob_clk among the bus
-  pads. Every signal keeps its side.
-- P3: the flywheel no longer leaves CONFIRM when the third address-mark
-  window closes empty (am_last_missing), because that exit could change
-  nothing at the pins: no AM is found after the third window until a found
-  mark starts the next sector, and that start loads CONFIRM and the
-  prediction again. Its cells served no function. `make formal` proves that
-  the read path's outputs are the same with and without it.
-
-After the release 1.2 candidate the RTL changes again for six defects that
-simulations at the chip's ports and a reading of the RTL showed
-(doc/design_review.rst, W1 to W6). Each has a bench test that fails on the
-RTL before its mend:
-- W1: the read and core domains' configuration copies load while their
-  synchronized spi_csn is high, so no number of writes made while rd_clk is
-  stopped is lost (`config_stopped`). A write now takes effect 2 to 3 cycles
-  of the domain after spi_csn rises.
-- W2 and W5: AM and resync searches have a 24-bit correlator of their own,
-  so only a DS window hides a sector mark (`resync_mark`), and the read
-  path starts a coasted sector at the prediction, while the flywheel still
-  waits for a mark, so that its first AM window lies ahead at any WINDOW
-  (`coast_early`).
-- W3 and W4: after a wide AM window the data sync is searched at every copy
-  shift that the found AMs leave possible, and a cycle in which a wide
-  window closes empty is searched for the next AM (`coast_am1_damaged`,
-  `am_split_cycle`).
-- W6: each rd_fifo side is reset by its own domain and held, on its own
-  clock, while a synchronizer shows the other side held, so fifo_valid
-  changes only on core_clk edges across a read-domain reset
-  (`fifo_reset_phase` with the rd_fifo monitor, in tb/run.sh only). The
-  write pointer takes one more core_clk register, which adds a cycle to the
-  front end.
-
-The closure of the routed chip (runs/08, runs/09) fixed the review findings C1
-to C6 and the open sign-off items at their causes: balanced reset trees, an
-ECO that times the nets it changes and buffers drivers near their limits,
-hold margin on scan links between clock roots, split wires rejoined as one
-tree, and fill squares kept apart.
+| behaviour | run |
+|---|---|
+| A mark found in SEARCH moves the flywheel to CONFIRM, and only an AM found at its place moves it on to TRACK. CONFIRM has no exit at the third AM window, and `make formal` proves the read path the same without one. | `coast,false_mark` |
+| The trailer's bits 14:13 carry the count of good ID copies. | `defect,id_copies` |
+| The read and core configuration copies load in every cycle in which their synchronized spi_csn is high, so a write takes effect 2 to 3 cycles of the domain after spi_csn rises, even when rd_clk was stopped during it. | `config_stopped` |
+| AM and resync are compared on a 24-bit correlator of their own, so only a DS window hides a sector mark. | `resync_mark` |
+| The read path starts a coasted sector at the prediction, while the flywheel still waits for a mark, so its first AM window lies ahead at any WINDOW. | `coast_early` |
+| The rest of a cycle in which a wide AM window closes empty is searched for the next AM. | `am_split_cycle` |
+| A coasted sector's possible copy shifts are judged on the bits where each puts VFO2, largest first, and only a passed shift ends the AM windows and moves the one DS window (doc/spec.rst, Sync detection). | `coast_am1_damaged`, `coast_shift_id`, `coast_shift_vfo` |
+| Each rd_fifo side is reset by its own domain and held while a synchronizer shows the other side held, so fifo_valid changes only on core_clk edges. | `fifo_reset_phase` (tb/run.sh only, with the rd_fifo monitor) |
+| The chip top places the five I/O supply pairs by the output bus's switching current, with one pair round ob_clk. | sign-off `ir`, `make project-checks` (bus window) |
 
 Known weaknesses, found by the model, the unit benches, the runs or reading
 the RTL:
@@ -237,10 +202,11 @@ the RTL:
 - While such a false sector looks for its data sync, a real sector mark that
   ends in that window (about 5 rd_clk cycles) is missed, and the next sector
   is taken.
-- At WINDOW 13 or more, a coasted sector whose only found AM lies 90 bits or
-  more past its window's centre has its data sync searched two copies early
-  first, over its third ID copy, which random IDs brought within 4 bits of
-  DS (threshold 3) in 20,000 trials of the reference model's encoder.
+- A coasted sector whose first found AM lies in the wide window of an
+  earlier copy is read only while its VFO2 has at most 3 wrong bits among
+  the 96 judged and no bit slip lies between that AM and VFO2; otherwise it
+  ends with data_sync_missing. An unshifted sector is taken as shifted only
+  if an AM has 4 or more wrong bits, all towards the VFO pattern.
 - When rd_clk starts again, the read domain's spi_csn synchronizer still
   holds its value from before the stop for two edges, so a write whose last
   spi_sck edge falls in those edges can leave a torn copy until spi_csn
