@@ -76,7 +76,7 @@
       "+test=workload",
       "+test=limits",
       "+test=coast,false_mark",
-      "+test=slip,open,coast_early,coast_am1_damaged,am_split_cycle",
+      "+test=slip,open,coast_early,coast_am1_damaged,am_split_cycle,coast_shift_id,coast_shift_vfo",
       "+test=spi",
       "+test=config,config_stopped",
       "+test=reset_read",

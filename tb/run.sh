@@ -35,7 +35,7 @@ if [ $# -gt 0 ]; then
 else
   runs="workload limits coast,false_mark slip,open spi config reset_read reset_core reset_all defect,id_copies \
 model_case+case=clean,limit,beyond model_case+case=slip,cut,coast \
-config_stopped coast_early coast_am1_damaged am_split_cycle resync_mark fifo_reset_phase"
+config_stopped coast_early coast_am1_damaged am_split_cycle coast_shift_id coast_shift_vfo resync_mark fifo_reset_phase"
 fi
 
 failed=0

@@ -588,6 +588,16 @@ package scarba_model_pkg;
       return 0;
     endfunction
 
+    // Distance of the 96 bits that VFO2 fills after the AM ending at the given bit
+    function int vfo2_distance(int am_last);
+      int count;
+      count = 0;
+      for (int b = am_last + 73; b <= am_last + 168; b++)
+        if (bit_at(b) != ((b - am_last) % 3 == 1))
+          count++;
+      return count;
+    endfunction
+
     // Receive one sector from its first bit
     function void receive_sector(sector_record s, int window_bits);
       int reference;
@@ -597,10 +607,10 @@ package scarba_model_pkg;
       int failures;
       int earliest;
       bit any_found;
-      int first_offset;
-      int first_wide;
-      int last_copy;
-      int shifts;
+      int shift;
+      int base_last;
+      bit shift_taken;
+      int searched;
       int candidate;
       byte_t decoded [];
 
@@ -616,13 +626,20 @@ package scarba_model_pkg;
       // A window that closes without a find hands on to the next one from its following bit.
       earliest = -(1 << 30);
       any_found = 0;
-      first_offset = 0;
-      first_wide = 12;
-      last_copy = 0;
+      shift = 0;
+      base_last = 0;
+      shift_taken = 0;
+      searched = 3;
       for (int c = 0; c < 3; c++) begin
         expected = reference + 168 + 96 * c - reference_offset;
         s.am_found[c] = 0;
         s.copy_good[c] = 0;
+        // A taken shift ends the AM search at its judgement, so the later windows never open.
+        if (c >= searched) begin
+          s.sync_from[c] = base_last + 168;
+          s.sync_to[c] = base_last + 168;
+          continue;
+        end
         for (int p = expected - wide; p <= expected + wide; p++) begin
           if (p + 23 < earliest)
             continue;
@@ -635,15 +652,32 @@ package scarba_model_pkg;
         s.sync_from[c] = expected - wide + 23;
         s.sync_to[c] = (s.am_found[c] ? s.am_position[c] : expected + wide) + 23;
         earliest = s.sync_to[c] + 1;
+
+        // judge the open shift when the window inside its VFO2 has closed
+        if (shift > 0 && c == 3 - shift) begin
+          if (s.am_found[c]) begin
+            shift--;
+          end else if (vfo2_distance(base_last) <= 3) begin
+            shift_taken = 1;
+            searched = c + 1;
+          end else begin
+            shift--;
+          end
+        end
+
+        // open the largest shift that the first find allows
+        if (s.am_found[c] && !any_found)
+          while (shift + 1 <= 2 - c && s.am_position[c] - expected + wide >= 96 * (shift + 1))
+            shift++;
+
+        // count the open shift's VFO2 from this copy's AM
+        if (shift > 0 && !shift_taken && c == 2 - shift)
+          base_last = (s.am_found[c] ? s.am_position[c] : expected) + 23;
+
         if (s.am_found[c]) begin
           byte_t id4 [4];
           logic [15:0] crc;
-          if (!any_found) begin
-            first_offset = s.am_position[c] - expected;
-            first_wide = wide;
-          end
           any_found = 1;
-          last_copy = c + 1;
           reference = s.am_position[c];
           reference_offset = 168 + 96 * c;
           wide = 12;
@@ -662,30 +696,26 @@ package scarba_model_pkg;
         end
       end
 
-      // data sync, one window for each copy shift that the first find allows, earliest first
-      expected = reference + 552 - reference_offset;
-      shifts = 0;
-      if (any_found)
-        while (first_offset + first_wide >= 96 * (shifts + 1) && last_copy + shifts + 1 <= 3)
-          shifts++;
+      // data sync, 216 bits past the last AM slot, or past the real AM3 that a taken shift names
+      if (shift_taken)
+        candidate = base_last + 216 - 47;
+      else
+        candidate = reference + 552 - reference_offset;
       s.ds_missing = 1;
+      for (int p = candidate - wide; p <= candidate + wide; p++) begin
+        if (distance48(p, DS_PATTERN) <= 3 && lock_over(p, p + 47)) begin
+          s.ds_missing = 0;
+          s.ds_position = p;
+          break;
+        end
+      end
       s.ds_from.delete();
       s.ds_to.delete();
-      for (int k = shifts; k >= 0 && s.ds_missing; k--) begin
-        candidate = expected - 96 * k;
-        for (int p = candidate - wide; p <= candidate + wide; p++) begin
-          if (distance48(p, DS_PATTERN) <= 3 && lock_over(p, p + 47)) begin
-            s.ds_missing = 0;
-            s.ds_position = p;
-            break;
-          end
-        end
-        s.ds_from.push_back(candidate - wide + 47);
-        s.ds_to.push_back((s.ds_missing ? candidate + wide : s.ds_position) + 47);
-        s.start_word_cycle = (candidate + wide + 48) / 6;
-      end
+      s.ds_from.push_back(candidate - wide + 47);
+      s.ds_to.push_back((s.ds_missing ? candidate + wide : s.ds_position) + 47);
+      s.start_word_cycle = (candidate + wide + 48) / 6;
       if (s.ds_missing) begin
-        s.end_cycle = (expected + wide + 47) / 6;
+        s.end_cycle = (candidate + wide + 47) / 6;
         s.blocks = 0;
         return;
       end

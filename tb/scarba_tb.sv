@@ -212,6 +212,7 @@ module scarba_tb;
   logic [15:0] seen_header [$];
   logic [15:0] seen_trailer [$];
   logic [15:0] every_header [$];
+  logic [15:0] seen_words [$];
 
   // scoreboard of the core registers
   int score_streamed = 0;
@@ -414,6 +415,8 @@ module scarba_tb;
       score_decoded++;
     seen_header.push_back(burst_buffer[0]);
     seen_trailer.push_back(score_trailer);
+    foreach (burst_buffer[w])
+      seen_words.push_back(burst_buffer[w]);
     score_pending[0] = 1;
     record_history();
     unsettle_irq(200.0 * core_period);
@@ -1145,6 +1148,8 @@ module scarba_tb;
         "coast_early": test_coast_early();
         "coast_am1_damaged": test_coast_am1_damaged();
         "am_split_cycle": test_am_split_cycle();
+        "coast_shift_id": test_coast_shift_id();
+        "coast_shift_vfo": test_coast_shift_vfo();
         "resync_mark": test_resync_mark();
         "fifo_reset_phase": test_fifo_reset_phase();
         default: check(0, {"unknown test ", test_names[i]});

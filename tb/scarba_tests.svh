@@ -1709,6 +1709,150 @@
   endtask
 
   // ---------------------------------------------------------------------
+  // Coasted sectors whose first find allows a copy shift
+
+  // Invert channel bits of a placed sector, counted from its first bit
+  function automatic void invert_bits(sector_plan p, int bits [$]);
+    foreach (bits[i])
+      model.stream_bits[p.first_bit + bits[i]] = !model.stream_bits[p.first_bit + bits[i]];
+  endfunction
+
+  // The model must place the DS where the sector wrote it, or its burst proves nothing
+  function automatic void check_model_sync(sector_plan p, string what);
+    int found;
+    bit [2:0] copies;
+    string text;
+    found = -1;
+    copies = 3'b000;
+    foreach (model.sectors[i])
+      if (model.sectors[i].plan == p) begin
+        copies = {model.sectors[i].am_found[0], model.sectors[i].am_found[1], model.sectors[i].am_found[2]};
+        if (!model.sectors[i].ds_missing)
+          found = model.sectors[i].ds_position - p.first_bit;
+      end
+    text = $sformatf("%s: the model finds AMs %b and the DS at bit %0d of the sector, written at 552", what, copies, found);
+    progress(text);
+    check(found == 552, text);
+  endfunction
+
+  // Compare every data word of a streamed sector with the bytes it was written with
+  function automatic void check_sector_words(int first, sector_plan p, int copy, string what);
+    int seen;
+    int wrong;
+    string text;
+    seen = find_burst(first, {p.id[copy][1], p.id[copy][3]});
+    wrong = 0;
+    if (seen >= 0)
+      for (int n = 1; n <= 1040; n++)
+        if (seen_words[seen * BURST_WORDS + n] != {p.bytes[2 * n - 2], p.bytes[2 * n - 1]})
+          wrong++;
+    if (seen >= 0)
+      text = $sformatf("%s: %0d of 1,040 data words differ from the written bytes", what, wrong);
+    else
+      text = $sformatf("%s: no burst with its header", what);
+    progress(text);
+    check(seen >= 0 && wrong == 0, text);
+  endfunction
+
+  // A found sector whose first bit lies where the flywheel places a coasted one, and the prediction after it
+  function automatic int place_found_sector(int group, int predicted);
+    sector_plan p;
+    p = new_sector();
+    if (group == 0)
+      place_at(p, 30, 3);
+    else
+      place_at_bit(p, predicted);
+    return p.first_bit + 6 * 5400;
+  endfunction
+
+  task automatic test_coast_shift_id();
+    int tracks [2] = '{'h8862, 'h9918};
+    int inverted [2][$] = '{'{375, 377, 396}, '{363, 376}};
+    sector_plan coasted [$];
+    sector_plan p;
+    int predicted;
+    int first;
+
+    start_chip();
+    progress("coast_shift_id: coasted sectors 96 bits late at WINDOW 15, AM2 two bits off, AM3 and ID copy 3 near DS for a shift of two");
+    watchdog_end += 2.0e6;
+    spi_write(FLYWHEEL, 16'h00ff);
+    first = bursts_done;
+    begin_stream(20);
+    foreach (tracks[g]) begin
+      predicted = place_found_sector(g, predicted);
+
+      // AM1 lies 96 bits past the centre of its window, so shifts of one and two copies are possible
+      p = new_sector();
+      p.fill(tracks[g], 0, 0);
+      p.sm_flips = 12;
+      p.am_flips[1] = 2;
+      place_at_bit(p, predicted + 96);
+      invert_bits(p, inverted[g]);
+      coasted.push_back(p);
+      predicted += 6 * 5400;
+    end
+
+    // end on a found sector, so the flywheel stops after a sector that closes early
+    void'(place_found_sector(1, predicted));
+    end_stream(1500);
+    run_stream("coast shift id");
+
+    foreach (coasted[i]) begin
+      string what;
+      what = $sformatf("coast_shift_id: coasted sector of track %0h 96 bits late", tracks[i]);
+      check_model_sync(coasted[i], what);
+      check_sector_burst(first, coasted[i], 0, 16'ha400, {what, " reads whole with the ID of copy 1"});
+      check_sector_words(first, coasted[i], 0, what);
+    end
+    spi_write(FLYWHEEL, 16'h0024);
+  endtask
+
+  task automatic test_coast_shift_vfo();
+    int flywheel [4] = '{'h00ff, 'h00ff, 'h00ff, 'h00fe};
+    int early [4] = '{96, 90, 102, 96};
+    sector_plan coasted [$];
+    sector_plan p;
+    int predicted;
+    int first;
+
+    start_chip();
+    progress("coast_shift_vfo: coasted sectors 90 to 102 bits early at WINDOW 15 and 14, AM1 and AM2 two bits off");
+    watchdog_end += 2.0e6;
+    spi_write(FLYWHEEL, flywheel[0]);
+    first = bursts_done;
+    begin_stream(20);
+    foreach (flywheel[g]) begin
+      predicted = place_found_sector(g, predicted);
+      if (g > 0 && flywheel[g] != flywheel[g - 1])
+        schedule_write(predicted / 6 - 5400 + 300, FLYWHEEL, flywheel[g]);
+
+      // AM3 is the first AM found, in the window of copy 1, and copies 1 and 2 carry other IDs
+      p = new_sector();
+      p.sm_flips = 12;
+      p.am_flips[0] = 2;
+      p.am_flips[1] = 2;
+      p.id[0][3] = p.id[0][3] + 8'd50;
+      p.id[1][3] = p.id[1][3] + 8'd100;
+      place_at_bit(p, predicted - early[g]);
+      coasted.push_back(p);
+      predicted += 6 * 5400;
+    end
+    void'(place_found_sector(1, predicted));
+    end_stream(1500);
+    run_stream("coast shift vfo");
+
+    foreach (coasted[i]) begin
+      string what;
+      what = $sformatf("coast_shift_vfo: coasted sector %0d bits early at WINDOW %0d", early[i], flywheel[i] & 'hf);
+      check_model_sync(coasted[i], what);
+      check_sector_burst(first, coasted[i], 2, 16'ha400, {what, " reads whole with the ID of copy 3"});
+      check_sector_words(first, coasted[i], 2, what);
+    end
+    spi_write(FLYWHEEL, 16'h0024);
+  endtask
+
+  // ---------------------------------------------------------------------
   // A mark that ends in a resync window of an unconfirmed sector
 
   task automatic test_resync_mark();
