@@ -303,8 +303,9 @@ bits after that AM's last bit. If at most 3 of the 96 bits differ, shift k
 is taken: no further AM window is searched, and the DS is searched 12 bits
 either side of its place 216 bits after that AM. Otherwise k is dropped and
 the next smaller possible shift is judged on the following 96 bits. The
-window of the next copy lies inside these 96 bits, so an AM found there
-drops k at once, and the next shift is judged from that AM. Until a shift
+next copy's AM window looks for AMs whose last bit lies within these 96
+bits, so an AM found there drops k at once, and the next shift is judged
+from that AM. rd_lock and rd_defect do not enter the judgement. Until a shift
 is taken, the AM windows after the first find are placed as for no shift,
 and when no shift is taken, the DS is searched at its place for no shift.
 Each shift is judged before any window that it moves opens, so every AM and
@@ -314,7 +315,7 @@ No pattern inside the ID copies can place a sector. For a wrong shift, the
 96 bits judged begin with an AM, which differs from the VFO pattern there
 in 7 bits, so that AM alone would need 4 wrong bits, all towards VFO2, before
 the ID bytes count. An AM differs from every 24-bit window of VFO2 in at
-least 7 bits too, so no AM is found in VFO2. A shifted sector whose VFO2 has
+least 7 bits too, so no AM is found in a VFO2 that could pass. A shifted sector whose VFO2 has
 more than 3 wrong bits in the 96 is searched as unshifted and ends with
 data_sync_missing. The 96 bits are counted from the AM, so a bit slip
 between that AM and VFO2 has the same effect. With WINDOW 5 or less, R is

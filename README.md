@@ -214,6 +214,11 @@ the RTL:
 - During a core reset the write side of rd_fifo takes words for three more
   rd_clk edges; they are lost with the FIFO and not counted in
   FIFO_DROPPED.
+- The bench runs `coast_early`, `coast_am1_damaged` and `am_split_cycle`
+  place their coasted sectors from bit 4 of the predicted cycle, one bit
+  from the specification's coasted position, so the offsets that they
+  print are one bit off. `coast_shift_id` and `coast_shift_vfo` place
+  theirs from bit 3.
 - In test mode spi_csn does not clear the SPI transfer state, so only one
   transfer works after each rst_n.
 - bm_solver takes sector_begin only while the decoder is idle, which
