@@ -1,4 +1,4 @@
-# Last setup repair on the ECO's routed and extracted database
+# Last repairs on the ECO's routed and extracted database
 # The ECO repairs setup on the extraction of the detailed route, then routes again the nets that it
 # changed and puts antenna diodes on them, and both move the slack that it judged. In the release
 # 1.2 candidate the ECO's antenna round put a diode on the 0.2 pF enable net of bank 1/2's data
@@ -8,7 +8,8 @@
 # 0.13 ns (the margin and 0.03 ns for the routing here), repairs setup to 0.15 ns on the extracted
 # wires, with new and changed nets estimated from their placement, and routes again only the nets
 # whose pins changed. On that candidate's final database one sizing and one pin swap took the path
-# to +0.177 ns on that estimate.
+# to +0.177 ns on that estimate. The stage also buffers core data nets that the ECO's routing left
+# near the transition limit, and balances the output bus's clock branches.
 source flow/setup.tcl
 source flow/checks.tcl
 source flow/repair.tcl
@@ -29,22 +30,7 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 read_spef $build/eco_slow.spef
 
-# The bus outputs are judged by the bus window check, and their nets are kept from repair.
-hide_bus_outputs
-set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "trim: setup slack %.3f ns, hold slack %.3f ns at slow on the ECO's extracted wires" \
-  $setup_slack $hold_slack]
-if {$setup_slack >= $trigger} {
-  puts "trim: nothing to repair"
-  write_db $build/trim.odb
-  exit
-}
-foreach path [find_timing_paths -path_delay max -group_path_count 10 -endpoint_path_count 1 -slack_max $trigger] {
-  puts [format "trim: %.3f ns into %s" [get_property $path slack] [get_full_name [get_property $path endpoint]]]
-}
-
-# Lock every cell, so that only resized and new cells move, and note each net's pins
+# Note each cell's place and master and each net's pins, to find what changes below
 proc pins_of {net} {
   lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
 }
@@ -57,29 +43,241 @@ foreach net [$block getNets] {
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# Balance the bus clock branches at slow
+# The session holds the slow corner alone, so the bus clocks keep their own latency here. The
+# bounce allowance of the window's hold side is 0.065 ns (scripts/check_bus_window.tcl). In release
+# 1.1.3's first run the branch of ob_data[15:8] reached its registers 0.024 ns before the ob_clk
+# register's, which also feeds ob_data[7:0], and the hold side read 0.060 ns at ob_data[13]. When a
+# branch without the ob_clk register runs ahead of it by more than 0.01 ns while that branch's hold
+# side is under 0.075 ns, the ob_clk register's branch gets its first buffer one drive stronger,
+# sg13g2_buf_8 to sg13g2_buf_16. On that run's database this took the hold side to 0.096 ns and the
+# spread of the bus clock from 0.039 to 0.017 ns. Slowing the early branch instead, to
+# sg13g2_buf_4, added 0.08 ns to it, and giving both branches sg13g2_buf_16 left 0.064 ns.
+set bus_allowance 0.065
+proc bus_port_slack {} {
+  set slack [dict create]
+  foreach {delay side} {max setup min hold} {
+    foreach path [find_timing_paths -to [get_ports {ob_data[*]}] -path_delay $delay -group_path_count 100 \
+        -endpoint_path_count 1] {
+      dict set slack [get_full_name [get_property $path endpoint]] $side [get_property $path slack]
+      dict set slack [get_full_name [get_property $path endpoint]] register \
+        [get_full_name [get_cells -of_objects [get_property $path startpoint]]]
+    }
+  }
+  return $slack
+}
+set bus_slack [bus_port_slack]
+set bus_hold [tcl::mathfunc::min {*}[lmap {port entry} $bus_slack {dict get $entry hold}]]
+
+# The database escapes the brackets of a register's name, which the timer's names drop.
+proc clock_arrival {inst} {
+  get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise
+}
+set ob_clk_register [$block findInst {u_core.u_ob_streamer.ob_clk$_DFF_PN0_}]
+set ob_clk_arrival [clock_arrival $ob_clk_register]
+set bus_root [[[$block findInst u_core.u_ob_streamer.u_bus_clock_gate.u_cell] findITerm GCLK] getNet]
+set bus_branches {}
+foreach top [$bus_root getITerms] {
+  if {[$top isInputSignal]} {
+    foreach branch [[[[$top getInst] findITerm X] getNet] getITerms] {
+      if {[$branch isInputSignal]} {
+        lappend bus_branches [$branch getInst]
+      }
+    }
+  }
+}
+set branch_timing {}
+foreach buffer $bus_branches {
+  set registers {}
+  set pending [list $buffer]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending inst]
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      if {[[$load getMTerm] getName] eq "CLK"} {
+        lappend registers [$load getInst]
+      } else {
+        lappend pending [$load getInst]
+      }
+    }
+  }
+  set names [lmap register $registers {string map {\\ {}} [$register getName]}]
+  set holds [lmap {port entry} $bus_slack {expr {[dict get $entry register] in $names ? [dict get $entry hold] : [continue]}}]
+  if {[llength $holds] == 0} {
+    continue
+  }
+  set hold [tcl::mathfunc::min {*}$holds]
+  set latest [tcl::mathfunc::max {*}[lmap register $registers {clock_arrival $register}]]
+  set has_ob_clk [expr {$ob_clk_register in $registers}]
+  puts [format "trim: bus branch %s, %d registers, latest clock %.3f ns against ob_clk's %.3f ns, hold %.3f ns" \
+    [$buffer getName] [llength $registers] $latest $ob_clk_arrival $hold]
+  lappend branch_timing [list $buffer $has_ob_clk $latest $hold $names]
+}
+set bus_changed 0
+foreach entry $branch_timing {
+  lassign $entry buffer has_ob_clk latest hold
+  if {$has_ob_clk || $latest >= $ob_clk_arrival - 0.01 || $hold >= $bus_allowance + 0.01} {
+    continue
+  }
+  foreach other $branch_timing {
+    lassign $other late_buffer late_has_ob_clk
+    if {$late_has_ob_clk && [[$late_buffer getMaster] getName] eq "sg13g2_buf_8"} {
+      puts "trim: bus branch [$late_buffer getName] to sg13g2_buf_16"
+      $late_buffer swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
+      incr bus_changed
+    }
+  }
+}
+
+# Speed the registers of bus bits that the balance leaves short of setup
+# The balance above moves an early branch's bits later by about its lead on the ob_clk register,
+# and on the run above by 0.012 ns more. A bit there whose setup side, less that lead, is under
+# 0.12 ns (the 0.1 ns margin, 0.01 ns for the routing and 0.01 ns for that overshoot), while its
+# hold side with the lead keeps 0.1 ns, gets an sg13g2_sdfrbpq_2 register, as in the ECO. The
+# register stays locked at its pad and the cells that the wider master covers move aside. The
+# timer's estimate after the branch change kept the branch's old wires and read a third of what
+# the routing then gave, so the lead stands for it. There ob_data[11], with 0.135 ns of setup,
+# would otherwise have kept 0.099 ns. A lighter pad buffer was tried for it and cost 0.028 ns on
+# its rising edge, because the pad's delay follows its input slew.
+set pinned {}
+set moved_aside {}
+foreach entry $branch_timing {
+  lassign $entry buffer has_ob_clk latest hold names
+  if {$bus_changed == 0 || $has_ob_clk} {
+    continue
+  }
+  set lead [expr {$ob_clk_arrival - $latest}]
+  dict for {port slack} $bus_slack {
+    if {[dict get $slack register] ni $names || [dict get $slack setup] - $lead >= 0.12 ||
+        [dict get $slack hold] + $lead < 0.1} {
+      continue
+    }
+    set register [$block findInst [string map {[ \\[ ] \\]} [dict get $slack register]]]
+    if {$register eq "NULL" || [[$register getMaster] getName] ne "sg13g2_sdfrbpq_1"} {
+      continue
+    }
+    $register swapMaster [[ord::get_db] findMaster sg13g2_sdfrbpq_2]
+    set box [$register getBBox]
+    set covered {}
+    set blocked 0
+    foreach inst [$block getInsts] {
+      set other [$inst getBBox]
+      if {$inst eq $register || [$other xMin] >= [$box xMax] || [$other xMax] <= [$box xMin] ||
+          [$other yMin] >= [$box yMax] || [$other yMax] <= [$box yMin]} {
+        continue
+      }
+      if {[[$inst getMaster] isEndCap] || [string match u_core.u_ob_streamer.* [$inst getName]]} {
+        set blocked 1
+      }
+      lappend covered $inst
+    }
+    if {$blocked || [$box xMax] > [[$block getCoreArea] xMax]} {
+      $register swapMaster [[ord::get_db] findMaster sg13g2_sdfrbpq_1]
+      puts [format "trim: %s setup %.3f ns, lead %.3f ns, no room for sg13g2_sdfrbpq_2" $port \
+        [dict get $slack setup] $lead]
+      continue
+    }
+    puts [format "trim: %s setup %.3f ns, lead %.3f ns, register to sg13g2_sdfrbpq_2, %d cells moved aside" \
+      $port [dict get $slack setup] $lead [llength $covered]]
+    lappend pinned $register
+    lappend moved_aside {*}$covered
+    incr bus_changed
+  }
+}
+
+# The bus outputs are judged by the bus window check, and their nets are kept from repair.
+hide_bus_outputs
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "trim: setup slack %.3f ns, hold slack %.3f ns at slow on the ECO's extracted wires, bus hold %.3f ns" \
+  $setup_slack $hold_slack $bus_hold]
+
+# Find the drivers that the ECO's routing left near the core data nets' transition limit
+# As in the ECO, a driver whose slew, or the slew at any of its loads, reaches 97% of the limit gets
+# an sg13g2_buf_4 beside it. In release 1.1.3's first run the ECO's routing left an o21ai_1 of the
+# read path at 1.266 ns into a 295 um net.
+set near_limit {}
+foreach pin [get_pins -hierarchical -filter "direction == output" *] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || $iterm eq ""} {
+    continue
+  }
+  set inst [$iterm getInst]
+  set net [$iterm getNet]
+  if {[[$inst getMaster] isPad] || [[$inst getMaster] isBlock] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"
+      || [$net isDoNotTouch]} {
+    continue
+  }
+  set sta_net [get_nets -of_objects $pin]
+  set slew [get_property $pin slew_max]
+  foreach load [get_pins -of_objects $sta_net -filter "direction == input"] {
+    set slew [expr {max($slew, [get_property $load slew_max])}]
+  }
+  if {$slew >= 0.97 * $core_transition_limit} {
+    lappend near_limit [list $sta_net $inst $slew]
+  }
+}
+
+if {$setup_slack >= $trigger && [llength $near_limit] == 0 && $bus_changed == 0} {
+  puts "trim: nothing to repair"
+  write_db $build/trim.odb
+  exit
+}
+foreach path [find_timing_paths -path_delay max -group_path_count 10 -endpoint_path_count 1 -slack_max $trigger] {
+  puts [format "trim: %.3f ns into %s" [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+}
+
+# Lock every cell, so that only resized and new cells move
+foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
 }
 
+# Buffer the drivers near the transition limit
+global_route -start_incremental
+est::set_parasitics_src placement
+set index 0
+foreach entry $near_limit {
+  lassign $entry sta_net inst slew
+  lassign [$inst getLocation] x y
+  puts [format "trim: buffer %s (%.3f ns) beside %s" [get_full_name $sta_net] $slew [$inst getName]]
+  insert_buffer -buffer_cell sg13g2_buf_4 -net $sta_net -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+    -buffer_name trim_load_$index -net_name trim_load_net_$index
+  incr index
+}
+
 # Repair setup on the extracted wires
 # As in the ECO, nets that the repair changes are estimated from their placement, and the smallest
 # buffer is kept out.
-global_route -start_incremental
-est::set_parasitics_src placement
-set_dont_use [get_lib_cells sg13g2_buf_1]
-repair_timing -setup -setup_margin $margin
-puts [format "trim: setup slack %.3f ns after repair, on the extracted wires and the estimate of changed nets" \
-  [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+if {$setup_slack < $trigger} {
+  set_dont_use [get_lib_cells sg13g2_buf_1]
+  repair_timing -setup -setup_margin $margin
+  puts [format "trim: setup slack %.3f ns after repair, on the extracted wires and the estimate of changed nets" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+}
 
 # Legalize the resized and new cells, then unlock
 set resized 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} {
-    $inst setPlacementStatus PLACED
+    if {$inst ni $pinned} {
+      $inst setPlacementStatus PLACED
+    }
     incr resized
   }
+}
+foreach inst $moved_aside {
+  $inst setPlacementStatus PLACED
 }
 detailed_placement
 foreach inst [$block getInsts] {
