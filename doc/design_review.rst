@@ -14,7 +14,7 @@ done before its floorplan was run. K1 to K5 come from a review of release
 to U12 come from the review of the changed clock plan, wire estimate and
 transition limit, done before the trial of runs/14. V1 to V5 come from the
 run of the release 1.2 candidate (runs/15) and the trials beside it, V6 and
-V7 from the ECO replays of runs/16. W1 to W6
+V7 from the ECO replays of runs/16, and V8 from the first run of release 1.1.3. W1 to W6
 come from simulations of the RTL at the chip's ports with inputs that the
 specification allows, and from reading the RTL, after that run, and W7 and
 W8 from the same kind of simulation of release 1.1.2's RTL. The last column names the
@@ -768,3 +768,15 @@ bench run (``+test=NAME``) or the sign-off or flow run that covers the row.
        stays at 0.075 ns or more on the estimate; a swapped register's nets
        other than Q keep their wires.
      - runs/16
+   * - V8
+     - moderate
+     - In the first run of release 1.1.3 the bus clock branch of
+       ob_data[15:8] reached its registers 0.024 ns before the ob_clk
+       register, and the window's hold side read 0.060 ns against its
+       0.065 ns allowance. The ECO's routing also left one read-path net at
+       1.266 ns, over the 1.26 ns limit.
+     - The trim stage balances the bus branches with a stronger first
+       buffer on the ob_clk register's branch, speeds a bit that this
+       leaves short of setup, and buffers nets at 97% of the transition
+       limit (doc/spec.rst, Clock trees).
+     - runs/17

@@ -945,18 +945,22 @@ window evenly at slow, +0.089 ns on each side in release 1.1, which covers the
 0.065 ns bounce allowance of each side (Pads, Bus switching budget).
 
 The ECO gives a bus data register an sg13g2_sdfrbpq_2 when its output setup
-slack at slow is under 0.13 ns and its hold slack stays at 0.1 ns or more with
-the larger master. The register of ob_data[0], held 141 um from its pad by the
-middle SRAM's keep-out, gains most from it. Release 1.1.1 reads +0.102 ns on
-the setup side and +0.110 ns on the hold side at slow.
+slack at slow is under 0.11 ns, while its own hold slack stays at 0.1 ns or
+more with the larger master and the worst hold slack of the bus at 0.075 ns
+or more. The register keeps its place beside its pad, and the cells that the
+wider master covers move aside.
 
 The ECO's rerouting and its antenna diodes move the slack that it judged,
-so a trim stage after it extracts the ECO's database at slow and, where
-functional setup is under 0.13 ns, repairs it to 0.15 ns on the extracted
-wires and routes again only the nets whose pins changed. The release 1.2
-candidate, built without it, lost 0.098 ns on one data gate enable to an
-antenna diode and read +0.008 ns at sign-off; the stage, replayed on that
-database, brought sign-off's setup slack to +0.114 ns (runs/15).
+so a trim stage after it extracts the ECO's database at slow and repairs
+what is left. Functional setup under 0.13 ns is repaired to 0.15 ns on the
+extracted wires, and a core data net at 97% of the transition limit gets a
+buffer. The bus clock branches are balanced there too. When a branch
+without the ob_clk register reaches its registers more than 0.01 ns before
+the ob_clk register, while its bits' hold side is under 0.075 ns, the
+ob_clk register's branch gets an sg13g2_buf_16 as its first buffer. A bit of
+the early branch whose setup slack, less that lead, is under 0.12 ns then
+gets an sg13g2_sdfrbpq_2 as in the ECO. Only the nets whose pins changed are
+routed again.
 
 Data net transition
 -------------------
