@@ -271,15 +271,14 @@ Known weaknesses
   OVERRUNS.
 * In test mode spi_csn does not clear the SPI transfer state, so only one
   SPI transfer works after each rst_n while test_mode is high.
-* The bus window keeps only 0.101 ns on its setup side and 0.069 ns on its
-  hold side at the slow corner in release 1.1.2, because 5%
+* The bus window keeps only 0.117 ns on its setup side and 0.096 ns on its
+  hold side at the slow corner in release 1.1.3, because 5%
   variation on the pads' 4.3 ns into the 10 pF load takes most of it. The
   supply bounce of a full bus word can shift an edge by up to 0.063 ns at
   slow with double-bonded I/O supply pads (section Supply bounce on the
-  bus), which leaves about 0.006 ns on the hold side.
-* Release 1.1.2, whose pad order (that of releases 1.1 and
-  1.1.1) these notes describe, is signed off; the README lists what stays
-  open.
+  bus), which leaves about 0.033 ns on the hold side.
+* Release 1.1.3, whose pad order (that of releases 1.1 to 1.1.2) these
+  notes describe, is signed off; the README lists what stays open.
 
 Estimates
 ---------
@@ -290,16 +289,16 @@ estimates.
 ============================== =================================== ==================================
 figure                         value                               rests on
 ============================== =================================== ==================================
-core power of the sustained    24.95 mW (release 1.1.2)            typical corner only, from the
+core power of the sustained    25.26 mW (release 1.1.3)            typical corner only, from the
 workload                                                           workload's activity
-static IR drop at that power   0.18% (2.2 mV)                      the power figure above
+static IR drop at that power   0.19% (2.3 mV)                      the power figure above
 SRAM access and setup times,   clock-to-output about 5.2 ns at     the kit's Liberty views of the
 and the SRAM share of power    slow                                macro, placed and routed as an
                                                                    abstract
 pad delays into the board      about 4.3 ns for the 16 mA outputs  the kit's Liberty of the I/O
 load, and every port budget    into 10 pF at slow; the bus window  cells (revision 0.0.1)
-                               margin of +0.101 / +0.069 ns at
-                               slow in release 1.1.2
+                               margin of +0.117 / +0.096 ns at
+                               slow in release 1.1.3
 I/O supply bounce of a full    291 mV at fast, edge shift of       an assumed 2.5 nH for each I/O
 bus word                       0.063 ns at slow and 0.131 ns at    supply pad, and the Liberty
                                fast                                transitions at 10 pF

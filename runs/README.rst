@@ -244,15 +244,35 @@ there. Each run that decided something has a record beside this file.
      - -0.038
      - 832,835, 52.22%
      - 0
+   * - release 1.1.3, first run, clean clone of commit c16ddf2 (record 17)
+     - GDS
+     - 35,520
+     - +0.309 / 0
+     - +0.120 (the flow's final report)
+     - +0.060 (the bus window's hold side, slow)
+     - 0
+     - +0.118
+     - 835,756, 52.1% (the flow's report)
+     - not run
+   * - release 1.1.3, the same clone at commit 5a13eb0, trim stage again (record 17)
+     - GDS
+     - 35,520
+     - +0.309 / 0
+     - +0.117
+     - +0.071 (func and shift, fast)
+     - 0
+     - +0.118
+     - 835,794, 52.40%
+     - 0
 
 Hold is read with ideal clocks before the clock tree; its worst paths are
 SRAM write data, which hold repair after the tree takes up.
 
 Record 01 gives the first synthesis and the choice of CHIEN_LANES = 4.
 runs/clock_arrival.png is drawn by ``make clock-picture`` from the final
-database of release 1.1.2 (record 16). runs/layout.png is drawn
-by ``make picture`` from the final GDS of release 1.1.2, with
+database of release 1.1.3 (record 17). runs/layout.png is drawn
+by ``make picture`` from the final GDS of release 1.1.3, with
 pads, bond pads, seal ring, macros and the bands of placed cells, and
-without wires or fill. runs/signoff.csv holds the main figures of the
-release 1.1.2's sign-off run, written by ``signoff run --record``;
-release 1.1.1's are at its commit.
+without wires or fill. runs/signoff.csv holds the main figures of
+release 1.1.3's sign-off run, written by ``signoff run --record``;
+earlier releases' are at their commits.
