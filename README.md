@@ -14,7 +14,7 @@ level, `scarba`, with 66 pads, timed at 137 MHz at the slow corner.
 
 | release | commit | signed by | verdict |
 |---|---|---|---|
-| 1.1.3 | 5a13eb0 | `make signoff SIGNOFF_FLAGS=--record` in a clean clone, then `signoff run signoff/scarba.toml --release` on its database (runs/17-release-1.1.3.rst) | **SIGNOFF PASS**: 29 checks passed; `--release`: **SIGNOFF PASS**, 30 checks passed, record 19 of 19 (runs/17-release-check-1.1.3.txt); the kit's extra DRC rules on its GDS: EXTRA_DRC_VERDICT |
+| 1.1.3 | 5a13eb016908278fe7efc5338d1f4ddba00cc866 | `make signoff SIGNOFF_FLAGS=--record` in a clean clone, then `signoff run signoff/scarba.toml --release` on its database (runs/17-release-1.1.3.rst) | **SIGNOFF PASS**: 29 checks passed; `--release`: **SIGNOFF PASS**, 30 checks passed, record 19 of 19 (runs/17-release-check-1.1.3.txt); the kit's extra DRC rules on its GDS: EXTRA_DRC_VERDICT |
 | 1.1.2 | 176e140ec164274f2cb90d93579bf337be06c4bd | `make signoff SIGNOFF_FLAGS=--record` from a clean checkout, then `signoff run signoff/scarba.toml --release` on its database (runs/16-release-1.1.2.rst) | **SIGNOFF PASS**: 29 checks passed; `--release`: **SIGNOFF PASS**, 30 checks passed, record 19 of 19 (runs/16-release-check-1.1.2.txt); the kit's extra DRC rules on its GDS: no counted marker (runs/16-extra-drc-1.1.2.txt) |
 | 1.2 candidate | 4c7a366a72ec4d754c915f8f5bfc6f67c040a839 | `make signoff SIGNOFF_FLAGS=--record` from a clean checkout, then `signoff run signoff/scarba.toml --release` on its database (runs/15-release-1.2-candidate.rst) | **SIGNOFF PASS**: 29 checks passed; `--release`: **SIGNOFF PASS**, 30 checks passed, record 19 of 19 (runs/15-release-check-1.2-candidate.txt); not released: setup +0.008 ns against the 0.1 ns margin, utilization 52.51% against 52.5%, power and area above release 1.1.1's |
 | 1.1.1 | ad343122b0578128ff4e8261266a01d638405611 | `make signoff SIGNOFF_FLAGS=--record` from a clean checkout, then `signoff run signoff/scarba.toml --release` on its database (runs/13-release-1.1.1.rst) | **SIGNOFF PASS**: 29 checks passed; `--release`: **SIGNOFF PASS**, 30 checks passed, record 19 of 19 (runs/13-release-check-1.1.1.txt) |
@@ -24,7 +24,7 @@ level, `scarba`, with 66 pads, timed at 137 MHz at the slow corner.
 | 1.0 | 1f727d20794d127b5088b934b3ee8b731ee76905 | `make signoff` from a clean checkout (runs/09-release-run.rst) | SIGNOFF OPEN, one item open (the old count of port nets above Metal5); `--release` read SIGNOFF FAIL |
 
 **Release 1.1.3 is signed off**, at commit
-5a13eb0, the RTL and flow on main: release 1.1.2's design with the
+5a13eb016908278fe7efc5338d1f4ddba00cc866, the RTL and flow on main: release 1.1.2's design with the
 copy-shift mend of sync detection (Status, and doc/design_review.rst, W7
 and W8), laid out by release 1.1.2's flow with a trim stage that also
 balances the output bus's clock branches (V8). The runs of runs/17 sign it
