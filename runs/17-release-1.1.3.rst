@@ -21,8 +21,14 @@ simulation and the views passed. Of the project's checks only the clock
 tree check failed (register skew, a release 1.2 target), so ``make
 signoff`` ended with an error. ``signoff run signoff/scarba.toml
 --release`` on the same database, with runs/signoff.csv as that run wrote
-it, is in runs/17-release-check-1.1.3.txt, and the kit's extra DRC rules
-on its GDS in runs/17-extra-drc-1.1.3.txt.
+it, reads **SIGNOFF PASS** with 30 checks passed and the record 19 of 19,
+from 17:43 to 18:00 UTC (runs/17-release-check-1.1.3.txt). The kit's extra
+DRC rules, with the main ones (``signoff run
+signoff/scarba_extra_rules.toml --only drc`` into its own --out), ran on
+the release's final.gds from 17:36 to 18:56 UTC (4,274 s) and passed with
+no counted marker (runs/17-extra-drc-1.1.3.txt). As on earlier GDS files,
+838 Pad.fR markers where the kit's bond pad meets its I/O cell lie inside
+the kit's cells and are noted, not counted.
 
 Copy-shift mend
 ---------------
