@@ -259,12 +259,13 @@ Known weaknesses
   format).
 * With WINDOW 6 or more, a coasted sector whose first AMs are damaged can
   have its first found AM in the wide window of an earlier copy. Such a
-  sector is read only while its VFO2 has at most 3 wrong bits among the 96
-  that sync detection judges, with no bit slip between that AM and VFO2.
+  sector is read only while its VFO2 has at most 3 wrong bits among the bits
+  that sync detection compares, with no bit slip between that AM and VFO2.
   Otherwise its DS is searched at the place for no shift, and it ends with
   data_sync_missing and streams as erased words (see the specification's
   section Sync detection). For a sector to be taken as shifted when it is
-  not, an AM would need 4 or more wrong bits, all towards the VFO pattern.
+  not, an AM would need 4 or more wrong bits (2 in the judgement after a
+  refused shift of two), all towards the VFO pattern.
 * A core soft reset during a burst cuts it off, and its sector is lost.
   Discard a burst that ends before 1,042 words.
 * A sector that starts when no buffer is free is dropped and counted in

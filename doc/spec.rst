@@ -299,28 +299,31 @@ Sync detection tells the shifts apart by VFO2, largest shift first. For each
 possible shift k, it compares the 96 bits from 73 to 168 bits after the AM
 of copy 3 - k (the found AM's last bit, or the expected one when that window
 closed empty) with the VFO pattern, whose ones then lie 1, 4, 7 and so on
-bits after that AM's last bit. If at most 3 of the 96 bits differ, shift k
-is taken: no further AM window is searched, and the DS is searched 12 bits
-either side of its place 216 bits after that AM. Otherwise k is dropped and
-the next smaller possible shift is judged on the following 96 bits. The
-next copy's AM window looks for AMs whose last bit lies within these 96
-bits, so an AM found there drops k at once, and the next shift is judged
-from that AM. rd_lock and rd_defect do not enter the judgement. Until a shift
-is taken, the AM windows after the first find are placed as for no shift,
-and when no shift is taken, the DS is searched at its place for no shift.
-Each shift is judged before any window that it moves opens, so every AM and
-DS window is searched whole and for one placement of the sector.
+bits after that AM's last bit. If at most 3 of the bits compared differ,
+shift k is taken: no further AM window is searched, and the DS is searched
+12 bits either side of its place 216 bits after that AM. Otherwise k is
+dropped and the next smaller possible shift is judged on the following 96
+bits, except those in the rd_clk cycle of the last bit judged for k (up to
+5), which are not compared. The next copy's AM window looks for AMs whose
+last bit lies within these 96 bits, so an AM found there drops k at once,
+and the next shift is judged from that AM. rd_lock and rd_defect do not
+enter the judgement. Until a shift is taken, the AM windows after the first
+find are placed as for no shift, and when no shift is taken, the DS is
+searched at its place for no shift. Each shift is judged before any window
+that it moves opens, so every AM and DS window is searched whole and for one
+placement of the sector.
 
 No pattern inside the ID copies can place a sector. For a wrong shift, the
-96 bits judged begin with an AM, which differs from the VFO pattern there
-in 7 bits, so that AM alone would need 4 wrong bits, all towards VFO2, before
-the ID bytes count. An AM differs from every 24-bit window of VFO2 in at
-least 7 bits too, so no AM is found in a VFO2 that could pass. A shifted sector whose VFO2 has
-more than 3 wrong bits in the 96 is searched as unshifted and ends with
-data_sync_missing. The 96 bits are counted from the AM, so a bit slip
-between that AM and VFO2 has the same effect. With WINDOW 5 or less, R is
-under 48 and no shift is possible. The ID is taken from the found copies
-whatever their number, and the good-copy count is the same.
+96 bits judged begin with an AM, which differs from the VFO pattern there in
+7 bits (5 in the judgement after a refused shift of two), so that AM alone
+would need 4 wrong bits (2 after a refused shift of two), all towards VFO2,
+before the ID bytes count. An AM differs from every 24-bit window of VFO2 in
+at least 7 bits too, so no AM is found in a VFO2 that could pass. A shifted
+sector whose VFO2 has more than 3 of the bits compared wrong is searched as
+unshifted and ends with data_sync_missing. The 96 bits are counted from the
+AM, so a bit slip between that AM and VFO2 has the same effect. With WINDOW
+5 or less, R is under 48 and no shift is possible. The ID is taken from the
+found copies whatever their number, and the good-copy count is the same.
 
 The resync before block k (k >= 1) is expected where block k - 1 ends,
 counted from the position where block k - 1 was found to start. It is

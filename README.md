@@ -175,6 +175,12 @@ Release 1.1.3 has no open sign-off item. These remain open or thin
   1.1.2. None lies in sync detection, and no new test was written for them.
 - The bench has no CHIEN_LANES 16 build, so its tests ran on the default
   build only.
+- After a refused copy shift of two, sync detection does not compare the
+  first bits (up to 5) of the next shift's 96, as doc/spec.rst (Sync
+  detection) states. The bench's reference model (tb/scarba_model_pkg.sv)
+  and the Python model (model/read_path.py) still compare all 96, so they
+  would disagree with the RTL on a sector with wrong bits there; no test
+  places wrong bits there.
 - Release 1.0.1's flow and views scaled resistance and capacitance both by
   1.11 and 0.89, where sign-off scales capacitance alone by 1.12 and 0.88;
   sign-off's own timing was not affected. Later releases scale as sign-off
@@ -210,9 +216,10 @@ the RTL:
   is taken.
 - A coasted sector whose first found AM lies in the wide window of an
   earlier copy is read only while its VFO2 has at most 3 wrong bits among
-  the 96 judged and no bit slip lies between that AM and VFO2; otherwise it
+  the bits that sync detection compares and no bit slip lies between that AM and VFO2; otherwise it
   ends with data_sync_missing. An unshifted sector is taken as shifted only
-  if an AM has 4 or more wrong bits, all towards the VFO pattern.
+  if an AM has 4 or more wrong bits (2 in the judgement after a refused
+  shift of two), all towards the VFO pattern.
 - When rd_clk starts again, the read domain's spi_csn synchronizer still
   holds its value from before the stop for two edges, so a write whose last
   spi_sck edge falls in those edges can leave a torn copy until spi_csn
