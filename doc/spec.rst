@@ -689,7 +689,9 @@ gates whose test enable is scan_en. In test_mode the reset synchronizers are
 bypassed, so rst_n controls every reset directly, and the soft resets are
 blocked. No chain ends on a synchronizer's first stage. The scan ports stand
 in the RTL top, with scan_out tied low, and the chains are inserted in the
-flow.
+flow. Each chain reaches its scan_out pad through an AND gate with
+test_mode, so that in functional mode scan_out stays low as in the RTL, and
+the pad and its board load do not toggle with the chain's last register.
 
 Pads
 ----
@@ -899,6 +901,17 @@ and otherwise get a buffer halfway to the driver. The targets at slow, read
 by the project's clock tree check on the routed wires, are a register skew
 of at most 0.30 ns on core_clk and 0.20 ns on rd_clk, and a clock slew under
 150 ps at typical.
+
+The placement estimate does not see a clock net routed round a macro, so a
+net whose driver and loads stand on either side of a macro row can arrive
+later on the routed wires than the balance expected. The trim stage after
+the ECO therefore reads the register arrivals of core_clk and rd_clk on its
+extraction at slow. Every register later than its clock's earliest register
+plus the skew target is followed up its clock path to the first gate, mux
+or pad, and each buffer on that path whose net reads over 0.15 ns of
+transition at slow, with at most 64 registers below it, gets the next
+larger buffer (sg13g2_buf_8 for sg13g2_buf_4, sg13g2_buf_16 for
+sg13g2_buf_8). Larger and earlier parts of the tree keep their buffers.
 
 The SRAMs keep their early place on the macro tree on purpose, and no
 balance buffer ever delays them. Their A_DIN and A_BM pins need 0.91 to

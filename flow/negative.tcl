@@ -81,6 +81,26 @@ damaged_copy broken_chain {
 expect_failure "scan chain" "does not reach scan_out" \
   env CHECK_ODB=$work/broken_chain.odb {*}$openroad scripts/check_floorplan.tcl
 
+# Connect a scan_out pad straight to its chain, past the gate that test_mode holds
+damaged_copy ungated_scan_out {
+  set gate [$block findInst scan_out_gate_0]
+  set pad_pin [[$block findInst u_pad_scan_out_0] findITerm c2p]
+  $pad_pin disconnect
+  $pad_pin connect [[$gate findITerm A] getNet]
+}
+expect_failure "scan_out gate" "without its test_mode gate" \
+  env CHECK_ODB=$work/ungated_scan_out.odb {*}$openroad scripts/check_floorplan.tcl
+
+# Hold a scan_out gate by scan_en instead of test_mode
+damaged_copy scan_en_gate {
+  set gate [$block findInst scan_out_gate_1]
+  set enable [[$block findInst u_pad_scan_en] findITerm p2c]
+  [$gate findITerm B] disconnect
+  [$gate findITerm B] connect [$enable getNet]
+}
+expect_failure "scan_out gate" "scan_out gate scan_out_gate_1 is held by 'u_pad_scan_en/p2c', not by test_mode" \
+  env CHECK_ODB=$work/scan_en_gate.odb {*}$openroad scripts/check_floorplan.tcl
+
 # Swap the IOVSS pad beside ob_clk with the next bus pad
 damaged_copy supply_order {
   set supply [$block findInst u_pad_iovss_east_1]

@@ -3,6 +3,13 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set chain_count 4
 set band_height [expr {round(20.0 * $dbu)}]
+set db [ord::get_db]
+
+# Find test_mode behind its pad
+set test_mode_net [[[$block findInst u_pad_test_mode] findITerm p2c] getNet]
+if {$test_mode_net eq "NULL"} {
+  error "scan: test_mode drives nothing behind its pad"
+}
 
 # Read the synchronizer first stages that synthesis listed
 set file [open $build/sync_first_stages.txt]
@@ -104,10 +111,23 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     [$inst findITerm SCD] connect $net
     set net [pin_net $inst Q]
   }
+
+  # Reach the pad through an AND gate with test_mode
+  # In functional mode the gate holds scan_out low, as the RTL ties it, so the output pad and its
+  # board load do not toggle with the last register. The last registers of release 1.1.3's chains
+  # toggled there, and their four pads took 0.46 mW of the workload's power at typical.
+  set gate [odb::dbInst_create $block [$db findMaster sg13g2_and2_2] scan_out_gate_$chain]
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $test_mode_net
+  set gated [odb::dbNet_create $block scan_out_gated_$chain]
+  [$gate findITerm X] connect $gated
+  set last_box [[lindex $order end 0] getBBox]
+  $gate setLocation [$last_box xMin] [$last_box yMin]
+  $gate setPlacementStatus PLACED
   set pad_pin [[$block findInst u_pad_scan_out_$chain] findITerm c2p]
   set tie_net [$pad_pin getNet]
   $pad_pin disconnect
-  $pad_pin connect $net
+  $pad_pin connect $gated
   puts "scan: chain $chain holds $length flops, ends on [[lindex $order end 0] getName]"
 
   # Remove the tie that held scan_out low once it drives nothing

@@ -193,6 +193,97 @@ foreach entry $branch_timing {
   }
 }
 
+# Speed the latest registers of core_clk and rd_clk
+# The tree stage balances the clocks on the placement estimate, which does not see a clock net
+# routed round a macro. In release 1.1.3 a syndrome bank net of 0.24 pF, whose driver stood north
+# of the middle macro row and its leaves south of it, put 31 registers 0.23 ns later against the
+# rest of core_clk on the extracted wires than on that estimate, and a 0.25 ns transition on a
+# read-path net put two sync_detect registers behind a far-register buffer 0.20 ns later; they set
+# core_clk's register skew at 0.434 ns and rd_clk's at 0.349 ns. So every register that arrives
+# later than its clock's earliest register plus the skew target (0.30 ns on core_clk, 0.20 ns on
+# rd_clk) is followed up its clock path to the first gate, mux or pad, and each buffer there whose
+# net reads over 0.15 ns of transition at slow on these extracted wires, with at most 64 registers
+# below it, gets the next larger buffer: sg13g2_buf_8 for sg13g2_buf_4, sg13g2_buf_16 for
+# sg13g2_buf_8. A larger or earlier part of the tree keeps its buffers, so no register arrives
+# earlier than before except behind a slow net among the latest.
+proc trim_registers_below {net} {
+  set found 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          incr found [trim_registers_below [$output getNet]]
+        }
+      }
+    } elseif {[$master isSequential] && ![$master isBlock]} {
+      incr found
+    }
+  }
+  return $found
+}
+proc trim_load_slew {net} {
+  set slowest 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set slowest [expr {max($slowest, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+  }
+  return $slowest
+}
+set larger {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+set sped {}
+dict for {clock target} {core_clk 0.30 rd_clk 0.20} {
+  set arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    if {[lmap name [get_property $pin clocks] {get_name $name}] ne [list $clock]} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      lappend arrivals [list $iterm [get_property $pin arrival_max_rise]]
+    }
+  }
+  set earliest [tcl::mathfunc::min {*}[lmap entry $arrivals {lindex $entry 1}]]
+  set latest [tcl::mathfunc::max {*}[lmap entry $arrivals {lindex $entry 1}]]
+  set late 0
+  set chosen [dict create]
+  foreach entry $arrivals {
+    lassign $entry iterm arrival
+    if {$arrival <= $earliest + $target} {
+      continue
+    }
+    incr late
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {![dict exists $chosen [$inst getName]] && [dict exists $larger $master] && ![$inst isDoNotTouch]
+          && [trim_load_slew $net] > 0.15 && [trim_registers_below $net] <= 64} {
+        dict set chosen [$inst getName] [list $inst $master [trim_load_slew $net]]
+      }
+      set net [[$inst findITerm A] getNet]
+    }
+  }
+  puts [format "trim: %s registers arrive from %.3f to %.3f ns at slow, %d later than %.3f ns" $clock \
+    $earliest $latest $late [expr {$earliest + $target}]]
+  dict for {name entry} $chosen {
+    lassign $entry inst master slew
+    $inst swapMaster [[ord::get_db] findMaster [dict get $larger $master]]
+    puts [format "trim: %s clock buffer %s, %.3f ns on its net, to %s" $clock $name $slew [dict get $larger $master]]
+    lappend sped $inst
+  }
+}
+
 # The bus outputs are judged by the bus window check, and their nets are kept from repair.
 hide_bus_outputs
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -226,7 +317,7 @@ foreach pin [get_pins -hierarchical -filter "direction == output" *] {
   }
 }
 
-if {$setup_slack >= $trigger && [llength $near_limit] == 0 && $bus_changed == 0} {
+if {$setup_slack >= $trigger && [llength $near_limit] == 0 && $bus_changed == 0 && [llength $sped] == 0} {
   puts "trim: nothing to repair"
   write_db $build/trim.odb
   exit

@@ -389,7 +389,24 @@ for {set chain 0} {$chain < 4} {incr chain} {
       set inst [$iterm getInst]
       set pin [[$iterm getMTerm] getName]
       if {[$inst getName] eq "u_pad_scan_out_$chain" && $pin eq "c2p"} {
+        miss "chain $chain reaches scan_out\[$chain\] without its test_mode gate"
         set ended 1
+      } elseif {[string match sg13g2_and2_* [[$inst getMaster] getName]] && $pin eq "A"} {
+        # The gate that holds scan_out low in functional mode: B must come from test_mode and X
+        # must reach the pad
+        set held [source_through_buffers [[$inst findITerm B] getNet]]
+        if {$held ne "u_pad_test_mode/p2c"} {
+          miss "chain $chain's scan_out gate [$inst getName] is held by '$held', not by test_mode"
+        }
+        set output [[$inst findITerm X] getNet]
+        if {$output eq "NULL"} {
+          continue
+        }
+        foreach gated [loads_through_buffers $output] {
+          if {[[$gated getInst] getName] eq "u_pad_scan_out_$chain" && [[$gated getMTerm] getName] eq "c2p"} {
+            set ended 1
+          }
+        }
       } elseif {$pin eq "SCD"} {
         if {$next ne ""} {
           miss "chain $chain forks at [[lindex $next 0] getName]"

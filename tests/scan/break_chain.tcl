@@ -28,6 +28,22 @@ proc statement_range {text name} {
   return [list $start [string first ";" $text $start]]
 }
 
+# A gate break ties the B input of the chain's scan_out gate high, so that test_mode no longer holds it
+set pin_pattern {\.%s\s*\(\s*(\\\S+ |[^\s()]+)\s*\)}
+if {$mode eq "gate"} {
+  set target scan_out_gate_$chain
+  lassign [statement_range $text $target] start end
+  set statement [string range $text $start $end]
+  if {[regsub [format $pin_pattern B] $statement ".B(1'b1)" statement] != 1} {
+    error "break: $target has no B pin"
+  }
+  set file [open $output w]
+  puts -nonewline $file [string replace $text $start $end $statement]
+  close $file
+  puts "break: gate at $target, in $output"
+  exit 0
+}
+
 # Take the first flop from the middle of the chain on that loads no SRAM output
 # Such a flop loads known logic in capture, so a broken chain shows wrong bits, not only unknown ones.
 set pin_pattern {\.%s\s*\(\s*(\\\S+ |[^\s()]+)\s*\)}

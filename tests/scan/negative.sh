@@ -17,8 +17,10 @@ grep -q "^trace: every one of" "$out/trace.log" || {
 }
 
 # Break chain 2 in each way and expect the named failure
+# The gate break leaves chain 2's scan_out gate held by a constant instead of test_mode.
 failed=0
-for case in "link:^trace: FAIL 1 scan flops on no chain" "enable:^scan: FAIL chain 2 does not shift"; do
+for case in "link:^trace: FAIL 1 scan flops on no chain" "enable:^scan: FAIL chain 2 does not shift" \
+    "gate:^trace: FAIL chain 2 breaks 0 flops before scan_out\[2\], at gate scan_out_gate_2 held by"; do
   mode=${case%%:*}
   expected=${case#*:}
   tclsh tests/scan/break_chain.tcl "$netlist" "$out/chain_2.txt" "$out/sram_shadow.mem" 2 "$mode" \

@@ -53,6 +53,22 @@ foreach statement [split $text ";"] {
 }
 puts "trace: $flop_count scan flops in [array size instance_master] instances"
 
+# Follow a net back through buffers and assigns to the pin that drives it
+proc source_of {net} {
+  global driver instance_master connection
+  while {[info exists driver($net)]} {
+    lassign $driver($net) name pin
+    if {$name eq "assign"} {
+      set net $pin
+    } elseif {[string match sg13g2_buf_* $instance_master($name)] && [info exists connection($name,A)]} {
+      set net $connection($name,A)
+    } else {
+      return "$name $pin"
+    }
+  }
+  return "undriven $net"
+}
+
 # Follow the chain from each scan_out pad back to its scan_in pad
 # Buffers, delay cells and lockup latches pass the chain on without a shift stage, an inverter or a
 # QN output flips its polarity, and any other driver breaks the chain.
@@ -96,6 +112,15 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         set next_pin SCD
       }
       sg13g2_buf_* - sg13g2_dlygate* {
+        set next_pin A
+      }
+      sg13g2_and2_* {
+        # The gate that holds scan_out low in functional mode passes the chain only from test_mode
+        set held [expr {[info exists connection($name,B)] ? [source_of $connection($name,B)] : "open"}]
+        if {$held ne "u_pad_test_mode p2c"} {
+          set end "gate $name held by $held, not by test_mode"
+          break
+        }
         set next_pin A
       }
       sg13g2_dll* {
