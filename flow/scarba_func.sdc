@@ -102,11 +102,10 @@ set_multicycle_path -setup 2 -to [get_ports irq]
 set_multicycle_path -hold 1 -to [get_ports irq]
 
 # Scan outputs
-# In this mode they carry the functional state of the last register of each chain, which nothing
-# on the board samples.
+# In this mode test_mode holds each of them low through the gate at the end of its chain
+# (doc/spec.rst, Test), so no path reaches them and none needs an exception.
 set_output_delay -clock core_clk -max 0.0 [get_ports {scan_out[*]}]
 set_output_delay -clock core_clk -min 0.0 [get_ports {scan_out[*]}]
-set_false_path -to [get_ports {scan_out[*]}]
 
 # Crossings between the asynchronous clocks
 # A multi-bit value that changes while the other side samples it, such as a Gray pointer, must reach
