@@ -317,6 +317,39 @@ foreach pin [get_pins -hierarchical -filter "direction == output" *] {
   }
 }
 
+# Add the nets that break a pin's own Liberty transition limit
+# The core limit above leaves out two kinds of pin with a tighter limit of their own: an input pad's
+# core-side output (1.2 ns) and an SRAM input (0.5952 ns). In release 1.1.4's first run the
+# test_mode net, which the scan_out gates lengthened and the antenna repair loaded with diodes,
+# read 1.323 ns at its pad, and one SRAM's write enable 0.620 ns at the macro, after the ECO. Each
+# such net gets an sg13g2_buf_4 at its driver, or at the core's edge nearest an input pad.
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set limit_nets {}
+foreach line [split $slew_report "\n"] {
+  if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name slew]} {
+    continue
+  }
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} {
+    continue
+  }
+  set sta_net [get_nets -of_objects $pin]
+  set driver [get_pins -of_objects $sta_net -filter "direction == output"]
+  if {[llength $driver] != 1 || [get_full_name $sta_net] in $limit_nets} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $driver]
+  set net [$iterm getNet]
+  if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  lappend limit_nets [get_full_name $sta_net]
+  lappend near_limit [list $sta_net [$iterm getInst] $slew]
+}
+puts "trim: [llength $limit_nets] nets over a pin's own transition limit: $limit_nets"
+
 if {$setup_slack >= $trigger && [llength $near_limit] == 0 && $bus_changed == 0 && [llength $sped] == 0} {
   puts "trim: nothing to repair"
   write_db $build/trim.odb
@@ -337,9 +370,14 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 est::set_parasitics_src placement
 set index 0
+set core_box [$block getCoreArea]
 foreach entry $near_limit {
   lassign $entry sta_net inst slew
   lassign [$inst getLocation] x y
+  if {[[$inst getMaster] isPad]} {
+    set x [expr {min(max($x, [$core_box xMin]), [$core_box xMax])}]
+    set y [expr {min(max($y, [$core_box yMin]), [$core_box yMax])}]
+  }
   puts [format "trim: buffer %s (%.3f ns) beside %s" [get_full_name $sta_net] $slew [$inst getName]]
   insert_buffer -buffer_cell sg13g2_buf_4 -net $sta_net -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
     -buffer_name trim_load_$index -net_name trim_load_net_$index
