@@ -66,7 +66,7 @@ stamp_inputs_groute := groute.tcl report.tcl repair.tcl checks.tcl $(COMMON) $(S
 stamp_inputs_route := route.tcl $(COMMON) $(STAMPS)/groute.stamp
 stamp_inputs_extract := extract.tcl $(COMMON) $(STAMPS)/route.stamp
 stamp_inputs_eco := eco.tcl $(ROOT)/scripts/check_bus_window.tcl shift_hold_misses.tcl scarba_shift.sdc repair.tcl annotation.tcl checks.tcl $(COMMON) $(STAMPS)/extract.stamp
-stamp_inputs_trim := trim.tcl extract_eco.tcl repair.tcl checks.tcl annotation.tcl $(COMMON) $(STAMPS)/eco.stamp
+stamp_inputs_trim := trim.tcl extract_eco.tcl scan_hold_misses.tcl scarba_shift.sdc repair.tcl checks.tcl annotation.tcl $(COMMON) $(STAMPS)/eco.stamp
 stamp_inputs_finish := finish.tcl rejoin.tcl wire_order.tcl report.tcl checks.tcl annotation.tcl $(COMMON) $(STAMPS)/trim.stamp
 
 .PHONY: FORCE

@@ -451,17 +451,90 @@ global_route -end_incremental
 detailed_route -output_drc $build/reports/trim_drc.rpt -verbose 1
 
 # Repair the antennas of the routed again nets, as in the ECO
-set antenna_nets [check_antennas]
-puts "trim: $antenna_nets nets with antenna violations after the repair"
-set round 0
-while {$antenna_nets > 0 && $round < 3} {
-  incr round
-  repair_antennas -iterations 3
-  check_placement -verbose
-  global_connect
-  detailed_route -output_drc $build/reports/trim_drc_antenna_$round.rpt -verbose 1
+proc trim_antennas {tag} {
+  global build
   set antenna_nets [check_antennas]
-  puts "trim: $antenna_nets nets with antenna violations after round $round"
+  puts "trim: $antenna_nets nets with antenna violations after the $tag"
+  set round 0
+  while {$antenna_nets > 0 && $round < 3} {
+    incr round
+    repair_antennas -iterations 3
+    check_placement -verbose
+    global_connect
+    detailed_route -output_drc $build/reports/trim_drc_${tag}_antenna_$round.rpt -verbose 1
+    set antenna_nets [check_antennas]
+    puts "trim: $antenna_nets nets with antenna violations after round $round"
+  }
+}
+trim_antennas repair
+
+# Delay the scan inputs short of hold at fast
+# The ECO repairs hold at slow, and sign-off reads the worst hold at fast, on scan inputs. In
+# release 1.1.4's first run the chain link into a syndrome accumulator read +0.049 ns at fast on
+# the ECO's database (release 1.1.3: +0.071 ns, elsewhere), and +0.057 ns after this stage, whose
+# routing of the clock nets changed above moved that link from over 0.12 ns, as read before the
+# routing, to the worst. So the routed database is written and extracted at fast, one session a
+# mode, and each scan input under 0.08 ns of hold there gets an sg13g2_dlygate4sd3_1 (about
+# 0.25 ns at fast) in front of it, where its setup slack at slow leaves 1 ns. A scan input carries
+# no functional data, so the functional paths keep their timing. Only the new cells move, and only
+# the nets of the delay cells are routed again.
+write_db $build/trim_routed.odb
+set scan_misses [dict create]
+foreach mode {func shift} {
+  exec env BUILD_DIR=$::env(BUILD_DIR) MISS_STAGE=trim_routed MISS_MARGIN=0.08 SDC_FILE=flow/scarba_$mode.sdc \
+    openroad -exit -no_splash flow/scan_hold_misses.tcl >@stdout 2>@stderr
+  set file [open $build/trim_routed_scan_hold_misses_scarba_$mode.txt]
+  foreach line [split [string trim [read $file]] "\n"] {
+    if {$line ne ""} {
+      dict set scan_misses [lindex $line 0] 1
+    }
+  }
+  close $file
+}
+puts "trim: [dict size $scan_misses] scan inputs under 0.08 ns of hold at fast after routing"
+if {[dict size $scan_misses] > 0} {
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  global_route -start_incremental
+  set hold_nets [dict create]
+  set index 0
+  dict for {name unused} $scan_misses {
+    set pin [get_pins $name]
+    set setup [get_property $pin slack_max]
+    if {$setup < 1.0} {
+      puts [format "trim: scan hold at %s left, setup slack %.3f ns" $name $setup]
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set scan_input [$inst findITerm SCD]
+    dict set hold_nets [[$scan_input getNet] getName] [$scan_input getNet]
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name trim_scan_hold_$index \
+      -net_name trim_scan_hold_net_$index
+    dict set hold_nets [[$scan_input getNet] getName] [$scan_input getNet]
+    incr index
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  dict for {name net} $hold_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "trim: $index delay cells on scan inputs short of hold at fast, [dict size $hold_nets] nets routed again"
+  global_connect
+  global_route -end_incremental
+  detailed_route -output_drc $build/reports/trim_hold_drc.rpt -verbose 1
+  trim_antennas hold
 }
 check_placement -verbose
 check_supply_pins trim
