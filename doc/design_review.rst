@@ -14,7 +14,9 @@ done before its floorplan was run. K1 to K5 come from a review of release
 to U12 come from the review of the changed clock plan, wire estimate and
 transition limit, done before the trial of runs/14. V1 to V5 come from the
 run of the release 1.2 candidate (runs/15) and the trials beside it, V6 and
-V7 from the ECO replays of runs/16, and V8 from the first run of release 1.1.3. W1 to W6
+V7 from the ECO replays of runs/16, V8 from the first run of release 1.1.3, and V9 and
+V10 from release 1.1.3's power table and register arrivals, and V11 and V12 from the
+first run of release 1.1.4 (runs/18). W1 to W6
 come from simulations of the RTL at the chip's ports with inputs that the
 specification allows, and from reading the RTL, after that run, and W7 and
 W8 from the same kind of simulation of release 1.1.2's RTL. The last column names the
@@ -780,3 +782,54 @@ bench run (``+test=NAME``) or the sign-off or flow run that covers the row.
        leaves short of setup, and buffers nets at 97% of the transition
        limit (doc/spec.rst, Clock trees).
      - runs/17
+   * - V9
+     - moderate
+     - In functional mode each scan chain's last register drove its
+       scan_out pad and 10 pF board load. In release 1.1.3 the four
+       scan_out pads took 0.46 mW of the workload's 25.26 mW, and a busier
+       register at the end of chain 0 gave 0.06 mW of the rise over
+       release 1.1.2.
+     - Each chain reaches its pad through an AND gate with test_mode, so
+       scan_out stays low in functional mode as the RTL ties it
+       (doc/spec.rst, Test). The floorplan check and the scan trace reject
+       a pad reached without the gate or a gate not held by test_mode.
+     - runs/18; ``make check-negative``, ``make scan-sim-negative``
+   * - V10
+     - moderate
+     - The clock balance reads the placement estimate, which does not see
+       a clock net routed round a macro. In release 1.1.3 a syndrome bank
+       net that crossed the middle macro row put 31 registers 0.23 ns later
+       on the extracted wires than on the estimate, relative to the rest of
+       core_clk, and a slow read-path net put two sync_detect registers
+       0.20 ns later: core_clk's register skew read 0.434 ns and rd_clk's
+       0.349 ns.
+     - The trim stage follows each register later than its clock's
+       earliest plus the skew target up its clock path, and gives each
+       buffer there whose net reads over 0.15 ns of transition at slow,
+       with at most 64 registers below it, the next larger buffer
+       (doc/spec.rst, Clock trees).
+     - runs/18; ``make project-checks`` (clock tree)
+   * - V11
+     - serious
+     - In the first run of release 1.1.4 sign-off's electrical check failed
+       two pins: u_pad_test_mode/p2c at 1.323 ns against its 1.2 ns limit,
+       on the test_mode net that the scan_out gates lengthened and the
+       antenna repair loaded with diodes, and one SRAM's A_WEN at 0.620 ns
+       against 0.5952 ns. The flow judged only the core data nets' 1.26 ns
+       limit and left pad drivers out.
+     - The trim stage buffers every net that breaks a pin's own Liberty
+       transition limit on the ECO's extraction, except the board-facing
+       pad nets (doc/spec.rst, Clock trees).
+     - runs/18; sign-off ``electrical``
+   * - V12
+     - moderate
+     - The ECO repairs hold at slow only. In the first run of release 1.1.4
+       sign-off's worst hold read +0.052 ns at fast, on scan inputs of the
+       syndrome accumulators, against release 1.1.3's +0.071 ns; the ECO's
+       own database read +0.049 ns there.
+     - After its routing, the trim stage extracts its database at fast
+       and gives each scan input under 0.08 ns of hold a delay cell in
+       front of it, then routes those nets again (doc/spec.rst, Clock
+       trees). Read before that routing, the worst link lay over 0.12 ns
+       and was missed.
+     - runs/18; sign-off ``slack``

@@ -222,8 +222,9 @@ Test mode and scan
 
 Four scan chains run from scan_in[3:0] to scan_out[3:0] through every
 flip-flop. The chains are stitched by the flow, so their lengths follow the
-database and are read again from each routed one. In the last routed
-database they held 1,589, 1,589, 1,588 and 1,588 flip-flops.
+database and are read again from each routed one. In release 1.1.4's
+database each holds 1,597 flip-flops. Each scan_out is held low while
+test_mode is low.
 
 =========== ===================================================================
 signal      use
@@ -235,7 +236,8 @@ scan_en     high to shift: every scan flip-flop takes its scan input and every
             clock gate opens; low for a capture cycle
 core_clk    the scan clock, 25 MHz (40 ns) at most in shift
 scan_in     change between 2 ns and 10 ns after the rising edge of core_clk
-scan_out    strobe at least 10 ns before the next rising edge of core_clk
+scan_out    strobe at least 10 ns before the next rising edge of core_clk; low
+            whenever test_mode is low
 rst_n       held high and still while the chains shift
 =========== ===================================================================
 
@@ -272,13 +274,13 @@ Known weaknesses
   OVERRUNS.
 * In test mode spi_csn does not clear the SPI transfer state, so only one
   SPI transfer works after each rst_n while test_mode is high.
-* The bus window keeps only 0.117 ns on its setup side and 0.096 ns on its
-  hold side at the slow corner in release 1.1.3, because 5%
+* The bus window keeps only 0.119 ns on its setup side and 0.099 ns on its
+  hold side at the slow corner in release 1.1.4, because 5%
   variation on the pads' 4.3 ns into the 10 pF load takes most of it. The
   supply bounce of a full bus word can shift an edge by up to 0.063 ns at
   slow with double-bonded I/O supply pads (section Supply bounce on the
-  bus), which leaves about 0.033 ns on the hold side.
-* Release 1.1.3, whose pad order (that of releases 1.1 to 1.1.2) these
+  bus), which leaves about 0.036 ns on the hold side.
+* Release 1.1.4, whose pad order (that of releases 1.1 to 1.1.3) these
   notes describe, is signed off; the README lists what stays open.
 
 Estimates
@@ -290,7 +292,7 @@ estimates.
 ============================== =================================== ==================================
 figure                         value                               rests on
 ============================== =================================== ==================================
-core power of the sustained    25.26 mW (release 1.1.3)            typical corner only, from the
+core power of the sustained    24.80 mW (release 1.1.4)            typical corner only, from the
 workload                                                           workload's activity
 static IR drop at that power   0.19% (2.3 mV)                      the power figure above
 SRAM access and setup times,   clock-to-output about 5.2 ns at     the kit's Liberty views of the
@@ -298,8 +300,8 @@ and the SRAM share of power    slow                                macro, placed
                                                                    abstract
 pad delays into the board      about 4.3 ns for the 16 mA outputs  the kit's Liberty of the I/O
 load, and every port budget    into 10 pF at slow; the bus window  cells (revision 0.0.1)
-                               margin of +0.117 / +0.096 ns at
-                               slow in release 1.1.3
+                               margin of +0.119 / +0.099 ns at
+                               slow in release 1.1.4
 I/O supply bounce of a full    291 mV at fast, edge shift of       an assumed 2.5 nH for each I/O
 bus word                       0.063 ns at slow and 0.131 ns at    supply pad, and the Liberty
                                fast                                transitions at 10 pF

@@ -32,7 +32,8 @@ test_mode  in    static    test mode: clock muxes and reset bypass
 scan_en    in    static    scan shift enable, also the clock gates' test
                            enable
 scan_in    in    core_clk  scan chain inputs (shift mode)
-scan_out   out   core_clk  scan chain outputs (shift mode)
+scan_out   out   core_clk  scan chain outputs (shift mode), low while
+                           test_mode is low
 ========== ===== ========= ===============================================
 
 Port timing, all at the pads:

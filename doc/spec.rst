@@ -970,7 +970,13 @@ The ECO's rerouting and its antenna diodes move the slack that it judged,
 so a trim stage after it extracts the ECO's database at slow and repairs
 what is left. Functional setup under 0.13 ns is repaired to 0.15 ns on the
 extracted wires, and a core data net at 97% of the transition limit gets a
-buffer. The bus clock branches are balanced there too. When a branch
+buffer, as does any net over a pin's own Liberty limit (an input pad's
+core-side output, 1.2 ns, or an SRAM input, 0.5952 ns), except the
+board-facing pad nets. After its routing, the stage extracts its database
+at fast, and each scan input whose hold slack there is under 0.08 ns in
+either mode gets an sg13g2_dlygate4sd3_1 in front of it, where its setup
+slack at slow leaves 1 ns; the ECO repairs hold at slow only. The bus clock
+branches are balanced there too. When a branch
 without the ob_clk register reaches its registers more than 0.01 ns before
 the ob_clk register, while its bits' hold side is under 0.075 ns, the
 ob_clk register's branch gets an sg13g2_buf_16 as its first buffer. A bit of

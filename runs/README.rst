@@ -265,14 +265,45 @@ there. Each run that decided something has a record beside this file.
      - 835,794, 52.40%
      - 0
 
+   * - release 1.1.4 trial, clean clone of commit 43032fa (record 18)
+     - GDS
+     - 35,520
+     - not read
+     - +0.120
+     - +0.052 (func and shift, fast)
+     - 0
+     - -1.242
+     - 836,079, 52.42%
+     - 0; sign-off failed electrical and exceptions
+   * - release 1.1.4, first run, clean clone of commit 0fc859b, at f699d06 from the ECO (record 18)
+     - GDS
+     - 35,520
+     - not read
+     - +0.119
+     - +0.056 (func and shift, fast)
+     - 0
+     - -1.242
+     - 836,108, 52.42%
+     - 0
+   * - release 1.1.4, the same clone at commit 8220125, trim stage again (record 18)
+     - GDS
+     - 35,520
+     - +0.323 / 0
+     - +0.119
+     - +0.076 (func and shift, fast)
+     - 0
+     - -1.242
+     - 836,288, 52.43%
+     - 0
+
 Hold is read with ideal clocks before the clock tree; its worst paths are
 SRAM write data, which hold repair after the tree takes up.
 
 Record 01 gives the first synthesis and the choice of CHIEN_LANES = 4.
 runs/clock_arrival.png is drawn by ``make clock-picture`` from the final
-database of release 1.1.3 (record 17). runs/layout.png is drawn
-by ``make picture`` from the final GDS of release 1.1.3, with
+database of release 1.1.4 (record 18). runs/layout.png is drawn
+by ``make picture`` from the final GDS of release 1.1.4, with
 pads, bond pads, seal ring, macros and the bands of placed cells, and
 without wires or fill. runs/signoff.csv holds the main figures of
-release 1.1.3's sign-off run, written by ``signoff run --record``;
+release 1.1.4's sign-off run, written by ``signoff run --record``;
 earlier releases' are at their commits.

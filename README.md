@@ -8,12 +8,13 @@ interleaved RS(120,104) codewords in place in nine 256x32 SRAMs, and streams
 the corrected sector on a 16-bit bus with a forwarded clock. It is one flat
 level, `scarba`, with 66 pads, timed at 137 MHz at the slow corner.
 
-![Scarba-ODC: pad ring with bond pads, seal ring, the nine SRAMs and the bands of placed cells, drawn from the final GDS of release 1.1.3](runs/layout.png)
+![Scarba-ODC: pad ring with bond pads, seal ring, the nine SRAMs and the bands of placed cells, drawn from the final GDS of release 1.1.4](runs/layout.png)
 
 ## Releases
 
 | release | commit | signed by | verdict |
 |---|---|---|---|
+| 1.1.4 | 82201258dc3a4be38e5bee55a8787bcf530ca326 | `make signoff SIGNOFF_FLAGS=--record` in a clean clone, then `signoff run signoff/scarba.toml --release` on its database (runs/18-release-1.1.4.rst) | **SIGNOFF PASS**: 29 checks passed; `--release`: **SIGNOFF PASS**, 30 checks passed, record 19 of 19 (runs/18-release-check-1.1.4.txt); the kit's extra DRC rules on its GDS: started at 23:33 UTC, not finished at this commit |
 | 1.1.3 | 5a13eb016908278fe7efc5338d1f4ddba00cc866 | `make signoff SIGNOFF_FLAGS=--record` in a clean clone, then `signoff run signoff/scarba.toml --release` on its database (runs/17-release-1.1.3.rst) | **SIGNOFF PASS**: 29 checks passed; `--release`: **SIGNOFF PASS**, 30 checks passed, record 19 of 19 (runs/17-release-check-1.1.3.txt); the kit's extra DRC rules on its GDS: no counted marker (runs/17-extra-drc-1.1.3.txt) |
 | 1.1.2 | 176e140ec164274f2cb90d93579bf337be06c4bd | `make signoff SIGNOFF_FLAGS=--record` from a clean checkout, then `signoff run signoff/scarba.toml --release` on its database (runs/16-release-1.1.2.rst) | **SIGNOFF PASS**: 29 checks passed; `--release`: **SIGNOFF PASS**, 30 checks passed, record 19 of 19 (runs/16-release-check-1.1.2.txt); the kit's extra DRC rules on its GDS: no counted marker (runs/16-extra-drc-1.1.2.txt) |
 | 1.2 candidate | 4c7a366a72ec4d754c915f8f5bfc6f67c040a839 | `make signoff SIGNOFF_FLAGS=--record` from a clean checkout, then `signoff run signoff/scarba.toml --release` on its database (runs/15-release-1.2-candidate.rst) | **SIGNOFF PASS**: 29 checks passed; `--release`: **SIGNOFF PASS**, 30 checks passed, record 19 of 19 (runs/15-release-check-1.2-candidate.txt); not released: setup +0.008 ns against the 0.1 ns margin, utilization 52.51% against 52.5%, power and area above release 1.1.1's |
@@ -23,22 +24,32 @@ level, `scarba`, with 66 pads, timed at 137 MHz at the slow corner.
 | 1.1 candidate | 0c5fa2b7fe88632f66350fd5f1e8c18d27a5afaa | `make signoff SIGNOFF_FLAGS=--record` from a clean checkout (runs/11-release-1.1-candidate.rst) | **SIGNOFF FAIL**: 28 checks passed, `slack` failed on hold in the shift mode (-0.074 ns at fast, 10 endpoints); not released |
 | 1.0 | 1f727d20794d127b5088b934b3ee8b731ee76905 | `make signoff` from a clean checkout (runs/09-release-run.rst) | SIGNOFF OPEN, one item open (the old count of port nets above Metal5); `--release` read SIGNOFF FAIL |
 
-**Release 1.1.3 is signed off**, at commit
-5a13eb016908278fe7efc5338d1f4ddba00cc866, the RTL and flow on main: release 1.1.2's design with the
-copy-shift mend of sync detection (Status, and doc/design_review.rst, W7
-and W8), laid out by release 1.1.2's flow with a trim stage that also
-balances the output bus's clock branches (V8). The runs of runs/17 sign it
-off: **SIGNOFF PASS** with 29 checks passed, worst setup +0.117 ns, worst
-hold +0.071 ns, and every project check but the clock tree's register
-skew, a release 1.2 target (core_clk 0.434 ns,
-[runs/clock_arrival.png](runs/clock_arrival.png)), and the kit's extra DRC
-rules on its GDS find no counted marker. Its power at the
-workload is 25.26 mW, 0.31 mW over release 1.1.2's (Open items). The flow
-stages up to the ECO ran at commit c16ddf2, whose RTL and flow scripts for
-those stages are the same content; the trim stage and sign-off ran at
-5a13eb0. No ECO script or metal patch of an earlier release stands outside
-the flow: every ECO step is a flow stage (flow/eco.tcl, flow/trim.tcl) and
-runs in every build.
+**Release 1.1.4 is signed off**, at commit
+82201258dc3a4be38e5bee55a8787bcf530ca326, the RTL and flow on
+main: release 1.1.3's RTL laid out again, with each scan chain reaching its
+scan_out pad through a test_mode gate (doc/design_review.rst, V9) and a trim
+stage that speeds the latest clock branches on the ECO's extraction (V10),
+buffers nets over a pin's own transition limit (V11) and delays scan inputs
+short of hold at fast (V12). The runs of runs/18 sign it off: **SIGNOFF
+PASS** with 29 checks passed, worst setup +0.119 ns, worst hold +0.076 ns,
+power 24.80 mW at the workload (release 1.1.3: 25.26 mW), core_clk register
+skew 0.317 ns and rd_clk's 0.186 ns (0.434 and 0.349 ns), 5 endpoints of the
+wire estimate off by more than 0.15 ns (7), and every project check but the
+clock tree's core_clk register skew, a release 1.2 target
+([runs/clock_arrival.png](runs/clock_arrival.png)). The flow ran in a clean
+clone started at commit 0fc859b; the clone moved to f699d06 during the ECO
+and to 8220125 after a first sign-off, and synthesis to the ECO have the
+same content at all three commits, so `make` ran them once (runs/18). No ECO
+script or metal patch of an earlier release stands outside the flow: every
+ECO step is a flow stage (flow/eco.tcl, flow/trim.tcl) and runs in every
+build.
+
+Release 1.1.3, at commit 5a13eb016908278fe7efc5338d1f4ddba00cc866, is
+signed off by the runs of runs/17. It holds the copy-shift mend of sync
+detection (W7, W8) and the trim stage's bus balance (V8). Its power
+(25.26 mW), register skew (0.434 / 0.349 ns) and wire-estimate count (7)
+were worse than the figures listed for release 1.2's targets; release 1.1.4
+brings them back.
 
 Release 1.1.2, at commit 176e140ec164274f2cb90d93579bf337be06c4bd, is
 signed off by the runs of runs/16. It holds six read-path and crossing
@@ -67,10 +78,10 @@ database: 0 um on TopMetal1 and TopMetal2. Each port net ends on its bond
 pad's TopMetal2 pin, which is part of the pad cell. Tags such as `v1.0` are a
 convenience of a local checkout; a release is named by its commit. The
 documents on main (specification, interface, integration notes, pinout,
-spare-cell map) describe release 1.1.3, whose pad order is
-that of releases 1.1 to 1.1.2, except the table of pad delays in the
+spare-cell map) describe release 1.1.4, whose pad order is
+that of releases 1.1 to 1.1.3, except the table of pad delays in the
 integration notes' Output bus timing, which was read on release 1.1.1's
-routed database and not again. Release 1.1.2's documents are at its commit,
+routed database and not again. Release 1.1.3's documents are at its commit,
 and so on for earlier releases.
 
 A release 1.2 candidate, at commit
@@ -100,76 +111,89 @@ integration is [doc/integration.rst](doc/integration.rst), with the pinout in
 
 Timing is sign-off's, with extracted parasitics, 5% OCV and the locked
 uncertainty, in both modes at the slow, typical and fast corners. Figures
-are those of release 1.1.3, from the `make signoff` of runs/17
-at commit 5a13eb0, unless the row names another run.
+are those of release 1.1.4, from the `make signoff` of runs/18
+at commit 8220125, unless the row names another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | decoder rate, worst interval between group starts | 256 core cycles | 205 | sign-off `bench` (`+test=workload`) |
 | latency, last channel bit to first ob_clk edge of the burst | 1,600 core cycles | 1,261 | sign-off `bench` |
 | sector mark to rd_acq at its pad | 5 read cycles | 4 at all six phases | sign-off `bench` |
-| setup, every mode and corner | 0 ns or better (+0.1 ns asked for release 1.1) | +0.117 ns (func, slow, the bus window's setup side at ob_data[15]); core_clk +0.309 ns | sign-off `slack` |
-| hold, every mode and corner | 0 ns or better | +0.071 ns (func and shift, fast); +0.096 ns (func, slow), +0.142 ns (shift, slow), +0.138 ns (typical) | sign-off `slack` |
+| setup, every mode and corner | 0 ns or better (+0.1 ns asked for release 1.1) | +0.119 ns (func, slow, the bus window's setup side); core_clk +0.323 ns | sign-off `slack` |
+| hold, every mode and corner | 0 ns or better | +0.076 ns (func and shift, fast); +0.099 ns (func, slow), +0.223 ns (shift, slow), +0.131 ns (typical; release 1.1.3: +0.138 ns) | sign-off `slack` |
 | recovery and removal | 0 ns or better | met | sign-off `slack` |
-| output bus window at the pads, +/-1 ns of ob_clk | met at slow and fast | slow +0.117 / +0.096 ns, fast +0.376 / +0.346 ns (setup / hold) | sign-off `slack` |
-| bus window against the supply-bounce allowance, and bus clock spread | 0.065 ns each side at slow, 0.135 ns at fast; spread 0.065 ns | met, the hold side by 0.031 ns at slow; spread 0.017 ns at slow, 0.015 ns at fast | `make project-checks` (bus_window) |
-| insertion delay, pad to every sink, slow | 3.5 ns | 2.715 ns (core_clk); 2.747 ns (scan_clk in shift) | `make project-checks` |
-| clock slew at typical | 150 ps | 142.4 ps, at the clock pin of sync_detect's alias_room[0] (67.9 ps in release 1.1.2) | sign-off `clocks` |
+| output bus window at the pads, +/-1 ns of ob_clk | met at slow and fast | slow +0.119 / +0.099 ns, fast +0.378 / +0.354 ns (setup / hold) | sign-off `slack` |
+| bus window against the supply-bounce allowance, and bus clock spread | 0.065 ns each side at slow, 0.135 ns at fast; spread 0.065 ns | met, the setup side by 0.054 ns at slow; spread 0.010 ns at slow, 0.008 ns at fast | `make project-checks` (bus_window) |
+| insertion delay, pad to every sink, slow | 3.5 ns | 2.610 ns (core_clk); 2.610 ns (scan_clk in shift) | `make project-checks` |
+| clock slew at typical | 150 ps | 78.0 ps, at the clock pin of receive_writer's erasure_map[119] (release 1.1.3: 142.4 ps) | sign-off `clocks` |
 | slew and capacitance | Liberty's limits | no pin over in either mode | sign-off `electrical` |
 | parasitics | every net annotated | every net, at every corner | sign-off `parasitics` |
-| static IR drop at the workload's power | 1.6% (2% at 1.25 times) | 0.19% (2.3 mV at 25.26 mW) | sign-off `ir`, `power` |
+| static IR drop at the workload's power | 1.6% (2% at 1.25 times) | 0.19% (2.3 mV at 24.80 mW) | sign-off `ir`, `power` |
 | DRC on the merged GDS with pads, seal ring and fill, main rules with density | no marker | 0 (838 Pad.fR markers where the kit's bond pad meets its I/O cell are noted by the command and not counted) | sign-off `drc` |
-| DRC, the kit's extra rules with the main ones, on the release GDS | no marker | 0 on release 1.1.3's GDS, 1 h 11 min; 0 also on the GDS of releases 1.1.2, 1.1.1 and 1.1. The same 838 Pad.fR markers of the kit's bond pad and I/O cells are not counted | `signoff run signoff/scarba_extra_rules.toml --only drc` (runs/17-extra-drc-1.1.3.txt, runs/16-extra-drc-1.1.2.txt, runs/13-extra-drc-1.1.1.txt, runs/12-extra-drc-1.1.txt) |
+| DRC, the kit's extra rules with the main ones, on the release GDS | no marker | not finished on release 1.1.4's GDS at this commit (0 on the GDS of this release's trial at commit 43032fa, 4,377 s); 0 on the GDS of releases 1.1.3, 1.1.2, 1.1.1 and 1.1. The same 838 Pad.fR markers of the kit's bond pad and I/O cells are not counted | `signoff run signoff/scarba_extra_rules.toml --only drc` (runs/17-extra-drc-1.1.3.txt, runs/16-extra-drc-1.1.2.txt, runs/13-extra-drc-1.1.1.txt, runs/12-extra-drc-1.1.txt) |
 | fill in every density window | the kit's density rules | pass | sign-off `drc` (density) |
 | LVS on the merged GDS | pass | pass, 25 of 25 items | sign-off `lvs` |
 | antenna | clean | clean | sign-off `antenna` |
 | signals on Metal1 to Metal5 | no signal wire on TopMetal1 or TopMetal2 | 0 um on each (bond pad pins on TopMetal2 are part of the pad cells) | sign-off `routing`, `goals` |
 | spare cells, no row site farther than | 150 um | 116.5 um (Manhattan), 144 groups of 9 cells | `make project-checks` |
 | decap | 5% of row area | 6.00% | `make project-checks` |
-| utilization of the core that macros, halos and pads leave | 52% (51.5% to 52.5%) | 52.40% | `make project-checks` |
+| utilization of the core that macros, halos and pads leave | 52% (51.5% to 52.5%) | 52.43% | `make project-checks` |
 | die area | 4,941,729 um2 | 4,910,656 um2 (2,216 um square) | sign-off `goals` |
 | scan shift through four chains | every chain | 1,597 flops each, 0 wrong bits | `make scan-sim` |
 | no control output unknown after reset | RTL and netlist | pass on both | `make xprop-sim` |
 | coverage | 90% of lines and branches | 99.9% and 99.1% | sign-off `coverage` |
 | mutants over all modules | 26 of 30 | 28 of 30 (survivors 16 and 26) | sign-off `mutants` |
 | mutants in control logic | 14 of 20 | 17 of 20 (survivors 94, 106 and 107) | sign-off `mutants` |
-| size | about 32,000 cells (bar 96,000) | 35,520 synthesized, 48,135 placed with trees, repair and spares | sign-off `size`, `placement` |
-| power at the workload | none set | 25.26 mW | sign-off `power` |
+| size | about 32,000 cells (bar 96,000) | 35,520 synthesized, 48,188 placed with trees, repair and spares | sign-off `size`, `placement` |
+| power at the workload | none set | 24.80 mW | sign-off `power` |
 
 ## Open items
 
 Release 1.2's targets (doc/design_review.rst, K1 to K5, T1 to T5, U1 to U12
-and V1 to V8), as release 1.1.3 reads them (runs/17). Each miss has a row in
+and V1 to V12), as release 1.1.4 reads them (runs/18). Each miss has a row in
 signoff/pending (keys `project:...`, the project's own):
-- **Power**: 25.257 mW at the workload against release 1.1.1's 24.946 mW,
-  0.31 mW over (release 1.1.2: 24.952 mW), with about 1,000 more
-  synthesized cells and a wider core_clk spread. Cell area is 835,794 um2
-  against release 1.1.1's 834,615 um2. The rise was not broken down.
-- **Clock skew (K1)**: core_clk registers spread 0.434 ns and rd_clk's
-  0.349 ns at slow, against 0.30 and 0.20 ns (release 1.1.2: 0.311 and
-  0.230 ns). Every SRAM now leads its registers by 1.07 ns or more, over
-  the 0.90 ns floor.
-- **Wire estimate (K2, V4)**: on the routed database, 7 endpoints differ
-  from extraction by more than 0.15 ns at slow (release 1.1.2: 23), read by
-  scripts/check_wire_estimate.tcl after the run; before the ECO the
-  estimate reads +0.095 ns and the extraction +0.120 ns.
-- Met in release 1.1.3: setup +0.117 ns against the 0.1 ns margin, at the
-  bus window's setup side, utilization 52.40% (V2, 0.1 points under the
-  band's top), core data transition 1.175 ns against 1.26 ns (K3), the bus
-  window at slow, +0.117 / +0.096 ns against 0.065 ns (K4, V5, V7, V8), and
+- **Area**: cell area 836,288 um2 against release 1.1.1's 834,615 um2. The
+  power at the workload, 24.799 mW, is under release 1.1.1's 24.946 mW
+  again (release 1.1.3: 25.257 mW).
+- **Clock skew (K1)**: core_clk registers spread 0.317 ns at slow against
+  0.30 ns (release 1.1.3: 0.434 ns); rd_clk's 0.186 ns meets its 0.20 ns
+  (0.349 ns). Every SRAM leads its registers by 1.05 ns or more, over the
+  0.90 ns floor.
+- **Wire estimate (K2, V4)**: on the routed database, 5 endpoints differ
+  from extraction by more than 0.15 ns at slow (release 1.1.3: 7), read by
+  scripts/check_wire_estimate.tcl after the run. Before the ECO, core_clk
+  reads -1.131 ns on the extracted wires against the -0.10 ns target
+  (release 1.1.3: +0.120 ns): one o21ai_1 in buffer_ctl drives 0.18 pF
+  into a data gate enable with a 2.69 ns transition, which the global
+  route's repair left and the ECO buffers. The global route's estimate
+  reads the same path at -1.241 ns, so it is a repair miss, not an
+  estimate error.
+- Met in release 1.1.4: setup +0.119 ns against the 0.1 ns margin, at the
+  bus window's setup side, utilization 52.43% (V2, 0.07 points under the
+  band's top), core data transition 1.179 ns against 1.26 ns (K3), the bus
+  window at slow, +0.119 / +0.099 ns against 0.065 ns (K4, V5, V7, V8), and
   the views' bus arcs (K5, `make views` read back in the run).
 
-Release 1.1.3 has no open sign-off item. These remain open or thin
-(runs/17):
-- **Clock slew**: the worst clock pin at typical reads 142.4 ps against
-  150 ps, at sync_detect's alias_room[0] (67.9 ps in release 1.1.2). It
-  was not traced further.
+Release 1.1.4 has no open sign-off item. These remain open or thin
+(runs/18):
+- **Clock balance**: the tree stage balances on the placement estimate,
+  which misses clock nets routed round a macro; the trim stage then speeds
+  the late branches that it finds on the extraction (V10), and chose six
+  buffers in this run. Typical hold reads +0.131 ns against release
+  1.1.3's +0.138 ns.
+- **Scan hold at fast**: the trim stage's delay cells (V12) are chosen on
+  its own routed database; the delay cells' routing is not read again
+  before sign-off, which read +0.076 ns.
 - **Bus window**: its balance rests on the trim stage's rules, which were
   chosen by replays on one database (runs/17). The ECO's and the trim
   stage's rerouting move the window by about 0.02 ns either way.
-- **Clock skew over every register**: sign-off's clock_skew_ns of 0.804 ns
+- **Clock skew over every register**: sign-off's clock_skew_ns of 0.670 ns
   is the shift mode's spread over every register; core_clk alone spreads
-  0.434 ns (above).
+  0.317 ns (above).
+- **Synthesized cells**: sync_detect's judgement of copy shifts maps to 279
+  cells on its own, but the read_path unit, mapped flat, grew by 998 cells
+  in release 1.1.3 (runs/18). Mapping read_path's submodules apart gave 119
+  fewer cells over the chip in a trial synthesis; it was not taken.
 - **Mutants**: five survive, 16 and 26 of the 30 over all modules and 94,
   106 and 107 of the 20 in control logic, the same sites as in release
   1.1.2. None lies in sync detection, and no new test was written for them.
@@ -236,8 +260,8 @@ the RTL:
   transfer works after each rst_n.
 - bm_solver takes sector_begin only while the decoder is idle, which
   decode_ctl guarantees; a start in mid-codeword is not handled.
-- The output bus window keeps only +0.117 / +0.096 ns at slow in release
-  1.1.3 (+0.101 / +0.069 ns in release 1.1.2), because 5%
+- The output bus window keeps only +0.119 / +0.099 ns at slow in release
+  1.1.4 (+0.117 / +0.096 ns in release 1.1.3), because 5%
   OCV on the pads' 4.3 ns into the 10 pF board load takes most of it, and
   the supply bounce of a full bus word can take up to 0.063 ns more with
   double-bonded I/O supply pads.
@@ -254,8 +278,8 @@ the RTL:
   pad (doc/integration.rst, Output bus timing); each arc holds one nominal
   delay, so the window comes from the table there, not from derating the
   arcs against each other. The views of the release 1.2 candidate and of
-  releases 1.1.2 and 1.1.3 carry them (their `make views` read-backs
-  passed, runs/15 to runs/17); release 1.1.1's views are not rebuilt.
+  releases 1.1.2 to 1.1.4 carry them (their `make views` read-backs
+  passed, runs/15 to runs/18); release 1.1.1's views are not rebuilt.
 - The flow repairs hold with both corners loaded, where the bus clocks read
   wrong latencies, so the bus registers' inputs are kept from that repair,
   with their hold checks cut while it runs, and judged in sessions of one
@@ -280,10 +304,10 @@ committed.
 
 `make pinout` writes doc/pinout.rst and doc/pinout.png, and `make
 pinout-check` compares the table with the database. The committed
-spare-cell map comes from release 1.1.3's database (runs/17).
+spare-cell map comes from release 1.1.4's database (runs/18).
 The committed pinout was written from release 1.1.1's database (runs/13);
 `make pinout` on release 1.1.2's database wrote it again unchanged, and
-`make pinout-check` passes on release 1.1.3's. Release 1.0.1's are at its
+`make pinout-check` passes on release 1.1.4's. Release 1.0.1's are at its
 commit. `make spares-doc` writes
 doc/spares.rst and doc/spares.png.
 
