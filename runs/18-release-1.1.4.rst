@@ -26,8 +26,11 @@ so ``make signoff`` ended with an error. ``signoff run
 signoff/scarba.toml --release`` on the same database, with
 runs/signoff.csv as that run wrote it, reads **SIGNOFF PASS** with 30
 checks passed and the record 19 of 19 (runs/18-release-check-1.1.4.txt). The kit's extra DRC rules, with the main
-ones, were started on the release's final.gds into their own --out at 23:33
-UTC and had not finished at this record's commit.
+ones, ran on the release's final.gds into their own --out from 23:33 to 00:47
+UTC (4,416 s) and passed with no counted marker
+(runs/18-extra-drc-1.1.4.txt). As on earlier GDS files, 838 Pad.fR markers
+where the kit's bond pad meets its I/O cell lie inside the kit's cells and
+are noted, not counted.
 
 Before that run, a clean clone of commit 43032fa (the scan_out gates and
 the trim stage's clock speed-up alone) was laid out and signed off from

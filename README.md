@@ -14,7 +14,7 @@ level, `scarba`, with 66 pads, timed at 137 MHz at the slow corner.
 
 | release | commit | signed by | verdict |
 |---|---|---|---|
-| 1.1.4 | 82201258dc3a4be38e5bee55a8787bcf530ca326 | `make signoff SIGNOFF_FLAGS=--record` in a clean clone, then `signoff run signoff/scarba.toml --release` on its database (runs/18-release-1.1.4.rst) | **SIGNOFF PASS**: 29 checks passed; `--release`: **SIGNOFF PASS**, 30 checks passed, record 19 of 19 (runs/18-release-check-1.1.4.txt); the kit's extra DRC rules on its GDS: started at 23:33 UTC, not finished at this commit |
+| 1.1.4 | 82201258dc3a4be38e5bee55a8787bcf530ca326 | `make signoff SIGNOFF_FLAGS=--record` in a clean clone, then `signoff run signoff/scarba.toml --release` on its database (runs/18-release-1.1.4.rst) | **SIGNOFF PASS**: 29 checks passed; `--release`: **SIGNOFF PASS**, 30 checks passed, record 19 of 19 (runs/18-release-check-1.1.4.txt); the kit's extra DRC rules on its GDS: no counted marker (runs/18-extra-drc-1.1.4.txt) |
 | 1.1.3 | 5a13eb016908278fe7efc5338d1f4ddba00cc866 | `make signoff SIGNOFF_FLAGS=--record` in a clean clone, then `signoff run signoff/scarba.toml --release` on its database (runs/17-release-1.1.3.rst) | **SIGNOFF PASS**: 29 checks passed; `--release`: **SIGNOFF PASS**, 30 checks passed, record 19 of 19 (runs/17-release-check-1.1.3.txt); the kit's extra DRC rules on its GDS: no counted marker (runs/17-extra-drc-1.1.3.txt) |
 | 1.1.2 | 176e140ec164274f2cb90d93579bf337be06c4bd | `make signoff SIGNOFF_FLAGS=--record` from a clean checkout, then `signoff run signoff/scarba.toml --release` on its database (runs/16-release-1.1.2.rst) | **SIGNOFF PASS**: 29 checks passed; `--release`: **SIGNOFF PASS**, 30 checks passed, record 19 of 19 (runs/16-release-check-1.1.2.txt); the kit's extra DRC rules on its GDS: no counted marker (runs/16-extra-drc-1.1.2.txt) |
 | 1.2 candidate | 4c7a366a72ec4d754c915f8f5bfc6f67c040a839 | `make signoff SIGNOFF_FLAGS=--record` from a clean checkout, then `signoff run signoff/scarba.toml --release` on its database (runs/15-release-1.2-candidate.rst) | **SIGNOFF PASS**: 29 checks passed; `--release`: **SIGNOFF PASS**, 30 checks passed, record 19 of 19 (runs/15-release-check-1.2-candidate.txt); not released: setup +0.008 ns against the 0.1 ns margin, utilization 52.51% against 52.5%, power and area above release 1.1.1's |
@@ -36,7 +36,8 @@ power 24.80 mW at the workload (release 1.1.3: 25.26 mW), core_clk register
 skew 0.317 ns and rd_clk's 0.186 ns (0.434 and 0.349 ns), 5 endpoints of the
 wire estimate off by more than 0.15 ns (7), and every project check but the
 clock tree's core_clk register skew, a release 1.2 target
-([runs/clock_arrival.png](runs/clock_arrival.png)). The flow ran in a clean
+([runs/clock_arrival.png](runs/clock_arrival.png)), and the kit's extra DRC
+rules on its GDS find no counted marker. The flow ran in a clean
 clone started at commit 0fc859b; the clone moved to f699d06 during the ECO
 and to 8220125 after a first sign-off, and synthesis to the ECO have the
 same content at all three commits, so `make` ran them once (runs/18). No ECO
@@ -130,7 +131,7 @@ at commit 8220125, unless the row names another run.
 | parasitics | every net annotated | every net, at every corner | sign-off `parasitics` |
 | static IR drop at the workload's power | 1.6% (2% at 1.25 times) | 0.19% (2.3 mV at 24.80 mW) | sign-off `ir`, `power` |
 | DRC on the merged GDS with pads, seal ring and fill, main rules with density | no marker | 0 (838 Pad.fR markers where the kit's bond pad meets its I/O cell are noted by the command and not counted) | sign-off `drc` |
-| DRC, the kit's extra rules with the main ones, on the release GDS | no marker | not finished on release 1.1.4's GDS at this commit (0 on the GDS of this release's trial at commit 43032fa, 4,377 s); 0 on the GDS of releases 1.1.3, 1.1.2, 1.1.1 and 1.1. The same 838 Pad.fR markers of the kit's bond pad and I/O cells are not counted | `signoff run signoff/scarba_extra_rules.toml --only drc` (runs/17-extra-drc-1.1.3.txt, runs/16-extra-drc-1.1.2.txt, runs/13-extra-drc-1.1.1.txt, runs/12-extra-drc-1.1.txt) |
+| DRC, the kit's extra rules with the main ones, on the release GDS | no marker | 0 on release 1.1.4's GDS, 1 h 14 min; 0 also on the GDS of this release's trial at commit 43032fa and of releases 1.1.3, 1.1.2, 1.1.1 and 1.1. The same 838 Pad.fR markers of the kit's bond pad and I/O cells are not counted | `signoff run signoff/scarba_extra_rules.toml --only drc` (runs/18-extra-drc-1.1.4.txt, runs/17-extra-drc-1.1.3.txt, runs/16-extra-drc-1.1.2.txt, runs/13-extra-drc-1.1.1.txt, runs/12-extra-drc-1.1.txt) |
 | fill in every density window | the kit's density rules | pass | sign-off `drc` (density) |
 | LVS on the merged GDS | pass | pass, 25 of 25 items | sign-off `lvs` |
 | antenna | clean | clean | sign-off `antenna` |
